@@ -5,15 +5,16 @@ SIGNOFF_CORES ?= 4
 IHP = signoff/frame_builder.toml
 SKY130 = signoff/frame_builder_sky130.toml
 IHP_RESULTS = build/flow/results/ihp-sg13g2/frame_builder/base
+IHP_ECO_RESULTS = build/flow/results/ihp-sg13g2/frame_builder/eco
 SKY130_RESULTS = build/sky130/results/sky130hd/frame_builder_sky130/base
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sky130/config.mk \
     WORK_HOME=$(CURDIR)/build/sky130 NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci own-checks model bench function synth floorplan place cts route final early check-floorplan \
+.PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails sky130 sky130-check sky130-early signoff views clean
 
-all: final sky130
+all: eco sky130
 
 include scripts/checks.mk
 
@@ -34,7 +35,7 @@ function:
 	signoff run $(IHP) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # IHP FLOW
-synth floorplan place cts route final check-floorplan check-floorplan-fails:
+synth floorplan place cts route final eco check-floorplan check-floorplan-fails:
 	$(FLOW) $@
 
 early: place
@@ -53,14 +54,32 @@ sky130-early: sky130
 	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # SIGN-OFF
-# The project's own checks cover what signoff does not measure, on the final netlist where they need one.
-own-checks: final sky130
-	$(MAKE) --no-print-directory checks check-floorplan CHECK_IHP_NETLIST=$(IHP_RESULTS)/6_final.v
+# The project's own checks cover what signoff does not measure, on the routed layout after the ECO where
+# they need one. Each also runs once on a broken input, where it must miss. make -k runs them all and
+# fails if one failed.
+ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
+    check-topmetal2-fails image-route
+OWN_CHECKS = checks check-reset-fails check-latency-fails check-l1-deadline-fails check-ports-fails \
+    check-ports-race memory-table-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS)
 
-signoff: final sky130 own-checks
-	signoff run $(IHP) -j $(NUM_CORES)
-	signoff run $(SKY130) --only design,bench,size -j $(NUM_CORES)
-	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(NUM_CORES)
+$(ROUTED_CHECKS): eco
+	$(FLOW) $@
+
+own-checks: eco sky130
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v
+
+# The own checks run beside the sign-off command on four threads, with their log in build/own_checks.log.
+# Every verdict is printed, and the target fails if any of them failed.
+signoff: eco sky130
+	rc=0; \
+	$(MAKE) --no-print-directory own-checks NUM_CORES=4 > build/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(IHP) -j $(NUM_CORES) || rc=1; \
+	signoff run $(SKY130) --only design,bench,size --out build/signoff/frame_builder_sky130_size \
+	    -j $(NUM_CORES) || rc=1; \
+	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(NUM_CORES) || rc=1; \
+	if wait $$checks; then echo "own checks: pass"; else echo "own checks: FAIL (build/own_checks.log)"; rc=1; fi; \
+	grep -E "^(MISS|PASS|FAIL)|Error" build/own_checks.log | tail -40; \
+	exit $$rc
 
 clean:
 	rm -rf build/flow build/sky130 build/signoff build/ci

@@ -8,9 +8,12 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
     WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+    WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final report-place report-cts check-floorplan check-floorplan-fails image \
+.PHONY: synth floorplan place cts route final eco report-place report-cts check-floorplan check-floorplan-fails image \
     image-route check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails FORCE
 
@@ -30,6 +33,8 @@ CTS_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/,s
 ROUTE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
     $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 FINAL_INPUTS = $(FLOW_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
+    $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 
 define stamp
 $(STAMPS)/$(1).sha256: FORCE | $(2)
@@ -44,6 +49,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,PLACE_INPUTS))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,CTS_INPUTS))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb,ROUTE_INPUTS))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,FINAL_INPUTS))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.gds,ECO_INPUTS))
 
 # STAGES
 synth: $(RESULTS)/1_synth.odb
@@ -69,6 +75,19 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
+
+# ECO ON THE ROUTED DATABASE
+# A variant of its own, started from copies of the base variant's final database, SDC and SPEF. ORFS
+# then writes its 6_final views and GDS from the 6_1_fill files that flow/eco.tcl writes.
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ORFS_ECO) do-6_report do-gds
 
 # REPORTS
 report-place: $(RESULTS)/3_place.odb
@@ -103,37 +122,40 @@ $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_place.png: $(RESULTS)/3_place.odb $(
 	SNAPSHOT_DB=$< SNAPSHOT_BOXES=$(RESULTS)/3_place.boxes $(OPENROAD) $(FLOW_DIR)/snapshot.tcl
 	klayout -zz -rd boxes_file=$(RESULTS)/3_place.boxes -rd png_file=$@ -r $(FLOW_DIR)/snapshot.py
 
+# CHECKS ON THE ROUTED LAYOUT
+# They read the ECO variant, which is what sign-off reads and what is handed on.
+
 # ROUTED PICTURE
 image-route: $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png
-$(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png: $(RESULTS)/6_final.gds $(FLOW_DIR)/route_snapshot.py
+$(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/route_snapshot.py
 	klayout -zz -rd gds_file=$< -rd lyp_file=$(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp -rd png_file=$@ \
 	    -r $(FLOW_DIR)/route_snapshot.py
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of both clocks on the routed layout, at each mode and corner.
-check-clock-tree: $(RESULTS)/6_final.gds
-	CHECK_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/clock_tree_check.tcl
+check-clock-tree: $(ECO_RESULTS)/6_final.gds
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/clock_tree_check.tcl
 
 # The same check on a copy whose second clk trunk buffer is a delay cell must miss.
-check-clock-tree-fails: $(RESULTS)/6_final.gds
-	SLOW_DB_IN=$(RESULTS)/6_final.odb SLOW_DB_OUT=$(RESULTS)/6_final_slow_trunk.odb \
+check-clock-tree-fails: $(ECO_RESULTS)/6_final.gds
+	SLOW_DB_IN=$(ECO_RESULTS)/6_final.odb SLOW_DB_OUT=$(ECO_RESULTS)/6_final_slow_trunk.odb \
 	    $(OPENROAD) $(FLOW_DIR)/slow_trunk.tcl
-	! CHECK_DB=$(RESULTS)/6_final_slow_trunk.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+	! CHECK_DB=$(ECO_RESULTS)/6_final_slow_trunk.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/clock_tree_check.tcl > $(RESULTS)/clock_tree_slow_trunk.log
 	grep "^MISS .* clk .*insertion delay" $(RESULTS)/clock_tree_slow_trunk.log
 
 # SCAN SHIFT SIMULATION
-scan-shift: $(RESULTS)/6_final.gds
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py $(RESULTS)/6_final.v $(WORK_HOME)/scan_shift
+scan-shift: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(WORK_HOME)/scan_shift
 
 # The same simulation on a copy of the netlist with chain 5 cut in the middle must miss there.
-scan-shift-fails: $(RESULTS)/6_final.gds
-	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py $(RESULTS)/6_final.v $(WORK_HOME)/scan_shift_cut \
+scan-shift-fails: $(ECO_RESULTS)/6_final.gds
+	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py $(ECO_RESULTS)/6_final.v $(WORK_HOME)/scan_shift_cut \
 	    --cut 5 > $(WORK_HOME)/scan_shift_cut.log
 	grep "^MISS   chain 5:" $(WORK_HOME)/scan_shift_cut.log
 
 # TOPMETAL2 KEEP-OUT
-check-topmetal2: $(RESULTS)/6_final.gds
+check-topmetal2: $(ECO_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/topmetal2_check.py $< --top $(DESIGN_NAME)
 
 # Two TopMetal2 lines 3 um apart, one 6 um wide, must miss TM2.bR.

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/frame_builder/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/frame_builder/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/frame_builder/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/frame_builder/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
