@@ -14,7 +14,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails sky130 sky130-check sky130-early signoff views clean
 
-all: eco sky130
+all: eco views sky130
 
 include scripts/checks.mk
 
@@ -35,7 +35,7 @@ function:
 	signoff run $(IHP) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # IHP FLOW
-synth floorplan place cts route final eco check-floorplan check-floorplan-fails:
+synth floorplan place cts route final eco views check-floorplan check-floorplan-fails:
 	$(FLOW) $@
 
 early: place

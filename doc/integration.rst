@@ -8,9 +8,17 @@ in the interface specification.
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/``: GDS, LEF, Liberty
-(slow, typical and fast), the final netlist, SPEF at the slow and fast corners and
-the SDC of each mode.
+``make views`` builds the hand-off views into ``build/views/`` from the routed layout
+after the ECO stage: GDS, LEF, Liberty (slow, typical and fast), the final netlist, the
+SPEF of the flow's extraction and the SDC of each mode.
+
+Each Liberty model is written in a session with only its corner loaded, in the
+functional mode, from that SPEF, with ideal clock sources: the block's own insertion
+delay is inside each arc. The SDC's driving cell is left out of the models, so that the
+chip's own drivers are timed once, at the top. The kit has one set of extraction rules
+for the flow, so the one SPEF serves every corner; sign-off extracts each corner on its
+own. Both SDC files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
+which sets each port budget against the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +34,7 @@ the SDC of each mode.
    * - Netlist
      - ``frame_builder.v``
    * - Parasitics
-     - ``frame_builder_<corner>.spef``
+     - ``frame_builder.spef``
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
 

@@ -13,7 +13,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final eco report-place report-cts check-floorplan check-floorplan-fails image \
+.PHONY: synth floorplan place cts route final eco views report-place report-cts check-floorplan check-floorplan-fails image \
     image-route check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails FORCE
 
@@ -33,6 +33,8 @@ CTS_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/,s
 ROUTE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
     $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 FINAL_INPUTS = $(FLOW_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc \
+    $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
 ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 
@@ -50,6 +52,7 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,CTS_INPUTS))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb,ROUTE_INPUTS))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,FINAL_INPUTS))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.gds,ECO_INPUTS))
+$(eval $(call stamp,views,$(ECO_RESULTS)/6_final.gds,VIEWS_INPUTS))
 
 # STAGES
 synth: $(RESULTS)/1_synth.odb
@@ -88,6 +91,21 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(ORFS_ECO) do-6_report do-gds
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and the SDC of
+# each mode, all from the ECO variant, under build/views.
+VIEWS = $(PROJECT_ROOT)/build/views
+views: $(VIEWS)/$(DESIGN_NAME).lef
+$(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef VIEWS_OUT=$(VIEWS) \
+	    $(OPENROAD) $(FLOW_DIR)/views.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	cp $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(VIEWS)/
 
 # REPORTS
 report-place: $(RESULTS)/3_place.odb

@@ -50,6 +50,7 @@ signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
 | `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`, which sign-off and the checks on the routed layout read |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
 | `make sky130` | The sky130 reference netlist |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
