@@ -31,23 +31,108 @@ proc eco_snapshot { block } {
   return [list $insts $nets]
 }
 
-proc eco_report { title } {
-  puts "ECO: $title"
-  report_check_types -max_slew -max_capacitance -violators
+# Pins of the given check (max_slew or max_capacitance) whose value is above (100 - margin)% of their
+# limit at either corner, from the report of every pin, worst first.
+proc eco_pins_over { check margin } {
+  set report [file join $::env(OBJECTS_DIR) eco_$check.rpt]
+  report_check_types -$check -max_count 1000000 -digits 4 > $report
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> pin limit value] } {
+      if { $value > $limit * (100 - $margin) / 100.0 } {
+        lappend pins [list $pin $value $limit]
+      }
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# The next larger drive of the same cell (sg13g2_buf_2 -> sg13g2_buf_4), or "" if there is none.
+proc eco_larger_master { master } {
+  if { ![regexp {^(.*)_([0-9]+)$} $master -> base drive] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { [regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] && $other > $drive
+           && ($best eq "" || $other < $best_drive) } {
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if { [string match $pattern $name] } {
+            set barred 1
+          }
+        }
+        if { !$barred } {
+          set best $name
+          set best_drive $other
+        }
+      }
+    }
+  }
+  return $best
 }
 
 # PARASITICS
 # The routed layout's extraction, for both corners.
 read_spef $::env(RESULTS_DIR)/5_eco_in.spef
-eco_report "violations on the routed layout before the ECO"
+puts "ECO: slew and capacitance on the routed layout before the ECO"
+report_check_types -max_slew -max_capacitance -violators -digits 4
 
 lassign [eco_snapshot $block] before_insts before_nets
 
 # REPAIR
-# Fillers make way for the cells that repair adds or widens. Repair keeps a margin over Liberty's limits,
-# since the flow's extraction reads up to 12% under sign-off's at the slow corner on long Metal5 nets.
+# Fillers make way for the cells that are widened, and global routing starts to track changed nets.
+# A pin over (100 - margin)% of its slew or capacitance limit has its net's driver sized up, one drive
+# step a round, while the parasitics of the unchanged wires stand. The margin covers the gap between
+# the flow's extraction and sign-off's at the slow corner (up to 12% on long nets). OpenROAD's
+# repair_design was not used here: on the extracted layout it estimates new wires from wire load
+# models, and left both SRAM data pins over their limit in a trial on the base variant.
 remove_fillers
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -start_incremental
+
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [dict create]
+  foreach check {max_slew max_capacitance} margin [list $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)] {
+    foreach item [eco_pins_over $check $margin] {
+      lassign $item name value limit
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        puts "ECO: $check at port $name ($value against $limit) is left to the chip"
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if { $driver eq "" } {
+        puts "ECO: $check at $name ($value against $limit): the net is driven by a port"
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] "$check at $name, $value against $limit"
+    }
+  }
+  set resized 0
+  dict for {name reason} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set larger [expr { [$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] ? [eco_larger_master $master] : "" }]
+    if { $larger eq "" } {
+      puts "ECO: round $round: $reason; no larger cell than $master for $name"
+      continue
+    }
+    puts "ECO: round $round: $reason; $name from $master to $larger"
+    replace_cell $name $larger
+    incr resized
+  }
+  if { $resized == 0 } {
+    break
+  }
+}
+puts "ECO: slew and capacitance after sizing, on the wires as routed"
+report_check_types -max_slew -max_capacitance -violators -digits 4
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked {}
@@ -98,8 +183,6 @@ foreach name $changed_insts {
 # ROUTING
 # Supplies of the new cells first, then the changed nets lose their wires and are routed again.
 global_connect
-source $::env(FLOW_DIR)/route_layers.tcl
-global_route -start_incremental
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
   if { $net ne "NULL" && [$net getWire] ne "NULL" } {
