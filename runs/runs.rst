@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is read with ideal clocks before
-the clock tree, setup at the slow corner and hold at the fast corner, both with 5%
-derates and the SDC's uncertainty. Area is the standard-cell area at placement.
+One row for each run that decided something. A placed run's timing is read with ideal
+clocks before the clock tree; a routed run's is sign-off's, on the extracted layout with
+its clock tree. Setup is read at the slow corner and hold at the fast corner, both with
+5% derates and the SDC's uncertainty. Area is the standard-cell area at the stage
+reached.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,13 @@ derates and the SDC's uncertainty. Area is the standard-cell area at placement.
      - 0 (router), 0 (KLayout)
      - 24,815
      - 570,268
+   * - `eco_base <eco_base.rst>`_
+     - 2bb9785
+     - ECO on the routed database, GDS, full sign-off run
+     - +0.623 / +4.870 (func / shift, slow)
+     - 0 / 0
+     - +0.059 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,815
+     - 570,280
