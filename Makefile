@@ -59,14 +59,20 @@ sky130-early: sky130
 # fails if one failed.
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails image-route
-OWN_CHECKS = checks check-reset-fails check-latency-fails check-l1-deadline-fails check-ports-fails \
-    check-ports-race memory-table-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS)
+OWN_CHECKS = check-reset check-latency check-l1-deadline check-ports check-reset-fails check-latency-fails \
+    check-l1-deadline-fails check-ports-fails check-ports-race check-floorplan check-floorplan-fails $(ROUTED_CHECKS)
+# The mapping table compares the synthesized netlists: the clock tree clones clock gates (133 in the final
+# IHP netlist for 107 in the RTL), so the final netlist's count is not the mapping's.
+MAPPING_CHECKS = memory-table memory-table-fails
 
 $(ROUTED_CHECKS): eco
 	$(FLOW) $@
 
 own-checks: eco sky130
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v
+	rc=0; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v || rc=1; \
+	$(MAKE) -k --no-print-directory $(MAPPING_CHECKS) CHECK_IHP_NETLIST=$(IHP_RESULTS)/1_2_yosys.v || rc=1; \
+	exit $$rc
 
 # The own checks run beside the sign-off command on four threads, with their log in build/own_checks.log.
 # Every verdict is printed, and the target fails if any of them failed.
