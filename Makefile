@@ -75,7 +75,8 @@ own-checks: eco sky130
 	exit $$rc
 
 # The own checks run beside the sign-off command on four threads, with their log in build/own_checks.log.
-# Every verdict is printed, and the target fails if any of them failed.
+# Their summary lines and make's line for any check that failed are printed, and the target fails if any
+# of them failed. The -fails runs print MISS lines of their own, which are expected there.
 signoff: eco sky130
 	rc=0; \
 	$(MAKE) --no-print-directory own-checks NUM_CORES=4 > build/own_checks.log 2>&1 & checks=$$!; \
@@ -84,7 +85,8 @@ signoff: eco sky130
 	    -j $(NUM_CORES) || rc=1; \
 	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(NUM_CORES) || rc=1; \
 	if wait $$checks; then echo "own checks: pass"; else echo "own checks: FAIL (build/own_checks.log)"; rc=1; fi; \
-	grep -E "^(MISS|PASS|FAIL)|Error" build/own_checks.log | tail -40; \
+	grep -E "^(CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|reset check|latency check|L1 deadline check|port comparison|memory table)|\*\*\*" \
+	    build/own_checks.log; \
 	exit $$rc
 
 clean:
