@@ -400,6 +400,17 @@ within 2.7 ns and skew within 0.6 ns over every sink of both clocks, SRAM clock 
 included. The axi_aclk tree is local to the south-east and is delayed at its root to
 the same mean insertion as clk. IHP's fanout limit of 8 binds the tree.
 
+ECO on the routed database
+--------------------------
+
+Placement repairs slew and capacitance on estimated wires, and a few nets that detailed
+routing takes around the SRAM rows come out longer. A scripted stage (``make eco``)
+therefore reads the routed layout's own extraction, sizes up the driver of every pin
+above 85% of its slew or capacitance limit, legalizes only the resized cells, and
+routes again only the nets that changed. It writes a flow variant of its own, which
+sign-off, the checks on the routed layout and the hand-off views read. The RTL and the
+earlier stages are not touched, so make rebuilds the same database under it.
+
 RTL freeze
 ----------
 

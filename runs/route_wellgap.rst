@@ -68,8 +68,8 @@ The verdict was SIGNOFF FAIL with 27 checks passed and three failed:
 - ``electrical``: one repair buffer, ``place7825`` (sg13g2_buf_1 at 747.8, 544.3 um),
   drives an 813 um net up the east region's west strip to ``_15919_``. Its load is
   415.7 fF against 300 fF, and the slew at ``_15919_/C1`` 2.7 ns against 2.507 ns.
-  Why the flow's repairs left it is not read yet. It stays in the pending list until an
-  ECO on the routed database fixes it.
+  Why the flow's repairs left it was read later, in run eco_base, whose ECO stage
+  fixed it. It stood in the pending list until then.
 - ``sdc``: the scan ports had a zero outside delay in functional mode, and the check
   wants a positive one on every timed port. Commit d0c9fda gives them a nominal 1 ns,
   and ``signoff run --only sdc`` passes with it on the same layout.

@@ -50,3 +50,13 @@ reached.
      - 0 (router), 0 (KLayout)
      - 24,815
      - 570,280
+   * - `make_signoff <make_signoff.rst>`_
+     - 61df03c, then 8a6f1e9
+     - Clean checkout to GDS and ECO; SIGNOFF PASS, own checks pass (second run)
+     - +0.623 / +4.870 (func / shift, slow)
+     - 0 / 0
+     - +0.059 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,815
+     - 570,280

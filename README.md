@@ -10,30 +10,32 @@ It is one flat hard block, `frame_builder`, on IHP SG13G2 at 100.571 MHz with ni
 SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`.
 
-<img src="runs/route_wellgap.png" width="420" alt="Routed layout of frame_builder">
+<img src="runs/route_release.png" width="420" alt="Routed layout of frame_builder">
 
-**Status: not signed off.** The IHP block is routed to GDS, and its full sign-off run
-(route_wellgap) passed 27 checks and failed three: one over-loaded repair buffer
-(`electrical`), the scan ports' functional budget (`sdc`, fixed since in the SDC) and the
-missing run record (`record`, written since). The open items stand in `signoff/pending`. The RTL is
-frozen at commit 3d8761e.
+**Status: `frame_builder` signed off.** `make signoff` from a clean checkout (run
+make_signoff, commit 8a6f1e9 on the build of 61df03c, both in `runs/make_signoff.rst`) gave
+SIGNOFF PASS for `frame_builder` with 30 checks passed, and every own check passed. The
+sky130 level is a reference netlist without a layout: it runs `--only design,bench,size`
+and `--early`, which both pass (SIGNOFF PARTIAL by scope). One row stays in
+`signoff/pending`: the locked planned size disagrees with the statement of work (see
+Open items). The RTL is frozen at commit 3d8761e.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.622 ns (func), +4.863 ns (shift) | route_wellgap, d0c9fda |
-| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | route_wellgap, d0c9fda |
-| Hold, fast corner | no negative slack | +0.066 ns | route_wellgap, d0c9fda |
-| Insertion delay | at most 2.7 ns | 2.094 ns worst, 2.013 ns mean (clk, slow) | route_wellgap, `make check-clock-tree` |
-| Skew | at most 0.6 ns | 0.321 ns over both clocks and the SRAMs (slow) | route_wellgap, `make check-clock-tree` |
+| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | make_signoff, 8a6f1e9 |
+| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | make_signoff, 8a6f1e9 |
+| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | make_signoff, 8a6f1e9 |
+| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | make_signoff, own clock tree check |
+| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | make_signoff, own clock tree check |
 | Starting utilization | 52% | 52.05% | place_base, 3d8761e |
-| Outline | 1.4:1 | 2,669.28 x 1,905.12 um (1.4011:1) | route_wellgap, d0c9fda |
-| Size | about 31,000 placed cells, nine SRAMs | 24,815 placed cells, nine SRAMs | route_wellgap, d0c9fda |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | route_wellgap, d0c9fda |
-| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | route_wellgap, d0c9fda |
-| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, 3d8761e |
-| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`, 3d8761e; `make check-l1-deadline`, 2958204 |
-| Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | `make check-latency`, 2958204 |
-| sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | `make check-ports` on route_wellgap, d0c9fda |
+| Outline | 1.4:1 | 2,669.28 x 1,905.12 um (1.4011:1) | make_signoff, 8a6f1e9 |
+| Size | about 31,000 placed cells, nine SRAMs | 24,815 placed cells, nine SRAMs | make_signoff, 8a6f1e9 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | make_signoff, 8a6f1e9 |
+| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | make_signoff, 8a6f1e9 |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, make_signoff |
+| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`; own L1 deadline check, make_signoff |
+| Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | own latency check, make_signoff |
+| sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | own port comparison, make_signoff |
 
 ## Using it
 
@@ -55,7 +57,7 @@ signed off.
 | `make sky130` | The sky130 reference netlist |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
-| `make signoff` | Every level from a clean checkout to GDS, the project's own checks, then `signoff run` on each |
+| `make signoff` | Every level from a clean checkout to GDS and the ECO, `signoff run` on each level, and the project's own checks with their runs on broken inputs (about an hour at 8 threads) |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -75,5 +77,6 @@ changes.
 
 ## Open items
 
-Open items with their figures stand in `signoff/pending`. The design is flat, so no
-hierarchy timing applies.
+`signoff/pending` holds one row, `planned_size`: the locked planned size (62,000 cells)
+is twice the statement of work's "about 31,000 standard cells as placed". The size check
+passes against either figure. The design is flat, so no hierarchy timing applies.
