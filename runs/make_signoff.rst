@@ -136,6 +136,15 @@ port-register skew 0.083 ns.
    * - sky130 reference
      - 13,327 logic cells; design, bench and size pass; ``--early`` passes
 
+Record
+------
+
+``runs/signoff.csv`` was then written from the second run's layout with ``signoff run
+signoff/frame_builder.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,record
+--record`` (setup +0.623 ns, hold +0.059 ns, 570,280 um2, 10.46 mW), in place of
+route_wellgap's figures, which the first and second runs' record check had accepted
+within its tolerance.
+
 What was not run
 ----------------
 

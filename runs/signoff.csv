@@ -1,16 +1,16 @@
 name,figure,value
 frame_builder,bench_l1_cycles,984
 frame_builder,bench_symbol_cycles,27404
-frame_builder,cell_area_um2,570268
+frame_builder,cell_area_um2,570280
 frame_builder,core_area_um2,4.90911e+06
 frame_builder,die_area_um2,5.0853e+06
 frame_builder,excepted_endpoints,10580
 frame_builder,exceptions,8
-frame_builder,hold_slack_ns,0.065806
+frame_builder,hold_slack_ns,0.058633
 frame_builder,max_delays_ns,9.943
 frame_builder,period_ns,9.943
-frame_builder,power_mw,10.4582
-frame_builder,setup_slack_ns,0.621574
+frame_builder,power_mw,10.4586
+frame_builder,setup_slack_ns,0.623467
 frame_builder,synth_cells,15957
 frame_builder,timed_endpoints,33186
-frame_builder,wire_length_um,1.91503e+06
+frame_builder,wire_length_um,1.91519e+06
