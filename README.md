@@ -12,13 +12,13 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 
 <img src="runs/route_release.png" width="420" alt="Routed layout of frame_builder">
 
-**Status: `frame_builder` signed off.** `make signoff` from a clean checkout (run
-make_signoff, commit 8a6f1e9 on the build of 61df03c, both in `runs/make_signoff.rst`) gave
-SIGNOFF PASS for `frame_builder` with 30 checks passed, and every own check passed. The
-sky130 level is a reference netlist without a layout: it runs `--only design,bench,size`
-and `--early`, which both pass (SIGNOFF PARTIAL by scope). One row stays in
-`signoff/pending`: the locked planned size disagrees with the statement of work (see
-Open items). The RTL is frozen at commit 3d8761e.
+**Status: the IHP block `frame_builder` passes sign-off.** `make signoff` from a clean
+checkout (run make_signoff, commit 8a6f1e9 on the build of 61df03c, both in
+`runs/make_signoff.rst`) gave SIGNOFF PASS for `frame_builder` with 30 checks passed, and
+every own check passed. The sky130 level is a reference netlist without a layout: it runs
+only `--only design,bench,size` and `--early`, which both pass (SIGNOFF PARTIAL), so the
+design is not yet signed off at every level. One row stays in `signoff/pending`: the
+locked planned size disagrees with the statement of work (see Open items). The RTL is frozen at commit 3d8761e.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
