@@ -68,11 +68,30 @@ frame over AXI4-Lite (south).
 
 The plan estimated about 19,000 logic cells and 4,800 flops, and 26,000 to 30,000
 placed cells once tie cells, buffer trees under IHP's fanout limit of 8, hold buffers
-and the clock tree were added. The first synthesis gave 14,950 logic cells and 5,276
-flops, and the first placement 19,968 cells before the clock tree (run place_base), so
-the block is smaller than planned. ``NUM_LANES`` (8 planned, 6 to 8 accepted) sizes
-the block and stays at 8, since fewer lanes only make it smaller, and nothing is added
-to reach a size.
+and the clock tree were added. The statement of work gives about 31,000 placed cells.
+The block is smaller than either. ``NUM_LANES`` (8 planned, 6 to 8 accepted) sizes it
+and stays at 8, the largest accepted, since fewer lanes only make it smaller, and no
+logic is added to reach a size.
+
+The corrected planned size is therefore the frozen netlist's, in run make_signoff
+(commit 8a6f1e9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+   * - Cells at synthesis
+     - 15,957 (14,950 logic cells, the rest buffers and ties)
+   * - Registers
+     - 5,276
+   * - Placed cells after routing
+     - 24,815 with the clock tree and hold buffers, fillers aside (sign-off's placement count)
+   * - SRAMs
+     - nine (eight 1024x32, one 256x32)
+
+The sign-off size check is a ceiling on synthesis, 1.5 times twice the freeze count
+(1.5 x 32,000 cells), and not the placed size.
 
 Mapper pipeline
 ---------------
@@ -346,9 +365,31 @@ Floorplan
 ---------
 
 The die is 1.4:1 wide, and the core is the die less a uniform 20 um margin, sized
-for 52% utilization of standard-cell and macro area at the floorplan. The macros
-take 8 x 0.2642 + 0.0963 = 2.21 mm2. The floorplan script computes the core from
-the synthesized cell area, so the outline follows the netlist until RTL freeze.
+for 52% utilization of standard-cell and macro area at the floorplan. The outline was
+derived once from the freeze netlist and is fixed from then on. The macros take
+8 x 0.2642 + 0.0963 = 2.2096 mm2, and the synthesized cells less ABC's buffers
+0.3453 mm2, so the core needs 2.5550 / 0.52 = 4.913 mm2. The margin rounds to whole
+sites across (42 x 0.48 = 20.16 um) and whole rows up and down (5 x 3.78 = 18.90 um).
+A 1.4:1 die then solves to a core of 2,628.96 x 1,867.32 um on the site and row grids:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0, 0
+     - 2,669.28, 1,905.12
+     - 5.085 mm2, 1.4011:1
+   * - Core
+     - 20.16, 18.90
+     - 2,649.12, 1,886.22
+     - 4.909 mm2, 52.05% utilization at the floorplan
+
+The flow takes these numbers as they stand (``DIE_AREA`` and ``CORE_AREA``), and the
+floorplan check holds the database to them.
 
 The lane SRAMs sit in two columns and four rows, flush with the core's west, north
 and south edges. Each pair of rows faces a shared horizontal channel where the lane

@@ -120,7 +120,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # The same check on a copy of the placed database with lane 4 turned from MX to R0 must miss, and so must
-# one on a copy with scan chain 14 cut at its first flop.
+# one on a copy with scan chain 14 cut at its first flop, and one with a die setting a site wider.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	ROTATE_DB_IN=$(RESULTS)/3_place.odb ROTATE_DB_OUT=$(RESULTS)/3_place_lane4_r0.odb \
 	    $(OPENROAD) $(FLOW_DIR)/rotate_lane_sram.tcl
@@ -132,6 +132,9 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	! CHECK_DB=$(RESULTS)/3_place_chain14_cut.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb \
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan_chain14_cut.log
 	grep "^MISS .*scan chain 14 " $(RESULTS)/check_floorplan_chain14_cut.log
+	! DIE_AREA="0 0 2669.760 1905.120" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan_die.log
+	grep "^MISS .*setting DIE_AREA" $(RESULTS)/check_floorplan_die.log
 
 # PICTURE
 image: $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_place.png

@@ -1,7 +1,7 @@
 # OUTLINE
-export START_UTILIZATION = 52
-export DIE_ASPECT_RATIO = 1.4
-export CORE_MARGIN = 20
+# Fixed at RTL freeze. The specification's Floorplan section derives it from the freeze netlist.
+export DIE_AREA = 0 0 2669.280 1905.120
+export CORE_AREA = 20.160 18.900 2649.120 1886.220
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

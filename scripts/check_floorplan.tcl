@@ -2,8 +2,10 @@
 # The flow's settings are read from the environment, as flow/Makefile exports them.
 
 # TARGETS
+set target_die {0 0 2669.280 1905.120}          ;# um, fixed at RTL freeze
+set target_core {20.160 18.900 2649.120 1886.220} ;# um, the die less 20 um on the site and row grids
 set target_utilization 52.0   ;# percent of the core: standard cells less buffers, and macros
-set utilization_tolerance 0.5 ;# percentage points, for rounding the core to whole sites and rows
+set utilization_tolerance 0.5 ;# percentage points
 set target_aspect 1.4         ;# die width over height
 set aspect_tolerance 0.005    ;# relative
 set target_margin 20.0        ;# um, rounded to the site grid across and the row grid up and down
@@ -84,13 +86,16 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # FLOW SETTINGS
-set value [setting START_UTILIZATION]
-check "setting START_UTILIZATION" [expr {[string is double -strict $value] && $value == $target_utilization}] \
-    "$value %"
-set value [setting DIE_ASPECT_RATIO]
-check "setting DIE_ASPECT_RATIO" [expr {[string is double -strict $value] && $value == $target_aspect}] $value
-set value [setting CORE_MARGIN]
-check "setting CORE_MARGIN" [expr {[string is double -strict $value] && $value == $target_margin}] "$value um"
+foreach {name target} [list DIE_AREA $target_die CORE_AREA $target_core] {
+    set value [setting $name]
+    set equal [expr {[llength $value] == 4}]
+    foreach number $value expected $target {
+        if {![string is double -strict $number] || abs($number - $expected) > 0.0005} {
+            set equal 0
+        }
+    }
+    check "setting $name" $equal $value
+}
 set value [setting MAX_ROUTING_LAYER]
 check "setting MAX_ROUTING_LAYER" [expr {$value eq $top_signal_layer}] $value
 set value [setting MIN_ROUTING_LAYER]
@@ -111,6 +116,19 @@ foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
 }
 
 # OUTLINE
+proc same_box {box target} {
+    set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    foreach number $found expected $target {
+        if {abs($number - $expected) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
+check "die" [same_box $die $target_die] [format "%.3f %.3f %.3f %.3f um" [um [$die xMin]] [um [$die yMin]] \
+    [um [$die xMax]] [um [$die yMax]]]
+check "core" [same_box $core $target_core] [format "%.3f %.3f %.3f %.3f um" [um [$core xMin]] \
+    [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 check "die aspect ratio" [near [expr {$die_width / $die_height}] $target_aspect \

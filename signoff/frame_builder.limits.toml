@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Ceiling on the synthesized cells: twice the count at RTL freeze (15,957).
+cells = 32000
 related_clocks = [["clk", "axi_aclk"]]
 
 [limits]
@@ -75,3 +76,15 @@ max = 27999
 [[goal]]
 figure = "bench_l1_cycles"
 max = 2000
+
+# Outline at RTL freeze: 1.4:1 at 52% starting utilization (2,669.28 x 1,905.12 um).
+[[goal]]
+figure = "die_area_um2"
+min = 5034000
+max = 5137000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.386
+max = 1.414

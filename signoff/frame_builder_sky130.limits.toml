@@ -1,6 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-cells = 50000
+# Ceiling on the synthesized cells: twice the count at RTL freeze.
+cells = 28000
 related_clocks = [["clk", "axi_aclk"]]
 
 [[timing.clock]]
