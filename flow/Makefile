@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts route final eco views report-place report-cts check-floorplan check-floorplan-fails image \
     image-route check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails FORCE
+    check-topmetal2-fails check-views check-views-fails FORCE
 
 # STAGE INPUTS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
@@ -33,7 +33,7 @@ CTS_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/,s
 ROUTE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
     $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 FINAL_INPUTS = $(FLOW_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc \
+VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
     $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
 ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
@@ -93,8 +93,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 	$(ORFS_ECO) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and the SDC of
-# each mode, all from the ECO variant, under build/views.
+# GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and an SDC for
+# each mode and corner, all from the ECO variant, under build/views. The SDCs are written by
+# flow/views.tcl with every port delay as a number, so constraints/ is not copied.
 VIEWS = $(PROJECT_ROOT)/build/views
 views: $(VIEWS)/$(DESIGN_NAME).lef
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
@@ -105,7 +106,26 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
-	cp $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(VIEWS)/
+
+# VIEWS CHECK
+# The views as the chip reads them: the LEF against the routed die and the pin edges, each Liberty
+# model and SDC in OpenSTA with the final netlist. It reads what make views last wrote.
+check-views:
+	CHECK_VIEWS=$(VIEWS) CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl
+
+# The same check on a copy whose LEF is 10 um wider, has cell_valid on TopMetal2 and a TopMetal1
+# obstruction over the supply pins, whose functional slow SDC sources a file and whose shift fast SDC
+# loads a port that the netlist lacks must miss each.
+VIEWS_BROKEN = $(PROJECT_ROOT)/build/views_broken
+check-views-fails:
+	bash $(PROJECT_ROOT)/scripts/break_views.sh $(VIEWS) $(VIEWS_BROKEN)
+	! CHECK_VIEWS=$(VIEWS_BROKEN) CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl > $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   LEF size is the die " $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   nothing on TopMetal2 .*pin cell_valid" $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   SDC func slow stand-alone .*source /opt/signoff/sdc.tcl" $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   SDC shift fast reads .*cell_spare" $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   supply pins free of obstructions " $(VIEWS_BROKEN)/check_views.log
 
 # REPORTS
 report-place: $(RESULTS)/3_place.odb

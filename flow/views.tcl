@@ -1,10 +1,13 @@
 # HAND-OFF VIEWS
 # Usage: VIEWS_DB=6_final.odb VIEWS_SPEF=6_final.spef VIEWS_OUT=dir openroad -no_init -exit flow/views.tcl
-# Writes the abstract LEF, and a Liberty timing model for each corner, each in a session of its own: with
-# several corners loaded, a model gets the slow corner's clock-to-output at the fast corner too.
-# The models are written in the functional mode, from the routed layout's extraction, with ideal
+# Writes the abstract LEF, then reads each corner and mode in a session of its own: with several corners
+# loaded, a model gets the slow corner's clock-to-output at the fast corner too, and OpenSTA can't take
+# back a mode's constraints to read the next one.
+# The Liberty models are written in the functional mode, from the routed layout's extraction, with ideal
 # clock sources (the block's insertion delay is inside each arc) and without the SDC's driving cell,
 # which would otherwise be counted into every arc.
+# The SDC of each mode and corner has every port delay as a plain number, from the budget and the mean
+# clock arrival at the block's registers at that corner, so it reads without the sign-off tool's sdc.tcl.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
@@ -15,6 +18,7 @@ set libraries {
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C.lib}
 }
 set srams {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set modes {func shift}
 
 foreach name {VIEWS_DB VIEWS_SPEF} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -26,24 +30,44 @@ file mkdir $::env(VIEWS_OUT)
 set design frame_builder
 
 # PARENT SESSION
-# The abstract, then one child session for each corner.
+# The abstract, then one child session for each corner and mode.
 if {![info exists ::env(VIEWS_CORNER)]} {
     read_db $::env(VIEWS_DB)
-    write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_OUT) $design.lef]
+    set lef [file join $::env(VIEWS_OUT) $design.lef]
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The only TopMetal1 shapes are the supply pins, so the obstruction that the abstract draws over the
+    # whole die on that layer is taken out. Otherwise it covers the pins where the chip's TopVia2 lands.
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set at [string first "\n  OBS\n" $text]
+    set obstructions [string range $text $at end]
+    if {$at < 0 || ![regsub {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $obstructions "\n" obstructions]} {
+        puts "MISS   no TopMetal1 obstruction found in $lef"
+        exit 1
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle "[string range $text 0 [expr {$at - 1}]]$obstructions"
+    close $handle
     foreach corner [dict keys $libraries] {
-        set ::env(VIEWS_CORNER) $corner
-        if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]} {
-            puts $output
-            puts "MISS   the $corner timing model was not written"
-            exit 1
+        foreach mode $modes {
+            set ::env(VIEWS_CORNER) $corner
+            set ::env(VIEWS_MODE) $mode
+            if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]} {
+                puts $output
+                puts "MISS   the $corner $mode views were not written"
+                exit 1
+            }
+            puts [join [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS) }] "\n"]
         }
-        puts [join [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS) }] "\n"]
     }
     exit 0
 }
 
 # CHILD SESSION
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 lassign [dict get $libraries $corner] cell_lib sram_suffix
 read_liberty [file join $platform lib $cell_lib]
 foreach sram $srams {
@@ -52,16 +76,111 @@ foreach sram $srams {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
-# The SDC's driving cell models the chip's drivers, which the chip's own timing puts at each port.
+# MODE CONSTRAINTS
+# The driving cells and port delays are held back while the SDC is read. The model is written without
+# the driving cells, and the port delays are set afterwards as numbers.
+set driving_cells {}
+set port_delays {}
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_driving_cell {args} {
+    lappend ::driving_cells $args
+}
+proc set_input_delay {args} {
+    lappend ::port_delays sdc_set_input_delay $args
+}
+proc set_output_delay {args} {
+    lappend ::port_delays sdc_set_output_delay $args
+}
 set ::clock_tree_built 1
-read_sdc [file join $project constraints func.sdc]
+read_sdc [file join $project constraints $mode.sdc]
 rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+rename set_input_delay {}
+rename set_output_delay {}
 
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-set lib [file join $::env(VIEWS_OUT) ${design}_$corner.lib]
-write_timing_model -library_name ${design}_$corner $lib
-puts "ok     $corner timing model $lib"
+# TIMING MODEL
+if {$mode eq "func"} {
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    set lib [file join $::env(VIEWS_OUT) ${design}_$corner.lib]
+    write_timing_model -library_name ${design}_$corner $lib
+
+    # The model gives the supplies as plain input pins, which a chip netlist does not connect. They
+    # become primary power and ground pins at the corner's voltage.
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n  nom_voltage *: *([0-9.]+);\n} $text -> voltage]} {
+        puts "MISS   no nom_voltage in $lib"
+        exit 1
+    }
+    regsub {\n  nom_voltage[^\n]*\n} $text "&  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+    foreach {net kind} {VDD primary_power VSS primary_ground} {
+        set pin "\n    pin(\"$net\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+        set at [string first $pin $text]
+        if {$at < 0} {
+            puts "MISS   no $net pin in $lib"
+            exit 1
+        }
+        set text [string replace $text $at [expr {$at + [string length $pin] - 1}] \
+            "\n    pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $kind;\n    \}\n"]
+    }
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
+    unset_clock_latency -source [all_clocks]
+    puts "ok     $corner timing model $lib"
+}
+
+# PORT MODEL
+foreach arguments $driving_cells {
+    sdc_set_driving_cell {*}$arguments
+}
+set means {}
+foreach clock [all_clocks] {
+    set mean [mean_clock_arrival $clock]
+    if {$mean <= 0} {
+        puts "MISS   $corner $mode: [get_name $clock] reaches no register through a built tree"
+        exit 1
+    }
+    dict set means [get_name $clock] $mean
+}
+puts "ok     $corner $mode mean clock arrival [join [lmap {clock mean} $means {format "%s %.4f ns" $clock $mean}] {, }]"
+
+# Each -reference_pin comes from at_mean_arrival, so the pin's latency is replaced by the mean of the
+# delay's clock. The latency of a reference pin moves an input's arrival later and an output's required
+# time later, so the mean is added to an input delay and taken off an output delay. The delay is the
+# first word that is neither an option nor an option's value.
+foreach {command arguments} $port_delays {
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at >= 0} {
+        set arguments [lreplace $arguments $at [expr {$at + 1}]]
+        set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+        if {![dict exists $means $clock]} {
+            puts "MISS   $corner $mode: a delay with a reference pin has no clock ($arguments)"
+            exit 1
+        }
+        set index 0
+        while {$index < [llength $arguments]} {
+            set word [lindex $arguments $index]
+            if {[string is double -strict $word]} {
+                break
+            }
+            incr index [expr {$word eq "-clock" ? 2 : 1}]
+        }
+        if {$index >= [llength $arguments]} {
+            puts "MISS   $corner $mode: no delay value in $arguments"
+            exit 1
+        }
+        set sign [expr {$command eq "sdc_set_input_delay" ? 1 : -1}]
+        lset arguments $index [expr {$word + $sign * [dict get $means $clock]}]
+    }
+    $command {*}$arguments
+}
+
+# The mode's set_propagated_clock is kept: the numbers count from the edge at the clock port, and the
+# netlist's own tree brings the latency to each register.
+set sdc [file join $::env(VIEWS_OUT) ${design}_${mode}_$corner.sdc]
+write_sdc -no_timestamp -digits 4 $sdc
+puts "ok     $corner $mode constraints $sdc"
