@@ -12,7 +12,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     WORK_HOME=$(CURDIR)/build/sky130 NUM_CORES=$(NUM_CORES)
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
-    check-floorplan-fails sky130 sky130-check sky130-early signoff views clean
+    check-floorplan-fails sky130 sky130-check sky130-early signoff release views clean
 
 all: eco views sky130
 
@@ -48,7 +48,7 @@ $(SKY130_RESULTS)/1_2_yosys.v: designs/frame_builder_sky130.json flow/sky130/con
 	$(SKY130_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 sky130-check: sky130
-	signoff run $(SKY130) --only lock,design,bench,size --out build/signoff/sky130_check -j $(SIGNOFF_CORES)
+	signoff run $(SKY130) --only $(SKY130_CHECKS) --out build/signoff/sky130_check -j $(SIGNOFF_CORES)
 
 sky130-early: sky130
 	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
@@ -60,12 +60,17 @@ sky130-early: sky130
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails image-route
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-ports check-reset-fails check-latency-fails \
-    check-l1-deadline-fails check-ports-fails check-ports-race check-floorplan check-floorplan-fails $(ROUTED_CHECKS)
+    check-l1-deadline-fails check-ports-fails check-ports-race check-floorplan check-floorplan-fails $(ROUTED_CHECKS) \
+    $(VIEW_CHECKS)
 # The mapping table compares the synthesized netlists: the clock tree clones clock gates (133 in the final
 # IHP netlist for 107 in the RTL), so the final netlist's count is not the mapping's.
 MAPPING_CHECKS = memory-table memory-table-fails
 
 $(ROUTED_CHECKS): eco
+	$(FLOW) $@
+
+# The views check reads what make views last wrote.
+check-views check-views-fails: views
 	$(FLOW) $@
 
 own-checks: eco sky130
@@ -74,20 +79,34 @@ own-checks: eco sky130
 	$(MAKE) -k --no-print-directory $(MAPPING_CHECKS) CHECK_IHP_NETLIST=$(IHP_RESULTS)/1_2_yosys.v || rc=1; \
 	exit $$rc
 
-# The own checks run beside the sign-off command on four threads, with their log in build/own_checks.log.
-# Their summary lines and make's line for any check that failed are printed, and the target fails if any
-# of them failed. The -fails runs print MISS lines of their own, which are expected there.
+# The sky130 reference is a netlist without a layout. It is judged by every check that reads the RTL, the
+# bench or a netlist, and by --early. The README lists the checks that need a layout.
+SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,rtl,structure,crossings,record
+
+# The own checks and the sky130 reference run beside the sign-off command on the IHP level, with their
+# logs in build/own_checks.log and build/sky130_signoff.log. The summary lines and make's line for any
+# check that failed are printed, and the target fails if any part failed. The -fails runs print MISS
+# lines of their own, which are expected there.
 signoff: eco sky130
 	rc=0; \
 	$(MAKE) --no-print-directory own-checks NUM_CORES=4 > build/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(IHP) -j $(NUM_CORES) || rc=1; \
-	signoff run $(SKY130) --only design,bench,size --out build/signoff/frame_builder_sky130_size \
-	    -j $(NUM_CORES) || rc=1; \
-	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(NUM_CORES) || rc=1; \
+	( status=0; \
+	  signoff run $(SKY130) --only $(SKY130_CHECKS) --out build/signoff/frame_builder_sky130 -j 3 || status=1; \
+	  signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j 3 || status=1; \
+	  exit $$status ) > build/sky130_signoff.log 2>&1 & sky130=$$!; \
+	signoff run $(IHP) $(SIGNOFF_RELEASE) -j $(NUM_CORES) || rc=1; \
+	wait $$sky130 || rc=1; \
+	grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) " build/sky130_signoff.log; \
 	if wait $$checks; then echo "own checks: pass"; else echo "own checks: FAIL (build/own_checks.log)"; rc=1; fi; \
-	grep -E "^(CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|reset check|latency check|L1 deadline check|port comparison|memory table)|\*\*\*" \
+	grep -E "^(CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table)|\*\*\*" \
 	    build/own_checks.log; \
 	exit $$rc
+
+# RELEASE
+# make signoff with the release bars on the IHP level, after the hand-off views are built, and with the
+# views check among the own checks.
+release: views
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release VIEW_CHECKS="check-views check-views-fails"
 
 clean:
 	rm -rf build/flow build/sky130 build/signoff build/ci

@@ -4,6 +4,7 @@ frame_builder,bench_symbol_cycles,27404
 frame_builder,cell_area_um2,570280
 frame_builder,core_area_um2,4.90911e+06
 frame_builder,die_area_um2,5.0853e+06
+frame_builder,die_aspect,1.40111
 frame_builder,excepted_endpoints,10580
 frame_builder,exceptions,8
 frame_builder,hold_slack_ns,0.058633
@@ -14,3 +15,6 @@ frame_builder,setup_slack_ns,0.623467
 frame_builder,synth_cells,15957
 frame_builder,timed_endpoints,33186
 frame_builder,wire_length_um,1.91519e+06
+frame_builder_sky130,bench_l1_cycles,984
+frame_builder_sky130,bench_symbol_cycles,27404
+frame_builder_sky130,synth_cells,13950

@@ -1,8 +1,11 @@
 include = "signoff/frame_builder_sky130.limits.toml"
 design = "designs/frame_builder_sky130.json"
 
+# The reference level is a netlist without a layout. Its database is the synthesized netlist linked to the
+# kit's libraries, which the netlist checks read.
 [files]
 synth = "build/sky130/results/sky130hd/frame_builder_sky130/base/1_2_yosys.v"
+odb = "build/sky130/results/sky130hd/frame_builder_sky130/base/1_synth.odb"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -25,3 +28,37 @@ name = "*"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own fb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive every register's reset directly, so that the tester controls them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr", "s_axi_araddr"]
+reason = "the registers are 32-bit words, so address bits 1 and 0 are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+# The IHP flow stitches the scan chains after global placement. The reference level is not placed, so its
+# scan inputs are unread and its scan outputs are tied off.
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the reference netlist has no scan chains, which are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the reference netlist has no scan chains, which are stitched after placement"
