@@ -9,16 +9,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views into ``build/views/`` from the routed layout
-after the ECO stage: GDS, LEF, Liberty (slow, typical and fast), the final netlist, the
-SPEF of the flow's extraction and the SDC of each mode.
-
-Each Liberty model is written in a session with only its corner loaded, in the
-functional mode, from that SPEF, with ideal clock sources: the block's own insertion
-delay is inside each arc. The SDC's driving cell is left out of the models, so that the
-chip's own drivers are timed once, at the top. The kit has one set of extraction rules
-for the flow, so the one SPEF serves every corner; sign-off extracts each corner on its
-own. Both SDC files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
-which sets each port budget against the mean clock arrival at the block's registers.
+after the ECO stage, and ``make check-views`` reads them back as the chip will.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +21,33 @@ which sets each port budget against the mean clock arrival at the block's regist
    * - Abstract
      - ``frame_builder.lef``
    * - Timing
-     - ``frame_builder_<corner>.lib``
+     - ``frame_builder_<corner>.lib`` for slow, typ and fast
    * - Netlist
      - ``frame_builder.v``
    * - Parasitics
      - ``frame_builder.spef``
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``frame_builder_<mode>_<corner>.sdc`` for func and shift at each corner
+
+The abstract obstructs Metal1 to Metal5 over the whole block. It has no obstruction on
+TopMetal1, whose only shapes are the supply pins, and nothing on TopMetal2.
+
+Each Liberty model is written in a session with only its corner loaded, in the
+functional mode, from that SPEF, with ideal clock sources: the block's own insertion
+delay is inside each arc. The SDC's driving cell is left out of the models, so that the
+chip's own drivers are timed once, at the top. VDD and VSS are primary power and ground
+pins at the corner's voltage. The kit has one set of extraction rules for the flow, so
+the one SPEF serves every corner. Sign-off extracts each corner on its own, with the
+capacitance scaled up at slow and down at fast.
+
+The hand-off SDCs stand alone. Every port budget of the specification counts from the
+mean clock arrival at the block's registers, not from the clock port. Each SDC therefore
+holds the budget moved by that corner's mean, measured on the SPEF above, as a plain
+number: an input delay is the budget plus the mean, and an output delay is the budget
+less the mean. For example, the lane inputs at slow read ``-max 5.9187`` and ``-min
+1.9187``. The clocks are propagated, so the netlist's own tree brings the latency to
+each register. The flow's own constraints in ``constraints/`` take the same means from
+the sign-off tool's ``sdc.tcl`` instead.
 
 Clocks and resets
 -----------------
@@ -84,16 +95,76 @@ OFDM builder
 Physical
 --------
 
-The block's supply pins are vertical TopMetal1 straps. The chip's TopMetal2 straps
-cross them and feed the block, and TopMetal2 is left free inside the block. The
-IR-drop budget of 2% per rail is the block's own share and counts from the points
-where TopMetal2 meets TopMetal1, so the chip's own drop down to those points comes
-on top. The block is signed off with horizontal TopMetal2 straps at a 200 um pitch
-for each net, VDD from 100 um above the core's bottom edge and VSS 100 um above each
-VDD strap. A chip grid with a coarser pitch must be checked again.
-``scripts/power_sources.tcl`` writes these feed points for sign-off. Signal pins are on Metal2 to Metal4 on the edges
+The block is 2,669.28 x 1,905.12 um. Signal pins are on Metal2 to Metal5 on the edges
 given in the specification: lanes west, cell stream east, L1 encoder north, and
 AXI4-Lite, clocks, resets and scan south.
 
-The clock tree of the block is balanced to its own mean insertion delay, which must
-stay within 2.7 ns to balance with the neighbours' trees.
+The block's supply pins are vertical TopMetal1 straps, 4 um wide at a 151.2 um pitch
+for each net (17 VDD, 18 VSS). TopMetal2 and TopVia2 belong to the chip, and nothing of
+the block is drawn on them, so the chip's TopMetal2 may cross the whole outline. Its
+straps must keep the kit's TopMetal2 spacing (5 um between lines wider than 5 um that
+run side by side for over 50 um) inside the outline too.
+
+The IR-drop budget of 2% per rail is the block's own share and counts from the points
+where TopMetal2 meets TopMetal1, so the chip's own drop down to those points comes on
+top. The block is signed off with horizontal TopMetal2 straps at a 200 um pitch for
+each net, VDD from 100 um above the core's bottom edge and VSS 100 um above each VDD
+strap, which gives 153 VDD and 162 VSS feed points. A chip grid with a coarser pitch
+must be checked again. ``scripts/power_sources.tcl`` writes these feed points for
+sign-off.
+
+Metal fill
+----------
+
+The block is delivered without metal fill. Its rows are closed with the kit's filler
+cells, but there is no fill on any metal or front-end layer, and the kit's density
+rules were not run on it. Sign-off runs the kit's DRC deck without them. The chip's
+fill must bring every density window over the block within the kit's limits. Two
+areas need attention:
+
+- The SRAMs' GDS has no fill shapes, and we have not measured their density. Their
+  abstracts obstruct Metal1 and Metal3 over the whole macro and Metal2 and Metal4 along
+  the internal wiring, so the chip's fill should treat the SRAM outlines as blocked on
+  Metal1 to Metal4 and check the density windows that cover them. Over the SRAMs,
+  Metal5 (between the block's 1 um straps) and TopMetal1 (between the supply straps)
+  can take fill.
+- The east region holds the shared logic as one dense cluster, and large parts of it
+  north and south of the cluster carry only filler cells and the power grid. There the
+  metal density is low and most of the chip's fill will go.
+
+Clock insertion
+---------------
+
+The block's clock trees are balanced to their own mean insertion delay, which the
+neighbours' trees must match. Sign-off measured these means at the block's registers
+(run signoff_freeze, each corner extracted on its own), and the hand-off SDCs are built
+on the second pair (the flow's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, sign-off
+     - ``axi_aclk``, sign-off
+     - ``clk``, hand-off SDC
+     - ``axi_aclk``, hand-off SDC
+   * - slow
+     - 1.969 ns
+     - 1.948 ns
+     - 1.919 ns
+     - 1.926 ns
+   * - typ
+     - 1.259 ns
+     - 1.240 ns
+     - 1.259 ns
+     - 1.240 ns
+   * - fast
+     - 0.856 ns
+     - 0.840 ns
+     - 0.879 ns
+     - 0.849 ns
+
+Over every register, clock gate and SRAM clock pin, the project's clock tree check on the same
+layout gives 1.773 to 2.093 ns for ``clk`` at slow (mean 2.014 ns) and 0.800 to 0.975 ns
+at fast (mean 0.923 ns), within the specification's 2.7 ns, with a skew of 0.320 ns at
+slow over both clocks. The typical corner was not read by that check.

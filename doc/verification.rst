@@ -197,11 +197,8 @@ Review findings
      - Not the bench. Floorplan checks, placement records and the port comparison.
 
 We checked that the bench fails on a broken design with eight one-line changes to a copy of
-the RTL. Every change failed at least one run. Sign-off's mutant check, run without
-``resets`` (see the known misses), caught 27 of 30 drawn mutants and all 20 in control logic.
-The survivors invert the clock of two clock-gate cells and drop the reset of the aux cell
-register, which no port shows while its valid is high. The runs reach 100% of the RTL's
-lines and 99.8% of its branches.
+the RTL. Every change failed at least one run. Sign-off's coverage and mutant figures are
+given under Coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +255,49 @@ Known misses
 Coverage and mutants
 --------------------
 
-``signoff run signoff/frame_builder.toml --only coverage,mutants`` on the ten runs gave 100% of
-lines and 99.8% of branches, and caught 27 of 30 mutants over all modules and 20 of 20 in
-control logic. The three survivors change nothing that a cycle-based simulation can see at
-the ports:
+``signoff run signoff/frame_builder.toml --only coverage,mutants`` on the ten runs gives 100% of
+lines and 99.8% of branches (420 of 421). With the default draw it catches 27 of 30 mutants
+over all modules and 20 of 20 in control logic. Three mutants survive. One of them (the aux
+cell register without its reset) is set aside by the scan-mode rule in some runs, when
+sign-off's analysis of it finishes in time, and the count is then 28 of 30. We ran all three
+in every run by hand, and every run passes.
 
-- the clock inverted at the clock gate of the auxiliary cell register, which then loads on
-  the falling edge the value that it would load on the next rising edge,
-- the auxiliary cell register without its reset, since it is always loaded with the first
-  cell of a frame before any auxiliary cell leaves,
-- the clock inverted at the write port of the L1 SRAM, which then writes half a cycle early,
-  while no read of that page can come before the page is complete.
+No port-level test can catch them, and we add none. In a zero-delay simulation every input of
+the aux cell register and of the L1 SRAM's write port comes from a flop on the rising edge of
+``clk``, so it holds from just after one rising edge to the next. A load on the falling edge
+therefore takes exactly the value that the next rising edge would take, half a cycle early. The
+ports can only see this when something samples the early value at that next rising edge, or
+when a core reset asserted in the half cycle cancels the correct load. The half-cycle timing
+path itself is not modelled. We measured the spacing below in all ten runs with a probe bound
+into a scratch copy of the bench, which is not part of the bench.
+
+- Clock inverted at the aux cell register's clock gate. The register loads in the cycle in
+  which a frame's first cell is at the cell mux (``mux_frame``). That cell is always an L1
+  cell, because a frame opens with a P2 symbol whose first ``L1_CELLS`` cells (at least 8)
+  are L1 cells. In that cycle the mutant takes the new ``AUX_CELL`` at the falling edge and
+  the RTL at the rising edge that ends it, and the mux does not select the register then. The
+  first aux cell reaches the mux at least 8 cycles later (70 in the bench), and the last aux
+  cell of the previous frame passed the mux before the load. Both versions therefore hold the
+  same value at every edge at which an aux cell is taken, although the value changes at up to
+  187 loads in a run.
+- Aux cell register without its reset. After a core reset the mapper issues nothing until a
+  frame starts, and that frame's first cell loads the register as above before any aux cell
+  reaches the mux. The value that the reset clears is never sent, and no run sent an aux cell
+  before the first load after a reset.
+- Clock inverted at the write port of the L1 SRAM. Enable, address and data of port A come
+  from the L1 builder's flops and from ``frame_count[0]``, so the mutant writes the same word
+  to the same address half a cycle early. The SRAM model returns a different word only when a
+  read of that address falls on the edge of the write, and no cycle has both a write and a
+  read. The builder and the stream use the same half, selected by ``frame_count[0]``, which
+  changes only at a frame start. ``page_complete`` rises at the edge that writes the CRC word,
+  the stream starts at the next edge and the first read is at the edge after, 2 cycles after
+  the last write. A page that has started streaming is never rebuilt, and the next build
+  starts at the frame start, which waits until the encoder has taken the page's last word,
+  after its last read. A rebuild can therefore never meet a stream, in either half. In the ten
+  runs the nearest read came 2 cycles after a write and the nearest write 38 cycles after a
+  read. A core reset asserted in the half cycle leaves one word written in the mutant that the
+  RTL never writes, but after the reset the page of frame 0 is built in full before it is
+  streamed, and a stream reads only the words that its own build wrote.
 
 An earlier version of the SRAM wrappers' capture check fired at the first clock edge from a
 random start, before any reset had acted, and failed ``resets``. The check now waits for the

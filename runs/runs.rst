@@ -60,3 +60,13 @@ reached.
      - 0 (router), 0 (KLayout)
      - 24,815
      - 570,280
+   * - `signoff_freeze <signoff_freeze.rst>`_
+     - bd5daf9
+     - Whole sign-off under the freeze limits, on the make_signoff database; SIGNOFF PASS
+     - +0.623 / +4.870 (func / shift, slow)
+     - 0 / 0
+     - +0.059 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,815
+     - 570,280

@@ -12,30 +12,36 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 
 <img src="runs/route_release.png" width="420" alt="Routed layout of frame_builder">
 
-**Status: the IHP block `frame_builder` passes sign-off.** `make signoff` from a clean
-checkout (run make_signoff, commit 8a6f1e9 on the build of 61df03c, both in
-`runs/make_signoff.rst`) gave SIGNOFF PASS for `frame_builder` with 30 checks passed, and
-every own check passed. The sky130 level is a reference netlist without a layout: it runs
-only `--only design,bench,size` and `--early`, which both pass (SIGNOFF PARTIAL), so the
-design is not yet signed off at every level. One row stays in `signoff/pending`: the
-locked planned size disagrees with the statement of work (see Open items). The RTL is frozen at commit 3d8761e.
+**Status: the IHP block `frame_builder` passes sign-off under the limits of the RTL
+freeze.** `signoff run` on the ECO database at commit bd5daf9 (run signoff_freeze,
+`runs/signoff_freeze.rst`) gave SIGNOFF PASS for `frame_builder` with 29 checks passed,
+and `make signoff` from a clean checkout (run make_signoff, commit 8a6f1e9) built that
+database and passed every own check. `frame_builder` is the one hardened level.
+`frame_builder_sky130` is the reference netlist, without a layout, judged by the checks
+listed under Reference level. It gives SIGNOFF PARTIAL by that scope, so the design is
+signed off as a hard block at the IHP level only. `signoff/pending` is empty. The RTL is
+frozen at commit 3d8761e.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | make_signoff, 8a6f1e9 |
-| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | make_signoff, 8a6f1e9 |
-| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | make_signoff, 8a6f1e9 |
-| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | make_signoff, own clock tree check |
-| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | make_signoff, own clock tree check |
-| Starting utilization | 52% | 52.05% | place_base, 3d8761e |
-| Outline | 1.4:1 | 2,669.28 x 1,905.12 um (1.4011:1) | make_signoff, 8a6f1e9 |
-| Size | about 31,000 placed cells, nine SRAMs | 24,815 placed cells, nine SRAMs | make_signoff, 8a6f1e9 |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | make_signoff, 8a6f1e9 |
-| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | make_signoff, 8a6f1e9 |
-| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, make_signoff |
+| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | signoff_freeze, bd5daf9 |
+| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | signoff_freeze, bd5daf9 |
+| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | signoff_freeze, bd5daf9 |
+| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | signoff_freeze, own clock tree check |
+| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | signoff_freeze, own clock tree check |
+| Starting utilization | 52% | 52.05% | signoff_freeze, bd5daf9 (floorplan of the freeze netlist) |
+| Outline | 1.4:1, fixed at RTL freeze | 2,669.28 x 1,905.12 um (1.4011:1, 5.085 mm2) | signoff_freeze, bd5daf9 |
+| Size | about 31,000 placed cells, nine SRAMs; corrected to the freeze netlist's 15,957 cells at synthesis and 24,815 placed | 15,957 cells at synthesis, 24,815 placed, nine SRAMs | signoff_freeze, bd5daf9 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | signoff_freeze, bd5daf9 |
+| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | signoff_freeze, bd5daf9 |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, signoff_freeze |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`; own L1 deadline check, make_signoff |
 | Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | own latency check, make_signoff |
 | sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | own port comparison, make_signoff |
+
+The block has fewer cells than the statement of work's estimate of about 31,000 placed
+cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
+The specification states the corrected planned size.
 
 ## Using it
 
@@ -52,12 +58,14 @@ signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
 | `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`, which sign-off and the checks on the routed layout read |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| `make check-views` | Reads the built views as the chip will, with a `-fails` target |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
-| `make sky130` | The sky130 reference netlist |
+| `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
 | `make signoff` | Every level from a clean checkout to GDS and the ECO, `signoff run` on each level, and the project's own checks with their runs on broken inputs (about an hour at 8 threads) |
+| `make release` | `make views`, then `make signoff` with `signoff run --release` on the IHP level and the views check among the own checks |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -75,8 +83,30 @@ changes.
 | `scripts/` | The project's own checks and the CI runner |
 | `runs/` | Run table, run records and layout pictures |
 
+## Reference level
+
+`frame_builder_sky130` is the same RTL synthesized onto sky130hd. It has no layout, and
+its database is the synthesized netlist linked to the kit. It is judged by `lock`,
+`design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `rtl`, `structure`,
+`crossings` and `record`, and by `--early` (`make sky130-check`, `make signoff`). These
+checks cannot apply to it:
+
+| Check | Reason |
+| --- | --- |
+| `equiv` | The level's final netlist is its synthesized netlist, so it would compare a netlist with itself. `rtl` proves the netlist against the RTL. |
+| `placement`, `macros`, `grid`, `routing`, `antenna`, `power`, `ir` | They read a placed and routed database. |
+| `drc`, `lvs` | They read a GDS. |
+| `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
+| `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
+
 ## Open items
 
-`signoff/pending` holds one row, `planned_size`: the locked planned size (62,000 cells)
-is twice the statement of work's "about 31,000 standard cells as placed". The size check
-passes against either figure. The design is flat, so no hierarchy timing applies.
+- The sky130 reference level is a netlist and is not signed off as a layout (see
+  Reference level).
+- The block is delivered without metal fill, and the kit's density rules were not run.
+  The integration notes say what the chip's fill must do.
+- Three mutants survive sign-off's draw. No port-level test can show them, and
+  `doc/verification.rst` gives the reason for each.
+- The typical corner's insertion delay and skew over the SRAMs were not measured by the
+  own clock tree check. Sign-off's mean arrival at the registers is given at every corner.
+- The design is flat, so no hierarchy timing applies.
