@@ -12,7 +12,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     WORK_HOME=$(CURDIR)/build/sky130 NUM_CORES=$(NUM_CORES)
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
-    check-floorplan-fails sky130 sky130-check sky130-early signoff release views clean
+    check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff release views clean
 
 all: eco views sky130
 
