@@ -82,7 +82,7 @@ second reading of the plan later added the cases P1 to P4.
      - S
      - Read data is valid only in the cycle after its read, every reader captures it
        then, and an assertion in the wrapper checks it.
-     - Wrapper assertion in every bench run, and the port comparison (not yet run)
+     - Wrapper assertion in every bench run, and the port comparison (run make_release)
    * - R9
      - Only type-2 PLPs had a divide, so a type-1 PLP over two T2-frames was counted
        twice its cells.
@@ -93,7 +93,7 @@ second reading of the plan later added the cases P1 to P4.
      - Channel taps 961 um apart on one trunk differ by 0.35 to 0.43 ns.
      - S
      - Trunk to mid-height, equal branches, nearer taps padded.
-     - Skew and insertion script on the routed layout (not yet built)
+     - Clock tree check on the routed layout (run make_release)
    * - R11
      - Synchronous reset assertion kept RVALID and BVALID high into reset.
      - M
@@ -104,35 +104,36 @@ second reading of the plan later added the cases P1 to P4.
        exceed five cycles.
      - M
      - Decide only while FIFO occupancy plus cells in flight is at most 4.
-     - Latency check in simulation (not yet written)
+     - Latency check on the bench's runs (run make_release)
    * - R13
      - South pin count was 143, not 144.
      - M
      - Corrected.
-     - Floorplan check in CI
+     - Floorplan check (CI and run make_release)
    * - R14
      - Tie cells (about 258 per 1024x32 macro) and buffer trees were left out of the
        cell estimate.
      - M
      - Estimate recounted, ``NUM_LANES`` stays 8, size taken from the first
        placement.
-     - Cell counts in the run table
+     - Sign-off's size check and the placed cell count (run make_release)
    * - R15
      - Die and core cannot both be 1.4:1.
      - M
      - The die is 1.4:1 and the core is the die less a 20 um margin.
-     - Floorplan check in CI
+     - Floorplan check (CI and run make_release)
    * - R16
      - SRAM read margin overstated.
      - M
      - Restated (1.0 to 1.2 ns after the scan flop's setup).
-     - Placed timing of the macro read paths
+     - Sign-off's slack check on the routed layout, SRAM read paths included (run
+       make_release)
    * - R17
      - A zero-delay netlist simulation can race the OpenRAM model's inputs against
        the flops that drive them, shifting the sky130 stream by a cycle.
      - M
      - The port comparison must be free of that race.
-     - Port comparison (not yet run)
+     - Port comparison and its race run, ``check-ports-race`` (run make_release)
    * - P1
      - Pages streamed as early as possible: page 11 leaves at the start of frame 10,
        so a commit during frame 10 can only reach frame 12.
@@ -161,4 +162,5 @@ second reading of the plan later added the cases P1 to P4.
        cells corrupt later frames.
      - M
      - The integration notes require the neighbours to be reset with ``rst_n``.
-     - Documentation only
+     - Bench runs ``test=resets`` and ``test=reviews_a``, whose neighbour models are
+       reset with ``rst_n`` and whose later frames are all checked

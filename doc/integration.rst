@@ -47,7 +47,15 @@ number: an input delay is the budget plus the mean, and an output delay is the b
 less the mean. For example, the lane inputs at slow read ``-max 5.9187`` and ``-min
 1.9187``. The clocks are propagated, so the netlist's own tree brings the latency to
 each register. The flow's own constraints in ``constraints/`` take the same means from
-the sign-off tool's ``sdc.tcl`` instead.
+the sign-off tool's ``sdc.tcl`` instead, and carry the written reasons for the case
+analysis and the reset exceptions, which ``write_sdc`` leaves out.
+
+Timed against each other on the routed layout, the two forms give the same worst setup
+and hold slack in both modes at slow and fast, but for the functional setup at fast
+(+3.268 against +3.224 ns, an L1 input path). Port paths move by up to 0.096 ns at slow
+and 0.044 ns at fast, inputs gaining and outputs losing, because OpenSTA takes the
+reference pin's late arrival for both. The smallest output slack at slow, on the cell
+stream, is about 3.5 ns, so no result changes.
 
 Clocks and resets
 -----------------
@@ -137,7 +145,7 @@ Clock insertion
 
 The block's clock trees are balanced to their own mean insertion delay, which the
 neighbours' trees must match. Sign-off measured these means at the block's registers
-(run signoff_freeze, each corner extracted on its own), and the hand-off SDCs are built
+(run make_release, each corner extracted on its own), and the hand-off SDCs are built
 on the second pair (the flow's SPEF):
 
 .. list-table::

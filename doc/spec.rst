@@ -73,8 +73,8 @@ The block is smaller than either. ``NUM_LANES`` (8 planned, 6 to 8 accepted) siz
 and stays at 8, the largest accepted, since fewer lanes only make it smaller, and no
 logic is added to reach a size.
 
-The corrected planned size is therefore the frozen netlist's, in run make_signoff
-(commit 8a6f1e9):
+The corrected planned size is therefore the frozen netlist's, in run make_release
+(commit 22d6113):
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,14 @@ reached.
      - 0 (router), 0 (KLayout)
      - 24,815
      - 570,280
+   * - `make_release <make_release.rst>`_
+     - 22d6113
+     - Release 1.0: clean checkout to GDS, ECO and views; SIGNOFF PASS with --release, own
+       checks and views check pass
+     - +0.623 / +4.870 (func / shift, slow)
+     - 0 / 0
+     - +0.059 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,815
+     - 570,280

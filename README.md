@@ -12,32 +12,30 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 
 <img src="runs/route_release.png" width="420" alt="Routed layout of frame_builder">
 
-**Status: the IHP block `frame_builder` passes sign-off under the limits of the RTL
-freeze.** `signoff run` on the ECO database at commit bd5daf9 (run signoff_freeze,
-`runs/signoff_freeze.rst`) gave SIGNOFF PASS for `frame_builder` with 29 checks passed,
-and `make signoff` from a clean checkout (run make_signoff, commit 8a6f1e9) built that
-database and passed every own check. `frame_builder` is the one hardened level.
-`frame_builder_sky130` is the reference netlist, without a layout, judged by the checks
-listed under Reference level. It gives SIGNOFF PARTIAL by that scope, so the design is
-signed off as a hard block at the IHP level only. `signoff/pending` is empty. The RTL is
-frozen at commit 3d8761e.
+**Release 1.0, from commit 22d6113.** `make release` from a clean checkout (run
+make_release, `runs/make_release.rst`) gave SIGNOFF PASS for `frame_builder` under
+`signoff run --release`, and every own check and the views check passed.
+`frame_builder` is the one hardened level. `frame_builder_sky130` is the reference
+netlist, without a layout, judged by the checks listed under Reference level. It gives
+SIGNOFF PARTIAL by that scope, so the design is signed off as a hard block at the IHP
+level only. `signoff/pending` is empty. The RTL is frozen at commit 3d8761e.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | signoff_freeze, bd5daf9 |
-| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | signoff_freeze, bd5daf9 |
-| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | signoff_freeze, bd5daf9 |
-| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | signoff_freeze, own clock tree check |
-| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | signoff_freeze, own clock tree check |
-| Starting utilization | 52% | 52.05% | signoff_freeze, bd5daf9 (floorplan of the freeze netlist) |
-| Outline | 1.4:1, fixed at RTL freeze | 2,669.28 x 1,905.12 um (1.4011:1, 5.085 mm2) | signoff_freeze, bd5daf9 |
-| Size | about 31,000 placed cells, nine SRAMs; corrected to the freeze netlist's 15,957 cells at synthesis and 24,815 placed | 15,957 cells at synthesis, 24,815 placed, nine SRAMs | signoff_freeze, bd5daf9 |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | signoff_freeze, bd5daf9 |
-| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | signoff_freeze, bd5daf9 |
-| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, signoff_freeze |
-| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`; own L1 deadline check, make_signoff |
-| Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | own latency check, make_signoff |
-| sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | own port comparison, make_signoff |
+| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | make_release, 22d6113 |
+| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | make_release, 22d6113 |
+| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | make_release, 22d6113 |
+| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | make_release, own clock tree check |
+| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | make_release, own clock tree check |
+| Starting utilization | 52% | 52.05% | make_release, 22d6113 |
+| Outline | 1.4:1, fixed at RTL freeze | 2,669.28 x 1,905.12 um (1.4011:1, 5.085 mm2) | make_release, 22d6113 |
+| Size | about 31,000 placed cells, nine SRAMs; corrected to the freeze netlist's 15,957 cells at synthesis and 24,815 placed | 15,957 cells at synthesis, 24,815 placed, nine SRAMs | make_release, 22d6113 |
+| DRC, LVS | clean, no waiver | 0 markers (590 main rules at release; all 862 rules in run signoff_freeze on the same database), LVS clean | make_release, 22d6113 |
+| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | make_release, 22d6113 |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, make_release |
+| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`; own L1 deadline check, make_release |
+| Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | own latency check, make_release |
+| sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | own port comparison, make_release |
 
 The block has fewer cells than the statement of work's estimate of about 31,000 placed
 cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
@@ -99,14 +97,26 @@ checks cannot apply to it:
 | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
 | `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
 
+## Closed at release
+
+- Every target in the table above is met on the IHP block, with SIGNOFF PASS under
+  `--release` and `signoff/pending` empty.
+- The outline is fixed at the freeze numbers, and the planned size is corrected to the
+  freeze netlist's.
+- The hand-off views stand alone and pass the views check: GDS, LEF, Liberty at three
+  corners, netlist, SPEF and an SDC for each mode and corner.
+- The sky130 and IHP netlists give the same output streams cycle for cycle.
+
 ## Open items
 
 - The sky130 reference level is a netlist and is not signed off as a layout (see
   Reference level).
 - The block is delivered without metal fill, and the kit's density rules were not run.
   The integration notes say what the chip's fill must do.
-- Three mutants survive sign-off's draw. No port-level test can show them, and
-  `doc/verification.rst` gives the reason for each.
+- Mutants 6 and 14 survive sign-off's draw, and mutant 7 survives in runs where its
+  analysis does not finish in time to set it aside (it was set aside in run
+  make_release). No port-level test can show them, and `doc/verification.rst` gives the
+  reason for each.
 - The typical corner's insertion delay and skew over the SRAMs were not measured by the
   own clock tree check. Sign-off's mean arrival at the registers is given at every corner.
 - The design is flat, so no hierarchy timing applies.
