@@ -248,8 +248,9 @@ and ignore writes. ``WSTRB`` selects the bytes written in shadow registers.
    * - 0x000
      - ID
      - RO
-     - 0x46420108
-     - [31:16] 0x4642, [15:8] version 1, [7:0] ``NUM_LANES``
+     - 0x46420208
+     - [31:16] 0x4642, [15:8] version (2 from release 1.1, 1 in release 1.0),
+       [7:0] ``NUM_LANES``
    * - 0x004
      - COMMIT
      - WO
@@ -274,7 +275,7 @@ and ignore writes. ``WSTRB`` selects the bytes written in shadow registers.
      - ERRORS
      - RO
      - 0
-     - [0] UNDERFLOW, [1] L1_SYNC
+     - [0] UNDERFLOW, [1] L1_SYNC, [15:8] UNDERFLOW_LANE (new in release 1.1)
    * - 0x040
      - FRAME_P2
      - RW
@@ -367,6 +368,21 @@ when the mapper, after the first cell of a symbol, waits for a lane that is empt
 while the output has room. L1_SYNC is set when
 the last L1 cell of a frame, by the count ``N_P2 * L1_CELLS``, does not carry
 ``l1_rx_last``, or an earlier one does.
+
+UNDERFLOW_LANE bit ``8 + n`` is set in the cycle in which UNDERFLOW is set for a
+wait on lane ``n``. The mapper waits for one lane at a time, so UNDERFLOW is always
+the OR of the UNDERFLOW_LANE bits set since the last accepted commit or core reset.
+Firmware uses the bits to find the PLP whose source ran dry. Bits ``[15:8]`` are new
+in release 1.1 and read 0 in release 1.0, whose ID reads version 1.
+
+Every ERRORS flag follows the same rule when it is set in the cycle in which the
+frame arithmetic accepts a commit: the accept clears the flags set before that
+cycle, and the flag set in that cycle stays set. A core reset clears all flags, and
+ERRORS reads 0 while CORE_RESET is high.
+
+A read of ERRORS returns the flags as they stand before the ``clk`` edge that ends
+the read's address transfer (``s_axi_arvalid`` and ``s_axi_arready`` both high). A
+set or an accept in the cycle that ends at that edge is seen by the next read.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -692,7 +708,13 @@ Resources that requests can meet on
    * - Lane FIFO full
      - ``lane_ready`` stays low. No cell is dropped.
    * - Lane FIFO empty inside a symbol
-     - The mapper waits for the cell. ``ERRORS.UNDERFLOW`` is set.
+     - The mapper waits for the cell. ``ERRORS.UNDERFLOW`` and the lane's bit of
+       ``ERRORS.UNDERFLOW_LANE`` are set.
+   * - ERRORS flag set and commit accepted in one cycle
+     - The flag set in that cycle stays set, and the flags set before it are
+       cleared.
+   * - ERRORS read in the cycle of a set or an accept
+     - The read returns the flags from before that cycle's closing ``clk`` edge.
    * - SRAM write and read of one address
      - Cannot happen. A lane reads an entry only from the cycle after its write.
    * - Page build and page stream
