@@ -12,11 +12,13 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     WORK_HOME=$(CURDIR)/build/sky130 NUM_CORES=$(NUM_CORES)
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
-    check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff release views clean
+    check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff release views views-1.0 \
+    function-eco1 sky130-eco1-check clean
 
-all: eco views sky130
+all: eco eco1 views sky130 eco1-sky130
 
 include scripts/checks.mk
+include eco/eco1/eco1.mk
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -34,9 +36,21 @@ bench:
 function:
 	signoff run $(IHP) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
+# Release 1.1's bench, coverage and mutants on the patched sources.
+function-eco1: eco1-tree
+	signoff run $(ECO1_LEVEL) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1 \
+	    -j $(SIGNOFF_CORES)
+
 # IHP FLOW
-synth floorplan place cts route final eco views check-floorplan check-floorplan-fails:
+synth floorplan place cts route final eco check-floorplan check-floorplan-fails:
 	$(FLOW) $@
+
+# The hand-off views are release 1.1's, from the ECO database (eco/eco1/eco1.mk). Release 1.0's are
+# written by the flow's own target into build/views_1.0.
+views: views-eco1
+
+views-1.0:
+	$(FLOW) views VIEWS=$(CURDIR)/build/views_1.0
 
 early: place
 	signoff run $(IHP) --early $(IHP_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
@@ -52,6 +66,9 @@ sky130-check: sky130
 
 sky130-early: sky130
 	signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+
+sky130-eco1-check: eco1-sky130
+	signoff run $(SKY130_ECO1) --only $(SKY130_CHECKS) --out build/signoff/sky130_eco1_check -j $(SIGNOFF_CORES)
 
 # SIGN-OFF
 # The project's own checks cover what signoff does not measure, on the routed layout after the ECO where
@@ -69,13 +86,21 @@ MAPPING_CHECKS = memory-table memory-table-fails
 $(ROUTED_CHECKS): eco
 	$(FLOW) $@
 
-# The views check reads what make views last wrote.
-check-views check-views-fails: views
-	$(FLOW) $@
+# The views check reads what make views last wrote, against the ECO database.
+check-views: views
+	$(MAKE) --no-print-directory check-views-eco1
 
-own-checks: eco sky130
+check-views-fails: views
+	$(MAKE) --no-print-directory check-views-eco1-fails
+
+# Release 1.1's own checks: the RTL checks on the patched sources, the port comparison of its netlists, and
+# the routed-layout checks on the ECO database.
+ECO1_OWN_CHECKS = check-reset-eco1 check-latency-eco1 check-l1-deadline-eco1 check-ports-eco1 check-ports-eco1-fails \
+    memory-table-eco1 check-clock-tree-eco1 scan-shift-eco1 check-topmetal2-eco1 image-eco1
+
+own-checks: eco sky130 eco1 eco1-sky130
 	rc=0; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v || rc=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(ECO1_OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v || rc=1; \
 	$(MAKE) -k --no-print-directory $(MAPPING_CHECKS) CHECK_IHP_NETLIST=$(IHP_RESULTS)/1_2_yosys.v || rc=1; \
 	exit $$rc
 
@@ -83,30 +108,45 @@ own-checks: eco sky130
 # bench or a netlist, and by --early. The README lists the checks that need a layout.
 SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,rtl,structure,crossings,record
 
-# The own checks and the sky130 reference run beside the sign-off command on the IHP level, with their
-# logs in build/own_checks.log and build/sky130_signoff.log. The summary lines and make's line for any
-# check that failed are printed, and the target fails if any part failed. The -fails runs print MISS
-# lines of their own, which are expected there.
-signoff: eco sky130
+# Release 1.0's level and release 1.1's ECO level are signed off side by side, and beside them run the own
+# checks and the reference level of release 1.1 (the sky130 netlist of the patched RTL, at its stated
+# scope and --early). Logs: build/own_checks.log, build/sky130_signoff.log and build/eco1_signoff.log.
+# The summary gives each verdict, the own checks' result lines and make's line for any check that
+# failed. The runs on broken inputs print their lines behind "caught on a broken input:", since a miss
+# is what they must give. The target fails if any part failed.
+LEVEL_CORES ?= 6
+SKY130_ECO1 = signoff/frame_builder_sky130_eco1.toml
+ECO1_LEVEL = signoff/frame_builder_eco1.toml
+# The default draw of mutants has none in release 1.1's new logic, and this one has.
+ECO1_MUTANT_SEED = 3
+OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table
+
+signoff: eco sky130 eco1 eco1-sky130
 	rc=0; \
-	$(MAKE) --no-print-directory own-checks NUM_CORES=4 > build/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory own-checks NUM_CORES=3 > build/own_checks.log 2>&1 & checks=$$!; \
 	( status=0; \
-	  signoff run $(SKY130) --only $(SKY130_CHECKS) --out build/signoff/frame_builder_sky130 -j 3 || status=1; \
-	  signoff run $(SKY130) --early $(SKY130_RESULTS)/1_2_yosys.v -j 3 || status=1; \
+	  signoff run $(SKY130_ECO1) --only $(SKY130_CHECKS) --out build/signoff/frame_builder_sky130_eco1 -j 2 || status=1; \
+	  signoff run $(SKY130_ECO1) --early $(ECO1_SKY130_RESULTS)/1_2_yosys.v -j 2 || status=1; \
 	  exit $$status ) > build/sky130_signoff.log 2>&1 & sky130=$$!; \
-	signoff run $(IHP) $(SIGNOFF_RELEASE) -j $(NUM_CORES) || rc=1; \
+	( status=0; \
+	  signoff run $(ECO1_LEVEL) $(SIGNOFF_RELEASE) -j $(LEVEL_CORES) || status=1; \
+	  signoff run $(ECO1_LEVEL) --only lock,design,bench,mutants --seed $(ECO1_MUTANT_SEED) \
+	      --out build/signoff/frame_builder_eco1_seed -j 2 || status=1; \
+	  exit $$status ) > build/eco1_signoff.log 2>&1 & eco1=$$!; \
+	signoff run $(IHP) $(SIGNOFF_RELEASE) -j $(LEVEL_CORES) || rc=1; \
+	wait $$eco1 || rc=1; \
+	grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) " build/eco1_signoff.log; \
 	wait $$sky130 || rc=1; \
 	grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) " build/sky130_signoff.log; \
 	if wait $$checks; then echo "own checks: pass"; else echo "own checks: FAIL (build/own_checks.log)"; rc=1; fi; \
-	grep -E "^(CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table)|\*\*\*" \
-	    build/own_checks.log; \
+	grep -E "^($(OWN_RESULTS))|^caught on a broken input: ($(OWN_RESULTS))|\*\*\*" build/own_checks.log; \
 	exit $$rc
 
 # RELEASE
-# make signoff with the release bars on the IHP level, after the hand-off views are built, and with the
-# views check among the own checks.
+# make signoff with the release bars on both IHP levels, after the hand-off views of release 1.1 are
+# built, and with the views check among the own checks.
 release: views
-	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release VIEW_CHECKS="check-views check-views-fails"
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release VIEW_CHECKS="check-views-eco1 check-views-eco1-fails"
 
 clean:
 	rm -rf build/flow build/sky130 build/signoff build/ci

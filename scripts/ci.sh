@@ -24,6 +24,14 @@ job_function() {
     signoff run signoff/frame_builder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 }
 
+# Release 1.1: the patched bench, its coverage and mutants, on the patched copy of the sources. The
+# second draw is the one with a mutant in the new logic.
+job_eco1() {
+    make --no-print-directory eco1-tree &&
+    signoff run signoff/frame_builder_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j 3 &&
+    signoff run signoff/frame_builder_eco1.toml --only lock,design,bench,mutants --seed 3 --out build/signoff/ci_eco1_seed -j 3
+}
+
 job_flow() {
     make --no-print-directory place NUM_CORES=8 &&
     make --no-print-directory check-floorplan NUM_CORES=8 &&
@@ -45,7 +53,7 @@ job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function flow sky130 checks"
+JOBS="model function eco1 flow sky130 checks"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/monitor_check.sh latency|l1 WORK_DIR [RTL_DIR]
-# Files in RTL_DIR replace the RTL files of the same name.
+# Files in RTL_DIR replace the RTL files of the same name. BENCH_DESIGN, if set, names the design file
+# whose bench runs are taken instead of those in design.json.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -73,7 +74,11 @@ esac
 
 bad=0
 index=0
-read_design 'print("\n".join(d["bench"]["plusargs"]))' > "$work/plusargs.txt" || fail "design.json has no bench runs"
+runs_from=${BENCH_DESIGN:-design.json}
+[ -f "$runs_from" ] || fail "$runs_from is missing"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$runs_from" \
+    > "$work/plusargs.txt" || fail "$runs_from has no bench runs"
+[ "$runs_from" = design.json ] || echo "  bench runs from $runs_from"
 while read -r arguments; do
     index=$((index + 1))
     log=$work/runs/$index.log

@@ -2,6 +2,8 @@
 # usage: scripts/port_compare.sh WORK_DIR SKY130_NETLIST IHP_NETLIST [late-openram]
 # late-openram makes the OpenRAM model copy its pins 1 ps after the edge, which is the race of R17,
 # and runs one short comparison with the bench on sky130.
+# PORT_RUNS, if set, replaces the bench runs, with a comma between runs (for example
+# PORT_RUNS="+test=workload,+test=random +seed=1").
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +40,13 @@ done
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
     fail "design.json has no clock period"
 runs=("+test=workload" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+if [ -n "${PORT_RUNS:-}" ]; then
+    IFS=, read -r -a runs <<< "$PORT_RUNS"
+fi
+[ "${#runs[@]}" -gt 0 ] || fail "PORT_RUNS names no run"
+for arguments in "${runs[@]}"; do
+    [[ "$arguments" =~ (^|\ )\+test=[a-z0-9_]+(\ |$) ]] || fail "run '$arguments' names no +test"
+done
 duts="sky130 ihp"
 if [ "$variant" = late-openram ]; then
     runs=("+test=random +seed=1")
@@ -139,6 +148,17 @@ for dut in $duts; do
             echo "MISS bench on $dut, $arguments: bench ended with '${verdict:-nothing}' (see $name.log)"
             bad=1
         fi
+
+        # A test that the bench does not have ends in BENCH FAIL, and the name on the run line must be
+        # the one asked for.
+        test_name=$(echo "$arguments" | sed -E 's/(^|.* )\+test=([a-z0-9_]+).*/\2/')
+        if grep -q "unknown test $test_name\$" "$name.log"; then
+            echo "MISS the bench has no test $test_name"
+            bad=1
+        elif ! grep -q "^run $test_name: " "$name.log"; then
+            echo "MISS bench on $dut, $arguments: no line 'run $test_name:' (see $name.log)"
+            bad=1
+        fi
         monitors=$(grep -c -E '^RACE (openram|ihp) ' "$name.log" || true)
         read -r accesses mismatches < <(awk '/^RACE (openram|ihp) / {a += $(NF-2); m += $NF} END {print a + 0, m + 0}' "$name.log")
         [ "$monitors" -eq 26 ] || { echo "MISS $monitors race monitors reported, expected 26 (see $name.log)"; bad=1; }
@@ -152,16 +172,21 @@ for dut in $duts; do
 
         cycles=$(wc -l < "$name.$dut.trace")
         cells=$(awk '$2 == 1 && $3 == 1 {n++} END {print n + 0}' "$name.$dut.trace")
+
+        # AXI transfers counted on the rising edges of awready and arready
+        read -r writes reads < <(awk '{w = substr($12, 1, 1); r = $15}
+            w == 1 && last_w != 1 {writes++} r == 1 && last_r != 1 {reads++} {last_w = w; last_r = r}
+            END {print writes + 0, reads + 0}' "$name.$dut.trace")
         echo "  bench on $dut, $shadow in lockstep, $arguments: $(grep '^run ' "$name.log" | tail -n 1 | sed 's/^run [^:]*: //'), $accesses memory accesses checked for R17, $mismatches taken after the edge"
         if cmp -s "$name.$dut.trace" "$name.$shadow.trace"; then
-            echo "    traces equal: $cycles cycles, $cells cells taken"
+            echo "    traces equal: $cycles cycles, $cells cells taken, $writes AXI writes and $reads reads"
             total_cycles=$((total_cycles + cycles))
             total_cells=$((total_cells + cells))
         else
             line=$( (cmp "$name.$dut.trace" "$name.$shadow.trace" 2>&1 || true) | sed -n -E 's/.* line ([0-9]+).*/\1/p')
             echo "MISS traces differ from line ${line:-?} of $cycles"
             if [ -n "$line" ]; then
-                echo "    cycle valid ready data first,last,frame kind lane_ready tx_valid tx_data tx_last rx_ready"
+                echo "    cycle valid ready data first,last,frame kind lane_ready tx_valid tx_data tx_last rx_ready awready,wready bvalid bresp arready rvalid rresp rdata"
                 printf '    %-7s %s\n' "$dut:" "$(sed -n "${line}p" "$name.$dut.trace")" \
                     "$shadow:" "$(sed -n "${line}p" "$name.$shadow.trace")"
             fi

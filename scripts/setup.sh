@@ -2,7 +2,7 @@
 # Installs what the checks need from Debian and stops on any tool that this machine lacks.
 set -euo pipefail
 
-debian_packages="make coreutils tcl"
+debian_packages="make coreutils tcl patch"
 missing=""
 for package in $debian_packages; do
     if ! dpkg -s "$package" > /dev/null 2>&1; then
