@@ -164,3 +164,21 @@ second reading of the plan later added the cases P1 to P4.
      - The integration notes require the neighbours to be reset with ``rst_n``.
      - Bench runs ``test=resets`` and ``test=reviews_a``, whose neighbour models are
        reset with ``rst_n`` and whose later frames are all checked
+   * - E1
+     - Release 1.1 adds per-lane underflow flags by a functional ECO on the routed
+       layout. Hazards: a lane flag set in the cycle of an accepted commit could follow
+       another rule than UNDERFLOW, a flag could rise without UNDERFLOW or stay after a
+       core reset, and the ECO layout could differ from the patched RTL, clock a new
+       register from a loaded or far branch, leave it out of the scan chains or move a
+       cell of release 1.0.
+     - S
+     - The flags share UNDERFLOW's set condition and its accept and reset rule, and the
+       specification states the rule and the read in that cycle. The ECO copies only the
+       cones that ``cec`` does not prove unchanged, locks every old cell, and clocks and
+       stitches each new register at the nearest leaf and chain.
+     - Bench run ``test=underflow_lanes`` (each lane, two lanes, accept sweep across the
+       accept cycle, core reset with a first-cycle read) and the UNDERFLOW-is-the-OR check
+       in the random runs; sign-off of ``frame_builder_eco1`` (``equiv``, ``gatesim``,
+       ``frozen``, goals); the port comparison on ``underflow_lanes``; the scan shift and
+       clock tree checks on the ECO layout
+

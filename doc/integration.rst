@@ -5,11 +5,29 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.1
+----------------------
+
+Release 1.1 is a functional ECO on the layout of release 1.0. For the chip:
+
+* ``ERRORS[15:8]`` holds one sticky underflow flag a lane, and ID reads version 2
+  (``0x46420208``), so firmware can tell the two releases apart. The interface
+  specification gives the rules.
+* Ports, pins, pin order, outline, supply straps and SRAM places are unchanged, and no
+  cell of release 1.0 moved. The LEF has the same size, pins and obstructions.
+* 224 cells were added near the AXI registers and the mapper, and 110 were removed. The
+  GDS, netlist, SPEF, Liberty models and SDCs must all be replaced together, since the
+  timing arcs and the mean clock arrival moved by a few picoseconds (figures in the run
+  record ``runs/make_release_1v1.rst``).
+* The 16 new registers are scan flops in existing chains, which now hold 256 to 355 flops.
+  The chip's scan patterns must be generated from the new netlist.
+
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/`` from the routed layout
-after the ECO stage, and ``make check-views`` reads them back as the chip will.
+``make views`` builds the hand-off views of release 1.1 into ``build/views/`` from the
+ECO layout, and ``make check-views`` reads them back as the chip will. ``make views-1.0``
+writes those of release 1.0 into ``build/views_1.0/``.
 
 .. list-table::
    :header-rows: 1

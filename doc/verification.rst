@@ -303,3 +303,96 @@ An earlier version of the SRAM wrappers' capture check fired at the first clock 
 random start, before any reset had acted, and failed ``resets``. The check now waits for the
 first reset.
 
+Release 1.1
+-----------
+
+The bench of release 1.1 is ``eco/eco1/tb.patch`` on the bench above, written from the
+interface specification's register section. It expects ID version 2 wherever the bench
+reads ID, checks in every random run that ``ERRORS[31:16]`` and ``ERRORS[7:2]`` read 0 and
+that UNDERFLOW equals the OR of ``ERRORS[15:8]``, expects ``0x401`` for the lane 2 underflow
+of ``registers``, and checks that the workload ends with ERRORS at 0. The model has no
+register file and is unchanged. The run ``+test=underflow_lanes`` (0.9 s) uses the
+configuration of eight type-2 PLPs and gives each lane a budget of cells, so that it runs
+empty at a chosen cell of a chosen frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - How ``underflow_lanes`` tests it
+   * - One lane starved in mid-frame
+     - Each of the eight lanes in turn, even lanes in the P2 symbol and odd lanes in a data
+       symbol. ERRORS must read exactly ``0x1`` plus the lane's bit, and stay so after the
+       lane is refilled. The bench also checks that the output stopped inside a symbol.
+   * - Two lanes in different symbols
+     - Lane 0 in the P2 symbol and lane 7 in data symbol 1 give ``0x8101``. A refused
+       commit leaves it.
+   * - Accepted commit
+     - Clears the flags of each single-lane case.
+   * - Set in the accept cycle
+     - Lane 5 stays empty through a COMMIT, so the mapper sets its flag in every cycle, and
+       is refilled a chosen number of cycles after the COMMIT handshake. Each point starts
+       from a core reset on the same clock phase, so the accept falls on the same cycle
+       every time. A search finds the offset where the outcome changes (533 cycles clears,
+       534 keeps on the patched RTL), and offsets -3 to +3 around it are run. At one of them
+       the last set falls exactly in the accept cycle. ERRORS must read 0 or ``0x2001`` at
+       every offset (lane 3's older flag cleared, the lane bit equal to UNDERFLOW), and the
+       outcome must change exactly once.
+   * - Core reset in mid-traffic
+     - A minimum-length core reset while lane cells flow, and another while the mapper
+       waits on an empty lane. A read offered in the first cycle after ``rst_n`` rises must
+       return 0, and so must a read once CORE_RESET is low.
+   * - No flag outside the rule
+     - A lane that runs empty before the first cell of a symbol, one emptied at a frame
+       start and refilled during the frame's L1 cells, and a sweep that stops the output
+       sink so that the mapper reaches an empty lane as the output fills. No flag may rise
+       where UNDERFLOW would not, and the lane bit must equal UNDERFLOW at every point.
+   * - ID
+     - Version 2 at the start and the end of the run.
+
+We broke a scratch copy of the patched RTL in thirteen ways and ran the bench on each. The
+bench caught ten of them with the tests as first written, and the last three tests of the
+table were then added for the three it missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken RTL
+     - Result
+   * - Accept clears a lane flag set in the accept cycle
+     - Caught by the accept sweep
+   * - Lane flags not sticky, lanes 3 and 4 swapped, lanes 0 and 1 swapped
+     - Caught
+   * - Version left at 1
+     - Caught by seven runs
+   * - Lane 5's flag not cleared by the core reset
+     - Caught
+   * - Lane flags cleared one cycle after the accept, or set one cycle after UNDERFLOW
+     - Caught by the accept sweep
+   * - A set in the accept cycle keeps the older flags
+     - Caught
+   * - Lane flags set before the first cell of a symbol, during the L1 cells, or while the
+       output has no room
+     - Missed at first, caught by the added tests
+   * - UNDERFLOW and the lane flags both cleared by an accept in the set cycle
+     - Not caught (listed below)
+
+Known misses of release 1.1:
+
+- The bench cannot see the accept cycle, so it checks that the lane flags follow UNDERFLOW
+  across it, not the rule itself. A change that gave UNDERFLOW and the lane flags the same
+  wrong rule would look exactly like an accept one cycle later. UNDERFLOW's own logic is
+  unchanged from release 1.0, and the ECO layout is proved equal to the patched RTL.
+- A read of ERRORS in the cycle of a set or an accept is not tested on its own. The read
+  returns the register's value before the edge, as for every core register.
+
+``signoff run signoff/frame_builder_eco1.toml --only coverage,mutants`` on the eleven runs
+gives 100% of lines and 99.8% of branches. The default draw catches 27 of 30 mutants over all
+modules and 20 of 20 in control logic, and none of them falls in the new logic. The draw
+with ``--seed 3`` has one there (``!l1_phase`` stuck at 1 in ``waiting_in_symbol``), which
+``underflow_lanes`` catches. That draw catches 30 of 30 over all modules (one more set aside)
+and 18 of 20 in control logic. Its two survivors are in release 1.0's logic, a constant bit of
+``claimable == 4'd1`` in ``fb_l1_rx`` and ``write_fire`` inverted in a shadow word's clock-gate
+enable. They were not analysed further and have no new test. ``make signoff`` and CI run both
+draws.
+
