@@ -580,7 +580,10 @@ Timing of the stream
   Inside a symbol, one cell is offered in every cycle while ``cell_ready`` is high,
   the lanes hold the cells that are due and the L1 return keeps up. A gap inside a
   symbol is only caused by an empty lane (which also sets ``ERRORS.UNDERFLOW``), a
-  slow L1 return, or ``cell_ready`` low. Gaps between symbols are allowed. With
+  slow L1 return, or ``cell_ready`` low. The L1 return keeps up when each coded cell
+  is taken no later than the edge after the one before it, so two coded cells of a
+  symbol leave no further apart than they came in, or on consecutive cycles. Gaps
+  between symbols are allowed. With
   ``cell_ready`` high from the mapper's decision onward, every cell is on
   ``cell_data`` within 5 ``clk`` cycles of that decision, also after a stall.
 

@@ -390,9 +390,21 @@ Known misses of release 1.1:
 gives 100% of lines and 99.8% of branches. The default draw catches 27 of 30 mutants over all
 modules and 20 of 20 in control logic, and none of them falls in the new logic. The draw
 with ``--seed 3`` has one there (``!l1_phase`` stuck at 1 in ``waiting_in_symbol``), which
-``underflow_lanes`` catches. That draw catches 30 of 30 over all modules (one more set aside)
-and 18 of 20 in control logic. Its two survivors are in release 1.0's logic, a constant bit of
-``claimable == 4'd1`` in ``fb_l1_rx`` and ``write_fire`` inverted in a shadow word's clock-gate
-enable. They were not analysed further and have no new test. ``make signoff`` and CI run both
-draws.
+``underflow_lanes`` catches. ``make signoff`` and CI run both draws.
 
+That draw first left two survivors in release 1.0's logic, and the bench of release 1.1
+gained a test for each. With them it catches 30 of 30 over all modules and 20 of 20 in
+control logic.
+
+- ``claimable == 4'd1`` with bit 0 inverted, in ``fb_l1_rx``'s ``holds_two``. The mutant
+  answers "no cell left" when the one stored cell is popped in the cycle in which the next
+  coded cell is taken, so the mapper decides the next L1 cell one cycle late and a gap
+  opens inside the P2 symbol. The bench now records when each coded cell is taken and
+  fails when two coded cells of a symbol leave further apart than they came in (and more
+  than a cycle apart) while ``cell_ready`` was high. ``reviews_b`` drives the encoder at
+  half rate for two frames after R4 to reach the case. The check does not see the mutant
+  where the earlier cell came two or more cycles before the later one.
+- ``write_fire`` inverted in a shadow word's clock-gate enable. The word then loads
+  whatever is on the write data bus in every cycle in which its address is on AWADDR and
+  no write is taken. ``registers`` now drives each shadow address with the inverse of its
+  contents and both valids low for three cycles, and reads all 26 words back.

@@ -17,7 +17,16 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
  
    // L1 encoder, page side
    int          tx_ready_percent;
-@@ -216,6 +218,7 @@
+@@ -208,6 +210,8 @@
+   int          rx_delivered [HISTORY];         // coded cells taken for each frame
+   int          l1_fault;                       // 1 marks the last cell early, 2 omits the mark
+   int          rx_first_edge;
++  longint      rx_taken_cycle [32];            // cycle of each coded cell taken, by its count
++  int          rx_taken;                       // coded cells taken since the core reset
+   bit          preload_pending;
+   logic [31:0] preload_crc;
+ 
+@@ -216,6 +220,7 @@
    int          sink_percent;
    int          sink_gap;
    int          sink_gap_left;
@@ -25,7 +34,18 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
  
    // Scoreboard
    bit          sb_in_frame;
-@@ -563,7 +566,8 @@
+@@ -241,6 +246,10 @@
+   logic [27:0] lane_expect [LANES];
+   longint      sym_first_cycle;
+   bit          sb_gap_seen;
++  int          l1_out;                         // coded cells sent since the core reset
++  longint      l1_out_cycle;                   // the last one's output and transfer cycles
++  longint      l1_out_taken;
++  int          ready_run;                      // edges in a row with cell_ready high
+   int          frames_started;                 // seen at the output since the core reset
+   int          frames_done;
+   int          frames_total;
+@@ -563,7 +572,8 @@
            last_progress = cycle;
          end
          if (!(lane_valid[i] && !lane_ready[i])) begin
@@ -35,7 +55,22 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
            lane_cell[32*i +: 32] <= {4'(i), lane_next[i]};
          end
        end
-@@ -761,7 +765,7 @@
+@@ -730,10 +740,14 @@
+       rx_head = 0;
+       rx_tail = 0;
+       rx_index = 0;
++      rx_taken = 0;
++      l1_out = 0;
+     end else begin
+       if (l1_rx_valid && l1_rx_ready) begin
+         last_progress = cycle;
+         if (rx_first_edge < 0) rx_first_edge = core_edges + 1;
++        rx_taken_cycle[rx_taken % 32] = cycle;
++        rx_taken = rx_taken + 1;
+         if (rx_head == rx_tail) begin
+           fail("bench offered a coded L1 cell with an empty return queue");
+         end else begin
+@@ -761,7 +775,7 @@
    always @(posedge clk) begin
      if (cell_valid && cell_ready && cell_last) sink_gap_left = sink_gap;
      case (sink_mode)
@@ -44,7 +79,49 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
        1: cell_ready <= chance(sink_percent);
        default: begin
          if (sink_gap_left > 0) begin
-@@ -1749,6 +1753,43 @@
+@@ -878,6 +892,25 @@
+                      page, page_first_cycle[page % HISTORY], sb_frame));
+   endtask
+ 
++  // A coded cell taken in the cycle after the one before it keeps up with the stream. With
++  // cell_ready high since the earlier cell was decided, two coded cells of a symbol therefore
++  // leave no further apart than they came in, and a pair taken back to back leaves back to back.
++  task automatic check_l1_pace();
++    longint taken;
++    if (l1_out >= rx_taken) begin
++      fail($sformatf("frame %0d symbol %0d: coded L1 cell %0d sent before it was taken", sb_frame, sb_sym, sb_pos));
++      return;
++    end
++    taken = rx_taken_cycle[l1_out % 32];
++    l1_out = l1_out + 1;
++    if (sb_pos > 0 && ready_run > cycle - l1_out_cycle + 5
++        && cycle - l1_out_cycle > 1 && cycle - l1_out_cycle > taken - l1_out_taken)
++      fail($sformatf("frame %0d symbol %0d: coded L1 cell %0d left %0d cycles after the one before, but came in %0d cycles after it",
++                     sb_frame, sb_sym, sb_pos, cycle - l1_out_cycle, taken - l1_out_taken));
++    l1_out_cycle = cycle;
++    l1_out_taken = taken;
++  endtask
++
+   task automatic check_cell();
+     int expect_kind;
+     logic [31:0] expect_data;
+@@ -907,6 +940,7 @@
+       expect_kind = KIND_L1;
+       expect_data = l1_coded_cell(sb_crc, sb_l1);
+       sb_l1 = sb_l1 + 1;
++      check_l1_pace();
+     end else begin
+       if (seg_left == 0) segment_next();
+       case (seg_phase)
+@@ -989,6 +1023,7 @@
+   endtask
+ 
+   always @(posedge clk) begin
++    ready_run = cell_ready ? ready_run + 1 : 0;
+     if (!rst_n) begin
+       if (checks_on && (sb_in_frame || frames_started > 0 || pages_started > 0 || candidate_count > 0))
+         scoreboard_reset();
+@@ -1749,6 +1784,43 @@
      end
    endtask
  
@@ -88,7 +165,7 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
    // TESTS
  `include "fb_tb_tests.svh"
  
-@@ -1779,6 +1820,7 @@
+@@ -1779,6 +1851,7 @@
      l1_fault = 0;
      rx_first_edge = -1;
      sink_gap_left = 0;
@@ -96,7 +173,7 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
      sink_gap = 0;
      sink_percent = 100;
      core_reset_assert_cycle = 0;
-@@ -1814,6 +1856,7 @@
+@@ -1814,10 +1887,16 @@
      for (int i = 0; i < LANES; i++) begin
        lane_next[i] = '0;
        lane_first_edge[i] = -1;
@@ -104,7 +181,16 @@ diff -u a/tb/fb_tb.sv b/tb/fb_tb.sv
      end
      rx_head = 0;
      rx_tail = 0;
-@@ -1853,6 +1896,7 @@
+     rx_index = 0;
++    rx_taken = 0;
++    l1_out = 0;
++    l1_out_cycle = 0;
++    l1_out_taken = 0;
++    ready_run = 0;
+     page_length = 0;
+     scoreboard_reset();
+     clear_axi_model();
+@@ -1853,6 +1932,7 @@
        "reviews_a": test_reviews_a();
        "reviews_b": test_reviews_b();
        "registers": test_registers();
@@ -169,7 +255,24 @@ diff -u a/tb/fb_tb_tests.svh b/tb/fb_tb_tests.svh
      write_reg(shadow_addr(8), rec_reg(a, 8), 4'hF, EXPECT_OKAY);
      shadow_rec = a;
      while (cycle < core_reset_assert_cycle + 300) read_reg(ADDR_STATUS, value);
-@@ -623,7 +626,7 @@
+@@ -531,6 +534,16 @@
+     wait_until_frames(2, 40000);
+     check_errors(32'h0);
+ 
++    // The same with the encoder offering half of the time
++    // The return buffer runs empty, and coded cells then come in alone or in pairs, which
++    // must leave the block as they came.
++    gap_check = 0;
++    rx_stall = 50;
++    wait_frames(2, 60000);
++    rx_stall = 0;
++    gap_check = 1;
++    check_errors(32'h0);
++
+     // R9 and R7: interleaving frames over 1, 2 and 3 T2-frames, encoder ready at random
+     tx_ready_percent = 30;
+     commit_config(find_record(SET_INTERLEAVING, 0), 40000);
+@@ -623,7 +636,7 @@
      reset_all();
  
      // Reset values and read-only registers
@@ -178,7 +281,7 @@ diff -u a/tb/fb_tb_tests.svh b/tb/fb_tb_tests.svh
      read_expect(ADDR_COMMIT, 32'h0);
      read_expect(ADDR_STATUS, 32'h0);
      read_expect(ADDR_COMMIT_FRAME, 32'h0);
-@@ -641,7 +644,7 @@
+@@ -641,7 +654,7 @@
      write_reg(ADDR_COMMIT_FRAME, 32'hFFFFFFFF, 4'hF, EXPECT_SLVERR);
      write_reg(ADDR_FRAME_COUNT, 32'hFFFFFFFF, 4'hF, EXPECT_SLVERR);
      write_reg(ADDR_ERRORS, 32'hFFFFFFFF, 4'hF, EXPECT_SLVERR);
@@ -187,7 +290,24 @@ diff -u a/tb/fb_tb_tests.svh b/tb/fb_tb_tests.svh
      read_expect(ADDR_STATUS, 32'h0);
  
      // Byte strobes, field masks and the ignored address bits
-@@ -718,7 +721,7 @@
+@@ -655,6 +668,16 @@
+     end
+     check_shadow();
+ 
++    // Address and data on the write channel with both valid signals low
++    for (int n = 0; n < 26; n++) begin
++      axi_tick();
++      s_axi_awaddr = shadow_addr(n);
++      s_axi_wdata = ~shadow[n];
++      s_axi_wstrb = 4'hF;
++      repeat (3) axi_tick();
++    end
++    check_shadow();
++
+     // COMMIT writes that start nothing
+     write_reg(ADDR_COMMIT, 32'hFFFFFFFE, 4'hF, EXPECT_OKAY);
+     write_reg(ADDR_COMMIT, 32'h00000001, 4'hE, EXPECT_OKAY);
+@@ -718,7 +741,7 @@
      end
      lane_hold[2] = 1'b0;
      wait_frames(1, 20000);
@@ -196,7 +316,7 @@ diff -u a/tb/fb_tb_tests.svh b/tb/fb_tb_tests.svh
      gap_check = 1;
      gaps_inside = 0;
      commit_config(b, 20000);
-@@ -749,7 +752,7 @@
+@@ -749,7 +772,7 @@
      wait_clk(16);
      release_axi_reset();
      release_core_reset(0);
@@ -205,7 +325,7 @@ diff -u a/tb/fb_tb_tests.svh b/tb/fb_tb_tests.svh
      write_reg(shadow_addr(2), 32'h00030064, 4'hF, EXPECT_OKAY);
      read_expect(shadow_addr(2), 32'h00030064);
      wait_clk(8);
-@@ -761,3 +764,332 @@
+@@ -761,3 +784,332 @@
      wait_until_frames(commit_frame_read + 1, 20000);
    endtask
  
