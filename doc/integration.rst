@@ -14,11 +14,12 @@ Release 1.1 is a functional ECO on the layout of release 1.0. For the chip:
   (``0x46420208``), so firmware can tell the two releases apart. The interface
   specification gives the rules.
 * Ports, pins, pin order, outline, supply straps and SRAM places are unchanged, and no
-  cell of release 1.0 moved. The LEF has the same size, pins and obstructions.
+  cell of release 1.0 moved.
 * 224 cells were added near the AXI registers and the mapper, and 110 were removed. The
-  GDS, netlist, SPEF, Liberty models and SDCs must all be replaced together, since the
-  timing arcs and the mean clock arrival moved by a few picoseconds (figures in the run
-  record ``runs/make_release_1v1.rst``).
+  GDS, netlist, SPEF, Liberty models and SDCs must all be replaced together. The mean
+  ``axi_aclk`` arrival in the hand-off SDCs moved from 1.926 to 1.931 ns at slow (1.240 to
+  1.244 at typ, 0.849 to 0.851 at fast), and that of ``clk`` by less than a picosecond.
+  The LEF is unchanged.
 * The 16 new registers are scan flops in existing chains, which now hold 256 to 355 flops.
   The chip's scan patterns must be generated from the new netlist.
 

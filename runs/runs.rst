@@ -81,3 +81,35 @@ reached.
      - 0 (router), 0 (KLayout)
      - 24,815
      - 570,280
+   * - `eco1 <eco1.rst>`_ (first run)
+     - uncommitted stage, before 7011e58
+     - Release 1.1 ECO on the make_release database, GDS; sign-off without DRC: fanout
+       over the limit on 28 pins
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - `eco1 <eco1.rst>`_ (second run)
+     - 7011e58
+     - Release 1.1 ECO, GDS, full sign-off run with --record; SIGNOFF PASS
+     - +0.532 / +4.784 (func / shift, slow)
+     - 0 / 0
+     - +0.064 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,935
+     - 572,102
+   * - `make_release_1v1 <make_release_1v1.rst>`_
+     - fcd4ade
+     - Release 1.1: clean checkout to GDS, both ECOs and views; SIGNOFF PASS with --release
+       on frame_builder and frame_builder_eco1, own checks and views check pass
+     - +0.532 / +4.784 (func / shift, slow)
+     - 0 / 0
+     - +0.064 (fast) / +0.185 (slow)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 24,935
+     - 572,102

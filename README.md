@@ -10,32 +10,43 @@ It is one flat hard block, `frame_builder`, on IHP SG13G2 at 100.571 MHz with ni
 SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`.
 
-<img src="runs/route_release.png" width="420" alt="Routed layout of frame_builder">
+<img src="runs/route_release_1v1.png" width="420" alt="Routed layout of frame_builder at release 1.1, ECO cells marked">
 
-**Release 1.0, from commit 22d6113.** `make release` from a clean checkout (run
-make_release, `runs/make_release.rst`) gave SIGNOFF PASS for `frame_builder` under
-`signoff run --release`, and every own check and the views check passed.
-`frame_builder` is the one hardened level. `frame_builder_sky130` is the reference
-netlist, without a layout, judged by the checks listed under Reference level. It gives
-SIGNOFF PARTIAL by that scope, so the design is signed off as a hard block at the IHP
-level only. `signoff/pending` is empty. The RTL is frozen at commit 3d8761e.
+**Release 1.1, from commit fcd4ade.** Release 1.1 adds per-lane underflow flags
+(`ERRORS[15:8]`) and ID version 2 as a functional ECO on the signed-off layout of release
+1.0. `make release` from a clean checkout (run make_release_1v1,
+`runs/make_release_1v1.rst`) gave SIGNOFF PASS for `frame_builder` (release 1.0) and for
+`frame_builder_eco1` (release 1.1) under `signoff run --release`, and every own check
+passed. The hand-off views are release 1.1's. `frame_builder_sky130_eco1`, the sky130
+reference netlist of the patched RTL, gives SIGNOFF PARTIAL by its stated scope (see
+Reference level). `signoff/pending` is empty. The RTL is frozen at commit 3d8761e, and
+release 1.1's changes are the patches in `eco/eco1`.
 
-| Target | Specification | Measured | Run, commit |
+In the picture the cells that the ECO added are red and those it removed are cyan.
+
+| Target | Specification | Release 1.1 (ECO) | Release 1.0 |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.623 ns (func), +4.870 ns (shift, recovery included) | make_release, 22d6113 |
-| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | make_release, 22d6113 |
-| Hold, every mode and corner | no negative slack | +0.059 ns worst (fast), +0.185 ns (slow) | make_release, 22d6113 |
-| Insertion delay | at most 2.7 ns | 2.093 ns worst, 2.014 ns mean (clk, slow) | make_release, own clock tree check |
-| Skew | at most 0.6 ns | 0.320 ns over both clocks and the SRAMs (slow) | make_release, own clock tree check |
-| Starting utilization | 52% | 52.05% | make_release, 22d6113 |
-| Outline | 1.4:1, fixed at RTL freeze | 2,669.28 x 1,905.12 um (1.4011:1, 5.085 mm2) | make_release, 22d6113 |
-| Size | about 31,000 placed cells, nine SRAMs; corrected to the freeze netlist's 15,957 cells at synthesis and 24,815 placed | 15,957 cells at synthesis, 24,815 placed, nine SRAMs | make_release, 22d6113 |
-| DRC, LVS | clean, no waiver | 0 markers (590 main rules at release; all 862 rules in run signoff_freeze on the same database), LVS clean | make_release, 22d6113 |
-| Static IR drop | within 2% per rail | 0.13% (1.60 mV) | make_release, 22d6113 |
-| 32K data symbol | under 28,000 cycles | 27,404 cycles | bench `test=workload`, make_release |
-| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports (workload), 1,052 inside the design (all runs) | bench `test=workload`; own L1 deadline check, make_release |
-| Decision to port | at most 5 cycles | 4 cycles, 1,118,245 cells checked | own latency check, make_release |
-| sky130 and IHP streams | cycle for cycle | equal over 891,762 cycles and 764,872 cells, final IHP netlist against the sky130 netlist | own port comparison, make_release |
+| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.532 ns (func), +4.784 ns (shift) | +0.623 ns, +4.870 ns |
+| Setup at the fast corner | no negative slack | +3.257 ns (func), +8.035 ns (shift) | +3.257 ns, +8.062 ns |
+| AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | same |
+| Hold, every mode and corner | no negative slack | +0.064 ns worst (fast), +0.185 ns (slow) | +0.059 ns, +0.185 ns |
+| TNS, setup and hold | 0 | 0 | 0 |
+| Insertion delay | at most 2.7 ns | 2.099 ns worst, 2.014 ns mean (clk, slow) | 2.093 ns, 2.014 ns |
+| Skew | at most 0.6 ns | 0.326 ns (slow), 0.180 ns (fast) | 0.320 ns, 0.175 ns |
+| Outline | 1.4:1, fixed at RTL freeze | unchanged, 2,669.28 x 1,905.12 um (1.4011:1) | same |
+| Size | corrected to the freeze netlist's 15,957 cells at synthesis and 24,815 placed | 16,147 cells at synthesis; 224 cells added, 110 removed, none moved or resized | 15,957 and 24,815 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 2% per rail | 0.1335% (1.60 mV) | 0.13% (1.60 mV) |
+| Scan | 16 chains through every flop | 16 chains of 256 to 355 flops | 256 to 341 flops |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
+| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 inside | same |
+| Decision to port | at most 5 cycles | 4 cycles | 4 cycles |
+| sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out` over 1,185,014 cycles, underflow test included | equal over 891,762 cycles |
+
+Release 1.1's figures are from run make_release_1v1 at commit fcd4ade, release
+1.0's from run make_release at commit 22d6113. The ECO's own targets (no old cell moved or
+resized, at most 240 cells added, 130 removed and 1,500 nets rerouted) are goals of
+`frame_builder_eco1` and were met: 224, 110 and 1,156.
 
 The block has fewer cells than the statement of work's estimate of about 31,000 placed
 cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
@@ -51,19 +62,23 @@ signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what is missing from Debian and runs `make ci` |
-| `make ci` | Model self-test, bench with mutants, the flow through placement with the floorplan check and `--early`, and the sky130 reference, side by side |
+| `make ci` | Model self-test, bench with coverage and mutants for release 1.0 and for release 1.1 (two draws), the flow through placement with the floorplan check and `--early`, and the sky130 reference, side by side |
 | `make model` | Model self-test, and the generated vectors checked against `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
-| `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`, which sign-off and the checks on the routed layout read |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`: release 1.0's final database |
+| `make eco1-tree`, `eco1-synth`, `eco1-sky130` | Release 1.1's sources (the patches in `eco/eco1` applied to a copy under `build/eco1/tree`), and their IHP and sky130 netlists |
+| `make eco1` | Release 1.1's functional ECO on release 1.0's final database, in the variant `eco1` |
+| `make views` | Hand-off views of release 1.1 in `build/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner (`make views-1.0` writes release 1.0's into `build/views_1.0`) |
 | `make check-views` | Reads the built views as the chip will, with a `-fails` target |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
-| `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
+| `make sky130`, `sky130-check` | The sky130 reference netlist of release 1.0, and `signoff run` on it at its stated scope |
+| `make function-eco1`, `sky130-eco1-check` | Release 1.1's bench, coverage and mutants, and its sky130 reference at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
-| `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
-| `make signoff` | Every level from a clean checkout to GDS and the ECO, `signoff run` on each level, and the project's own checks with their runs on broken inputs (about an hour at 8 threads) |
-| `make release` | `make views`, then `make signoff` with `signoff run --release` on the IHP level and the views check among the own checks |
+| `make checks`, `checks-eco1` | Four-state reset, latency, L1 deadline, port comparison and memory table, for release 1.0 and 1.1 |
+| `make check-clock-tree-eco1`, `scan-shift-eco1`, `check-topmetal2-eco1`, `image-eco1` | The checks on the routed layout, and its picture, for the ECO database |
+| `make signoff` | Every level from a clean checkout to GDS and both ECOs, `signoff run` on `frame_builder`, `frame_builder_eco1` (with a second mutant draw) and `frame_builder_sky130_eco1`, and the project's own checks of both releases with their runs on broken inputs |
+| `make release` | `make views`, then `make signoff` with `signoff run --release` on both IHP levels and the views check among the own checks |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -83,11 +98,12 @@ changes.
 
 ## Reference level
 
-`frame_builder_sky130` is the same RTL synthesized onto sky130hd. It has no layout, and
-its database is the synthesized netlist linked to the kit. It is judged by `lock`,
-`design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `rtl`, `structure`,
-`crossings` and `record`, and by `--early` (`make sky130-check`, `make signoff`). These
-checks cannot apply to it:
+`frame_builder_sky130` is the same RTL synthesized onto sky130hd, and
+`frame_builder_sky130_eco1` is release 1.1's patched RTL synthesized the same way. Neither
+has a layout, and each database is the synthesized netlist linked to the kit. They are
+judged by `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `rtl`,
+`structure`, `crossings` and `record`, and by `--early` (`make sky130-check`,
+`sky130-eco1-check`; `make signoff` runs release 1.1's). These checks cannot apply to them:
 
 | Check | Reason |
 | --- | --- |
@@ -97,26 +113,35 @@ checks cannot apply to it:
 | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
 | `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
 
-## Closed at release
+## Closed at release 1.1
 
-- Every target in the table above is met on the IHP block, with SIGNOFF PASS under
-  `--release` and `signoff/pending` empty.
-- The outline is fixed at the freeze numbers, and the planned size is corrected to the
-  freeze netlist's.
-- The hand-off views stand alone and pass the views check: GDS, LEF, Liberty at three
-  corners, netlist, SPEF and an SDC for each mode and corner.
-- The sky130 and IHP netlists give the same output streams cycle for cycle.
+- Every target in the table above is met on both IHP levels, with SIGNOFF PASS under
+  `--release` and `signoff/pending` empty. Release 1.0's database still rebuilds byte for
+  byte and still signs off.
+- The ECO changed only what the patched RTL needs: sign-off's `equiv` proves the ECO
+  netlist equal to the patched RTL's synthesized netlist, and `frozen` holds ports, pins,
+  pin order, outline, placement and the clock tree, with only the new registers and the
+  removed gates excepted.
+- The hand-off views of release 1.1 stand alone and pass the views check.
+- The sky130 and IHP netlists of release 1.1 give the same streams at every output port
+  but `scan_out`, AXI read data included, on the workload, the underflow test and three
+  random runs.
 
 ## Open items
 
-- The sky130 reference level is a netlist and is not signed off as a layout (see
+- The sky130 reference levels are netlists and are not signed off as layouts (see
   Reference level).
 - The block is delivered without metal fill, and the kit's density rules were not run.
   The integration notes say what the chip's fill must do.
-- Mutants 6 and 14 survive sign-off's draw, and mutant 7 survives in runs where its
-  analysis does not finish in time to set it aside (it was set aside in run
-  make_release). No port-level test can show them, and `doc/verification.rst` gives the
-  reason for each.
+- Release 1.0's mutants 6 and 14 survive sign-off's default draw, and mutant 7 survives
+  where its analysis does not finish in time to set it aside. `doc/verification.rst`
+  gives the reasons. The second draw of release 1.1 (`--seed 3`) has no survivor.
+- The bench cannot see the accept cycle, so it checks that the lane flags follow
+  UNDERFLOW across it rather than the rule itself, and a read of ERRORS in the cycle of a
+  set or an accept is not tested on its own (`doc/verification.rst`).
+- The ECO's worst setup path (the frame arithmetic divider, +0.532 ns) is 0.09 ns worse
+  than release 1.0's. Its launching register shares a clock leaf with two new registers,
+  and rerouted neighbours add load on the path.
 - The typical corner's insertion delay and skew over the SRAMs were not measured by the
   own clock tree check. Sign-off's mean arrival at the registers is given at every corner.
 - The design is flat, so no hierarchy timing applies.
