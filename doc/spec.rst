@@ -490,7 +490,7 @@ The stage works as follows, and writes a database after each step:
 * The changed nets lose their wires and are routed again, then fill and GDS follow.
 
 The plan of the change sets the ECO's own targets in ``signoff/frame_builder_eco1.toml``.
-Of the 13,690 register, clock-gate, SRAM and port inputs compared, 8 changed, the read
+In run eco1, of the 13,690 register, clock-gate, SRAM and port inputs compared, 8 changed, the read
 data registers ``s_axi_rdata[15:8]``, and 32 belong to the 16 new registers. The plan
 copies 199 gates, of which 111 nets are shared with the database. With about ten fanout
 buffers that gives the ceiling of 240 cells added, and the old read-data cones give 130
