@@ -568,3 +568,343 @@ run called for no RTL change, and release 1.1's change was folded into it for re
 of its branches. A later RTL change needs a reason from a report, a review or a failing
 test.
 
+
+The 10 MHz derivative
+---------------------
+
+``frame_builder_bw10`` is the same block for the 10 MHz channel, whose sample rate is
+80/7 MHz, so its core clock is eleven times that, 125.714 MHz. It is a second IHP level
+beside ``frame_builder``, which stays as released. It has the same function, ports, pin
+sides, modes, scan chains and cycle-count targets. Clocks, port budgets, lane memories,
+floorplan and outline are its own. There is no sky130 level for it.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``frame_builder``
+     - ``frame_builder_bw10``
+   * - ``clk``, ``axi_aclk`` (func)
+     - 9.943, 19.886 ns
+     - 7.954, 15.908 ns (125.714, 62.857 MHz)
+   * - Outside delay, ``lane_*``, ``cell_*``, ``l1_*``, ``s_axi_*`` (func, in and out)
+     - 4.0, 4.5, 5.4, 9.0 ns
+     - 3.2, 3.6, 4.32, 7.2 ns, each neighbour keeping its share of the period
+   * - Shift
+     - 50 ns, 20 ns at every port
+     - same
+   * - Uncertainty, setup and hold
+     - 0.3, 0.05 ns
+     - same
+   * - Symbol, L1 page, aspect
+     - 27,999 cycles, 2,000 cycles, 1.386 to 1.414
+     - same
+   * - Workload power (func, typical)
+     - 8.98 mW
+     - 11.22 mW, the same energy per clock
+   * - Cells at synthesis
+     - at most 32,000
+     - at most 36,000
+   * - IR drop, layers
+     - 2%, signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - same
+
+Insertion delay (2.7 ns), skew (0.6 ns), hold at fast, decision to port (5 cycles), the
+L1 deadline, full scan with clock gating in 16 chains, 1.4:1 at 52% starting
+utilization, the pin edges and the TopMetal2 rule hold as for ``frame_builder``. The die
+area joins the limits at RTL freeze.
+
+One RTL
+~~~~~~~
+
+The define ``FB_BW10`` selects everything that differs: the lane memory wrapper, the
+extra read stage in ``fb_lane``, ``fb_l1_rx`` and ``fb_mapper``, the fifth output slot
+in ``fb_cell_out`` and the product clear in ``fb_frame_calc``. The derivative's design
+file (``designs/frame_builder_bw10.json``) sets it, since the testbench cannot override
+parameters, and its flow passes it to synthesis. Without the define the preprocessor
+gives the text that release 1.2 synthesized. ``frame_builder``'s synthesized netlist then
+differs from release 1.2's only in the source line numbers of its ``src`` attributes,
+and its ``1_synth.odb`` is identical (SHA-1 ``d50cfec5``), so its layout and sign-off
+stand.
+
+Lane memories
+~~~~~~~~~~~~~
+
+At the slow corner ``RM_IHPSG13_2P_1024x32`` takes 7.30 to 7.71 ns from ``B_CLK`` to
+``B_DOUT``, 8.10 ns with the 5% derate, which is more than the period before uncertainty
+and setup. A lane must give one cell per clock while it is the source, and the 0.6 ns
+skew limit leaves no room for useful skew, so the lanes need another organization of
+their 1,024 cells. The kit offers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per lane
+     - Macros in all
+     - Read access, slow
+     - Macro size (um)
+     - Lane macro area
+   * - 2 x ``RM_IHPSG13_2P_512x32``, banked on address parity, two-cycle read
+     - 17
+     - 6.45 to 6.86 ns
+     - 685.49 x 219.77
+     - 2.410 mm2
+   * - 4 x ``RM_IHPSG13_2P_256x32``, single-cycle read
+     - 33
+     - 5.15 to 5.57 ns
+     - 702.83 x 136.97
+     - 3.080 mm2
+   * - 1 x ``RM_IHPSG13_2P_1024x32`` (``frame_builder``)
+     - 9
+     - 7.30 to 7.71 ns
+     - 685.49 x 385.37
+     - 2.113 mm2
+
+We take two 512x32 banks per lane with a two-cycle read:
+
+* Timing. A banked read has two periods less uncertainty, 15.6 ns, for 7.2 ns of derated
+  access, a 2:1 multiplexer and the capture setup. The 256x32 single-cycle read leaves
+  7.65 - 5.85 = 1.8 ns for a 4:1 multiplexer, the capture setup (up to 0.6 ns) and skew
+  between a macro and its capture register, and a lane's four 137 um tall banks would
+  span 550 um.
+* Area. 2.41 mm2 against 3.08 mm2 of macros, which with 52% utilization is about 1.3 mm2
+  of die less.
+* Floorplan. Sixteen banks fit two columns of eight rows facing four channels. Thirty-two
+  256x32 banks in two columns would stand 32 x 136.97 / 2 = 2,192 um high, more than a
+  1.4:1 core of about 2 mm.
+* Power. Each access enables one macro in either organization. The 256x32 form has twice
+  the macro periphery and twice the enable and address wiring.
+* Latency. The two-cycle read takes the mapper pipeline's spare cycle, so decision to
+  port becomes exactly 5 cycles, the limit, and no repeater stage is left for the lane
+  read buses. The read data has 7.954 - 0.3 - 0.6 = 7.0 ns from the capture register beside
+  the banks to the output FIFO in the east region, which is enough for 1.5 mm of buffered
+  wire and the 11-way multiplexer.
+
+Bank 0 holds the even addresses and bank 1 the odd ones, each addressed by bits 9 to 1.
+A lane's FIFO reads consecutive addresses, so consecutive reads alternate between the
+banks and a bank is read at most every other cycle, whatever the pop pattern. Writes
+alternate the same way. A read and a write on one bank in one cycle go to the two ports
+of the macro and never to one address, because a cell is read at least one cycle after
+its write, as in ``frame_builder``.
+
+The read timing is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``frame_builder`` (1024x32)
+     - ``frame_builder_bw10`` (banked)
+   * - 1
+     - Pop registered in the mapper, read enable and address at the macro pins
+     - same, enable only on the addressed bank
+   * - 2
+     - Macro samples the read
+     - Macro samples the read, bank bit registered
+   * - 3
+     - Read data captured beside the macro
+     - Bank bit registered again to select the data
+   * - 4
+     -
+     - Read data captured beside the banks through the 2:1 multiplexer
+
+The path from a bank's ``B_CLK`` to the capture register is a two-cycle path (setup 2,
+hold 1 in the SDC). It is valid because the bank is not read at edge 3, so its output
+holds from the access until edge 4, and the capture register loads only at edge 4. The
+wrapper asserts both conditions in simulation (``bank_read_alternates`` and
+``capture_two_after_read``), and an SBY proof on ``fb_lane`` with free pops shows them for
+every input sequence. With hold 1 the hold check stays at the edge of the read, where the
+macro's clock-to-output alone meets it.
+
+Mapper pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D
+     - 0
+     - Decision loop, registered select and pop
+   * - I
+     - 1
+     - Pop reaches the lane, bank read enable and address at the macro pins
+   * - A
+     - 2
+     - Bank access
+   * - B
+     - 3
+     - Bank access, second cycle
+   * - M
+     - 4
+     - 11-way mux into the output FIFO
+   * - O
+     - 5
+     - Output FIFO head register drives the port
+
+A cell decided in cycle 0 is on ``cell_data`` after the fifth edge. Issue stops at six
+cells between decision and port (``outstanding`` at most 5 before an issue), and the
+output FIFO has five slots besides the head register, so a cell decided after a sink
+stall reaches the port five cycles later and the FIFO never overflows. In steady state
+five cells are ahead of each decision, so the stream runs at one cell per clock. The
+select, first, last, frame and final-L1 flags pass one more register (stage B). L1
+cells pass a second register in ``fb_l1_rx``, and the auxiliary and dummy generators
+follow ``mux_select`` and ``mux_frame``, so every source reaches the multiplexer in
+stage M. Pops and the lanes' fill counts keep their timing, so lane availability and
+the in-flight pop count do not change.
+
+Frame arithmetic and logic paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period shrinks by 1.989 ns. Release 1.2's sign-off report (run make_release_1v2,
+func, slow) gives the paths that this makes fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 9.943 ns
+     - Expected at 7.954 ns
+     - Plan
+   * - Lane SRAM read to capture register
+     - +1.095 ns
+     - -0.89 ns
+     - Banked two-cycle read
+   * - ``fb_l1_rx`` ready flop to ``fb_layout`` frame index (through ``full`` and ``frame_start``)
+     - +1.319 ns
+     - -0.67 ns
+     - Judged at the trial placement, where the L1 buffer and the layout stand apart
+   * - PLP index to the multiplier's product (through the PLP selection and the product clear)
+     - +1.640 ns
+     - -0.35 ns
+     - Product cleared in every scan cycle
+   * - Mapper decision loop
+     - +1.951 ns
+     - -0.04 ns
+     - Placement, since the loop is not split
+   * - Divider remainder
+     - +2.09 ns
+     - +0.10 ns
+     - None
+
+The worst frame arithmetic path is the multiplier's, not the divider's. Its product
+register was cleared only in the scan cycle that finds the next PLP, so the 8-way
+selection of the PLP's type fed the clear of all 39 product and multiplier bits. The
+product is not read during the scan, so with ``FB_BW10`` it is cleared and the operands
+are loaded in every scan cycle, and the last scan cycle loads the selected PLP. The
+cycle counts do not change: the calculation takes 59 to 531 cycles (eight type-2 PLPs,
+each with a second divide for its sub-slices), and with the commit handshake and the
+page build up to 1,051 cycles of the 2,000-cycle L1 deadline, which counts in cycles.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside
+   * - Lanes (``lane_*``)
+     - 3.2 ns
+     - 4.45 ns
+   * - Cell stream (``cell_*``)
+     - 3.6 ns
+     - 4.05 ns
+   * - L1 encoder (``l1_*``)
+     - 4.32 ns
+     - 3.33 ns
+   * - AXI4-Lite (``s_axi_*``)
+     - 7.2 ns
+     - 8.41 ns
+
+The inside budgets shrink by 20% like the period. Every L1 input and output stays
+directly at a flop, with ``l1_tx_ready`` as the one mux level. In release 1.2 that path had
++1.917 ns, which becomes about +1.0 ns.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the ``frame_builder`` rule: a 1.4:1 die, a core 42 sites and 5 rows
+inside it, sized for 52% utilization of the macros and the synthesized cells less
+ABC's buffers. The macros take 16 x 0.15065 + 0.0963 = 2.5067 mm2. With about
+0.37 mm2 of cells the core is near 5.53 mm2, about 2,780 x 1,990 um. The freeze netlist
+fixes the numbers.
+
+The sixteen banks stand in two columns flush with the core's west edge, ten sites
+apart, in eight rows. From the south: row 0 (MX), channel 0, row 1 (R0), row 2 (MX),
+channel 1, row 3 (R0), row 4 (MX), channel 2, row 5 (R0), row 6 (MX), channel 3,
+row 7 (R0). Every pin edge faces a channel, rows 0 and 7 are flush with the core's
+edges and the other rows stand back to back in pairs. Channel ``k`` serves lanes ``2k``
+(west column) and ``2k+1`` (east column), with bank 0 of each below it and bank 1 above
+it, so a lane's two banks face each other across 1,371 um of channel and its capture
+multiplexer sits between their pins.
+
+::
+
+  +-----------------+-----------------+--------------------+
+  | lane 6 bank 1   | lane 7 bank 1   | L1 SRAM (R0)       |
+  |   channel 3: lanes 6 and 7        | L1 builder, tx, rx |
+  | lane 6 bank 0   | lane 7 bank 0   | frame calc, layout |
+  | lane 4 bank 1   | lane 5 bank 1   |                    |
+  |   channel 2: lanes 4 and 5        |                    |
+  | lane 4 bank 0   | lane 5 bank 0   | mapper, cell out   |-> east: cell_*
+  | lane 2 bank 1   | lane 3 bank 1   |                    |
+  |   channel 1: lanes 2 and 3        |                    |
+  | lane 2 bank 0   | lane 3 bank 0   | config             |
+  | lane 0 bank 1   | lane 1 bank 1   |                    |
+  |   channel 0: lanes 0 and 1        | AXI slave, shadow  |
+  | lane 0 bank 0   | lane 1 bank 0   |                    |
+  +-----------------+-----------------+--------------------+
+    west: lanes 2k and 2k+1 at channel k
+             south: clocks, resets, scan near the trunk, s_axi_* below the AXI slave
+
+The eight rows take 8 x 219.77 = 1,758 um, so the four channels share about 230 um,
+about 57 um each, less the 10 um halos. A lane's logic (input register, pointers, fill
+count, two bank registers, read multiplexer and capture register, 170 flops or so with
+hold buffers on the bank inputs) takes about 15,000 um2, and its half of a channel offers
+685 x 37 = 25,000 um2 of rows between the halos. Each channel carries 68 lane inputs from
+the west and 70 signals of its lanes towards the east region, on Metal3 and Metal5
+(about 135 tracks each across 57 um) and on Metal5 over the banks. The pins of
+lanes ``2k`` and ``2k+1`` lie on the west edge around channel ``k``, and the other edges
+are placed as in ``frame_builder``: ``cell_*`` east between channels 1 and 2, ``l1_*``
+north west of the L1 SRAM, clocks and test controls south by the trunk and ``s_axi_*``
+south below the AXI slave. The pins are placed by the flow inside these regions.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` rises on a trunk along the east region's west strip to mid-height, between
+channels 1 and 2, and branches there to five taps: channels 0 to 3 and the east region.
+The taps of channels 0 and 3 stand about 700 um from the branch point and those of
+channels 1 and 2 about 250 um, so the nearer taps and branches are padded to the latest,
+as in ``frame_builder``. Below each channel tap the tree spans 1,371 um of channel. In
+``frame_builder`` the same structure gave 2.215 ns of insertion and 0.379 ns of skew at
+slow over a 960 um trunk. The two outer channels add about 500 um of trunk, about 0.15 ns,
+which keeps insertion near 2.4 ns, within 2.7 ns. The axi_aclk tree stays local to the
+south-east. The leaf fill and buffer sizing of release 1.2 apply unchanged.
+
+Power grid and scan
+~~~~~~~~~~~~~~~~~~~
+
+The grid is ``frame_builder``'s: Metal1 rails, Metal5 straps at 75.6 um, which cross
+every bank's Metal4 supply pins at least twice, and TopMetal1 straps as the supply pins.
+Scan takes the new registers (two bank flops and a second pop flop per lane, the mapper's
+stage B, the fifth output slot and the L1 second register) into the 16 chains, which are
+stitched by location as before. Their shift paths get hold repair at fast like every
+other register.
+
+Power
+~~~~~
+
+Release 1.2 took 7.725 mW at 100.571 MHz. At 125.714 MHz the same activity per cycle
+gives 7.725 x 1.25 = 9.66 mW, and the longer clock branches of the outer channels and
+about 230 new flops add roughly 0.5 mW, so we expect about 10.2 mW against 11.22 mW. The
+banks are enabled per access like the 1024x32 macros. Sign-off counts an SRAM access as
+the product of its macro's enable duties, which are one net in the wrapper, so the README
+gives beside it the supply power with one access energy per enabled cycle.

@@ -26,7 +26,11 @@ module fb_cell_out #(
   localparam int SELECT_L1 = NUM_LANES;
   localparam int SELECT_AUX = NUM_LANES + 1;
   localparam int SELECT_DUMMY = NUM_LANES + 2;
+`ifdef FB_BW10
+  localparam int SLOTS = 5;   // one more cell in flight behind the banked lane memories
+`else
   localparam int SLOTS = 4;
+`endif
 
   typedef struct packed {
     logic [31:0] data;
@@ -41,8 +45,13 @@ module fb_cell_out #(
   logic         incoming_valid;
   entry_t       storage [SLOTS];
   logic [2:0]   stored;
+`ifdef FB_BW10
+  logic [2:0]   write_slot;
+  logic [2:0]   read_slot;
+`else
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
+`endif
   logic         head_free;
   logic         bypass;
   logic         from_storage;
@@ -72,7 +81,8 @@ module fb_cell_out #(
 
   // FIFO CONTROL
   // A cell goes straight to the head when nothing waits in the slots, which
-  // keeps the decision-to-port latency at four cycles.
+  // keeps the decision-to-port latency at four cycles (five with the banked
+  // lane memories).
   assign cell_taken = cell_valid && cell_ready;
   assign head_free = !cell_valid || cell_ready;
   assign from_storage = stored != 3'd0 && head_free;
@@ -93,12 +103,21 @@ module fb_cell_out #(
       end else if (!store && from_storage) begin
         stored <= stored - 3'd1;
       end
+`ifdef FB_BW10
+      if (store) begin
+        write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
+      end
+      if (from_storage) begin
+        read_slot <= read_slot == 3'(SLOTS - 1) ? 3'd0 : read_slot + 3'd1;
+      end
+`else
       if (store) begin
         write_slot <= write_slot + 2'd1;
       end
       if (from_storage) begin
         read_slot <= read_slot + 2'd1;
       end
+`endif
       cell_valid <= head_load || (cell_valid && !cell_ready);
     end
   end
@@ -110,7 +129,11 @@ module fb_cell_out #(
 
     fb_clock_gate u_gate (
       .clk(clk),
+`ifdef FB_BW10
+      .enable(store && write_slot == 3'(k)),
+`else
       .enable(store && write_slot == 2'(k)),
+`endif
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );

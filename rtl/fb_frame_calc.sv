@@ -108,7 +108,14 @@ module fb_frame_calc
 
   assign product_next = {product[25:0], 1'b0} + (multiplier[11] ? 27'(multiplicand) : 27'd0);
   assign multiply_step = (state == CALC_TOTAL_P2) || (state == CALC_TOTAL_DATA) || (state == CALC_MULTIPLY);
+`ifdef FB_BW10
+  // The product is not read during the scan, so it is cleared and the operands loaded in every scan
+  // cycle. That keeps the PLP selection out of the product's enable at 125.714 MHz, and the last
+  // scan cycle loads the selected PLP.
+  assign multiply_clear = start || ((state == CALC_TOTAL_P2) && (step == 5'd0)) || (state == CALC_SCAN);
+`else
   assign multiply_clear = start || ((state == CALC_TOTAL_P2) && (step == 5'd0)) || ((state == CALC_SCAN) && plp_selected);
+`endif
 
   fb_clock_gate u_multiplicand_gate (
     .clk(clk),

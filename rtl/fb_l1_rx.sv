@@ -126,6 +126,56 @@ module fb_l1_rx (
     end
   end
 
+`ifdef FB_BW10
+  // READ CAPTURE
+  // The lanes' banked memories take a cycle more to read, so an L1 cell passes a second register to
+  // reach the cell multiplexer with them.
+  logic [31:0] early_cell;
+  logic        early_last;
+  logic        pop_done_twice;
+  logic        late_clk;
+
+  fb_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(pop_done),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_cell <= '0;
+      early_last <= 1'b0;
+    end else begin
+      {early_last, early_cell} <= storage[read_slot];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_done_twice <= 1'b0;
+    end else begin
+      pop_done_twice <= pop_done;
+    end
+  end
+
+  fb_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(pop_done_twice),
+    .test_enable(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_cell <= '0;
+      read_last <= 1'b0;
+    end else begin
+      read_cell <= early_cell;
+      read_last <= early_last;
+    end
+  end
+`else
   // READ CAPTURE
   fb_clock_gate u_capture_gate (
     .clk(clk),
@@ -142,5 +192,7 @@ module fb_l1_rx (
       {read_last, read_cell} <= storage[read_slot];
     end
   end
+
+`endif
 
 endmodule

@@ -19,6 +19,9 @@ module fb_lane (
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
   logic        pop_done;
+`ifdef FB_BW10
+  logic        pop_done_twice;     // read data of the banked memory is ready
+`endif
   logic        capture_clk;
   logic [31:0] read_data;
   logic [10:0] stored;        // written and not popped
@@ -67,6 +70,16 @@ module fb_lane (
     end
   end
 
+`ifdef FB_BW10
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_done_twice <= 1'b0;
+    end else begin
+      pop_done_twice <= pop_done;
+    end
+  end
+`endif
+
   // MEMORY
   fb_sram_1024x32 u_ram (
     .clk(clk),
@@ -77,7 +90,11 @@ module fb_lane (
     .read_enable(pop),
     .read_address(read_pointer),
     .read_data(read_data),
+`ifdef FB_BW10
+    .read_capture(pop_done_twice)
+`else
     .read_capture(pop_done)
+`endif
   );
 
   // READ CAPTURE
@@ -85,7 +102,11 @@ module fb_lane (
   // logic in between.
   fb_clock_gate u_capture_gate (
     .clk(clk),
+`ifdef FB_BW10
+    .enable(pop_done_twice),
+`else
     .enable(pop_done),
+`endif
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );

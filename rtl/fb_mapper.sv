@@ -117,6 +117,13 @@ module fb_mapper
   logic               frame_a;
   logic               final_l1_i;
   logic               final_l1_a;
+`ifdef FB_BW10
+  logic [SELECTS-1:0] select_b;          // second cycle of a banked lane read
+  logic               first_b;
+  logic               last_b;
+  logic               frame_b;
+  logic               final_l1_b;
+`endif
   logic               final_l1_m;
 
   // DECISION
@@ -133,7 +140,11 @@ module fb_mapper
   assign l1_ready_for_symbol = l1_full && !l1_pop;
   assign l1_phase = |l1_left;
   assign running = state == FRAME_RUN;
+`ifdef FB_BW10
+  assign space = outstanding <= 3'd5;
+`else
   assign space = outstanding <= 3'd4;
+`endif
   assign symbol_gate = !(symbol_first && in_p2) || l1_ready_for_symbol;
   assign issue = running && space && symbol_gate && (l1_phase ? l1_available : data_available);
   assign data_issue = issue && !l1_phase;
@@ -376,8 +387,9 @@ module fb_mapper
   end
 
   // OUTPUT CREDIT
-  // Issue stops at five cells between decision and port, so a cell decided
-  // after a sink stall still reaches the port four cycles later.
+  // Issue stops at five cells between decision and port (six with the banked
+  // lane memories), so a cell decided after a sink stall still reaches the port
+  // four cycles later (five).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
@@ -408,6 +420,53 @@ module fb_mapper
     select_issue[SELECT_L1+2] = data_issue && segment_source[SOURCE_DUMMY];
   end
 
+`ifdef FB_BW10
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_i <= '0;
+      first_i <= 1'b0;
+      last_i <= 1'b0;
+      frame_i <= 1'b0;
+      final_l1_i <= 1'b0;
+      select_a <= '0;
+      first_a <= 1'b0;
+      last_a <= 1'b0;
+      frame_a <= 1'b0;
+      final_l1_a <= 1'b0;
+      select_b <= '0;
+      first_b <= 1'b0;
+      last_b <= 1'b0;
+      frame_b <= 1'b0;
+      final_l1_b <= 1'b0;
+      mux_select <= '0;
+      mux_first <= 1'b0;
+      mux_last <= 1'b0;
+      mux_frame <= 1'b0;
+      final_l1_m <= 1'b0;
+    end else begin
+      select_i <= select_issue;
+      first_i <= issue && symbol_first;
+      last_i <= issue && symbol_end;
+      frame_i <= issue && frame_first;
+      final_l1_i <= issue && l1_phase && final_l1;
+      select_a <= select_i;
+      first_a <= first_i;
+      last_a <= last_i;
+      frame_a <= frame_i;
+      final_l1_a <= final_l1_i;
+      select_b <= select_a;
+      first_b <= first_a;
+      last_b <= last_a;
+      frame_b <= frame_a;
+      final_l1_b <= final_l1_a;
+      mux_select <= select_b;
+      mux_first <= first_b;
+      mux_last <= last_b;
+      mux_frame <= frame_b;
+      final_l1_m <= final_l1_b;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_i <= '0;
@@ -443,6 +502,8 @@ module fb_mapper
       final_l1_m <= final_l1_a;
     end
   end
+
+`endif
 
   assign lane_pop = select_i[NUM_LANES-1:0];
   assign l1_pop = select_i[SELECT_L1];

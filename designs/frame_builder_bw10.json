@@ -1,0 +1,102 @@
+{
+  "top": "frame_builder",
+  "files": [
+    "rtl/fb_pkg.sv",
+    "rtl/ihp/fb_clock_gate.sv",
+    "rtl/ihp/fb_sram_1024x32.sv",
+    "rtl/ihp/fb_sram_256x32.sv",
+    "rtl/fb_sync.sv",
+    "rtl/fb_reset_sync.sv",
+    "rtl/fb_crc32.sv",
+    "rtl/fb_axi_regs.sv",
+    "rtl/fb_config.sv",
+    "rtl/fb_frame_calc.sv",
+    "rtl/fb_layout.sv",
+    "rtl/fb_l1_builder.sv",
+    "rtl/fb_l1_tx.sv",
+    "rtl/fb_l1_rx.sv",
+    "rtl/fb_lane.sv",
+    "rtl/fb_dummy_gen.sv",
+    "rtl/fb_aux_gen.sv",
+    "rtl/fb_mapper.sv",
+    "rtl/fb_cell_out.sv",
+    "rtl/frame_builder.sv"
+  ],
+  "inc": [],
+  "defines": [
+    "FB_BW10"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.954,
+      "target_ns": 7.954
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 15.908,
+      "target_ns": 15.908
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fb_tb",
+    "files": [
+      "tb/fb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=sweep_core",
+      "+test=sweep_axi",
+      "+test=reviews_a",
+      "+test=reviews_b",
+      "+test=registers",
+      "+test=underflow_lanes"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fb_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/bw10/config.mk",
+    "sdc": [
+      "constraints/bw10/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ETSI EN 302 755, Digital Video Broadcasting (DVB); Frame structure channel coding and modulation for a second generation digital terrestrial television broadcasting system (DVB-T2)"
+    ]
+  }
+}

@@ -1,0 +1,70 @@
+include = ["signoff/frame_builder_bw10.limits.toml"]
+design = "designs/frame_builder_bw10.json"
+
+[files]
+synth = "build/bw10/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v"
+odb = "build/bw10/results/ihp-sg13g2/frame_builder/eco/6_final.odb"
+gds = "build/bw10/results/ihp-sg13g2/frame_builder/eco/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bw10/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bw10/shift.sdc"]
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The scan ports have no function in functional mode, so they get a nominal 1 ns outside there. Their
+# budget is the shift mode's.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after global placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own fb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive every register's reset directly, so that the tester controls them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr", "s_axi_araddr"]
+reason = "the registers are 32-bit words, so address bits 1 and 0 are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
