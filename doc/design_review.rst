@@ -7,7 +7,9 @@ faults that a failing case shows are kept. The plan was fixed as stated below.
 Severity S means that a requirement or sign-off would fail, M that it is minor. A
 second reading of the plan later added the cases P1 to P4. The power plan of release
 1.2 was read by a reviewer who had no part in it, with the requirements and the
-specification, on a trial clock tree built with the plan (cases L1 to L3).
+specification, on a trial clock tree built with the plan (cases L1 to L3). The plan of the
+10 MHz derivative ``frame_builder_bw10`` was read in the same way, with its RTL, its proof and
+its first placement (cases D1 to D8). No case there broke a requirement or a limit.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +217,68 @@ specification, on a trial clock tree built with the plan (cases L1 to L3).
      - M
      - The figures are quoted from the runs with the limits as set (lp1, lp2).
      - The specification's power plan, ``runs/lp1.rst``
+   * - D1
+     - Derivative, channel area. The plan took 57 um channels, 170 registers a lane and no
+       tie cells, which on its own figures fills a lane's half channel to 91%. The flow's
+       outline gives 54.70 um channels, eight rows (30.24 um) between the halos, and the
+       banks' unused inputs take about 270 tie cells each.
+     - M
+     - Restated from the trial placement: 103 registers and about 10,100 um2 a lane with
+       its ties, about half of a channel's 41,617 um2 of rows.
+     - Run bw10_place (placement, global route without overflow) and the derivative's
+       floorplan check
+   * - D2
+     - Derivative, clock. The plan put the outer channel taps about 700 um and the inner
+       ones about 250 um from the branch point, leaving out the 500 to 600 um horizontal
+       run to each tap's centre. The first run has them at 1,239, 823, 744 and 1,346 um.
+     - M
+     - Distances corrected, and insertion expected near 2.5 ns rather than 2.4 ns.
+     - Own clock tree check (slow and fast) on the derivative's routed layout, sign-off's
+       ``clocks``
+   * - D3
+     - Derivative, clock slew. The plan kept release 1.2's leaf fill and sizing unchanged,
+       and the first clock tree run reported a worst leaf slew of 0.185 ns against the
+       0.17 ns limit that keeps sign-off's 0.15 ns bar at typical.
+     - M
+     - The derivative's run record gives the slew at every corner, and sign-off's clock-pin
+       slew at typical decides.
+     - Sign-off's ``clocks`` and ``electrical`` on the derivative's routed layout
+   * - D4
+     - Derivative, lane read data. The plan allowed 1.5 mm of wire from a capture register
+       to the output FIFO. The trial placement has 2.0 mm (lane 6), and the odd lanes'
+       capture registers, pointers and fill counts sit east of the lane columns, up to
+       700 um from their bank pins, not beside them.
+     - M
+     - The plan gives the trial distances and the slack (+2.62 ns at slow), and describes
+       where the odd lanes' logic stands.
+     - Sign-off's ``slack`` on the derivative's routed layout
+   * - D5
+     - Derivative, power. Sign-off charges a port p squared accesses for an enable duty p,
+       and two banks halve each macro's duty, so banking halves the SRAM power that
+       sign-off counts for the same traffic. The plan's 10.2 mW meets 11.22 mW partly
+       through that. At one access per enabled cycle the SRAMs take about 8.8 mW and the
+       block about 17 mW.
+     - M
+     - Both figures in the specification and the README, from
+       ``scripts/sram_access_power.py`` on the workload's enables, for both levels.
+     - ``make sram-power`` on each level's sign-off run
+   * - D6
+     - Derivative, proof. The proof covered the bank alternation and the capture edge but
+       not the 2:1 select. With the select taken from the current address bit the proof
+       still passed, while a lane bench read 227,973 wrong cells of 227,973.
+     - M
+     - Third property ``capture_from_read_bank`` in the wrapper and in the proof, and a
+       broken-input case with that select, which the proof must fail.
+     - ``make proof`` and ``make proof-fails``, and the bench on the derivative
+   * - D7
+     - Derivative, interface. The derivative's design file names the interface
+       specification, which gave ``clk`` only as 100.571 MHz.
+     - M
+     - The port table gives 125.714 MHz for the derivative.
+     - The interface specification
+   * - D8
+     - Derivative, numbers. The plan gave about 57 um per channel and 230 um in all, where
+       the outline gives 54.70 um and 218.78 um.
+     - M
+     - Corrected from the flow's outline.
+     - The derivative's floorplan check

@@ -30,7 +30,7 @@ and L1 encoder interfaces, and ``axi_aclk`` times AXI4-Lite.
      - in
      - 1
      -
-     - Core clock, 100.571 MHz
+     - Core clock, 100.571 MHz (125.714 MHz in ``frame_builder_bw10``)
    * - ``axi_aclk``
      - in
      - 1

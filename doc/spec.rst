@@ -680,8 +680,9 @@ We take two 512x32 banks per lane with a two-cycle read:
 * Latency. The two-cycle read takes the mapper pipeline's spare cycle, so decision to
   port becomes exactly 5 cycles, the limit, and no repeater stage is left for the lane
   read buses. The read data has 7.954 - 0.3 - 0.6 = 7.0 ns from the capture register beside
-  the banks to the output FIFO in the east region, which is enough for 1.5 mm of buffered
-  wire and the 11-way multiplexer.
+  the banks to the output FIFO in the east region, which is enough for 2 mm of buffered
+  wire and the 11-way multiplexer. In the trial placement the longest such path runs
+  2.0 mm (lane 6) and has +2.62 ns of slack at slow.
 
 Bank 0 holds the even addresses and bank 1 the odd ones, each addressed by bits 9 to 1.
 A lane's FIFO reads consecutive addresses, so consecutive reads alternate between the
@@ -690,7 +691,8 @@ alternate the same way. A read and a write on one bank in one cycle go to the tw
 of the macro and never to one address, because a cell is read at least one cycle after
 its write, as in ``frame_builder``.
 
-The read timing is:
+The read timing is as follows, and the bank bit registered at edge 3 selects the data of
+the bank that was read at edge 2:
 
 .. list-table::
    :header-rows: 1
@@ -713,10 +715,13 @@ The read timing is:
 
 The path from a bank's ``B_CLK`` to the capture register is a two-cycle path (setup 2,
 hold 1 in the SDC). It is valid because the bank is not read at edge 3, so its output
-holds from the access until edge 4, and the capture register loads only at edge 4. The
-wrapper asserts both conditions in simulation (``bank_read_alternates`` and
-``capture_two_after_read``), and an SBY proof on ``fb_lane`` with free pops shows them for
-every input sequence. With hold 1 the hold check stays at the edge of the read, where the
+holds from the access until edge 4, the capture register loads only at edge 4, and it
+loads from the bank that was read. The wrapper asserts the three conditions in simulation
+(``bank_read_alternates``, ``capture_two_after_read`` and ``capture_from_read_bank``), and
+an SBY proof on ``fb_lane`` with free pops and resets shows them for every input sequence
+(``make proof``). The proof fails, as it must, on a lane that captures a cycle early, on one
+whose pointer steps by two and on a wrapper that selects the bank of the current address
+(``make proof-fails``). With hold 1 the hold check stays at the edge of the read, where the
 macro's clock-to-output alone meets it.
 
 Mapper pipeline
@@ -832,9 +837,32 @@ Floorplan
 
 The outline follows the ``frame_builder`` rule: a 1.4:1 die, a core 42 sites and 5 rows
 inside it, sized for 52% utilization of the macros and the synthesized cells less
-ABC's buffers. The macros take 16 x 0.15065 + 0.0963 = 2.5067 mm2. With about
-0.37 mm2 of cells the core is near 5.53 mm2, about 2,780 x 1,990 um. The freeze netlist
-fixes the numbers.
+ABC's buffers. The macros take 16 x 0.15065 + 0.0963 = 2.5067 mm2. The first synthesis
+(commit 007abef) gave 16,456 cells with the 17 macros, 15,390 of them without ABC's
+buffers, 5,395 registers and 109 clock gates, and 0.3565 mm2 of cells less buffers. The
+core therefore needs 2.8632 / 0.52 = 5.506 mm2, and a 1.4:1 die solves on the site and row
+grids to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0, 0
+     - 2,822.88, 2,014.74
+     - 5.687 mm2, 1.4011:1
+   * - Core
+     - 20.16, 18.90
+     - 2,802.72, 1,995.84
+     - 5.501 mm2, 52.05% utilization at the floorplan
+
+The freeze netlist fixes these numbers. The planned size is the first synthesis's, about
+16,500 cells at synthesis against the ceiling of 36,000, and about 25,000 placed cells
+once the clock tree, hold buffers and repair are in, judged from ``frame_builder``'s
+ratio.
 
 The sixteen banks stand in two columns flush with the core's west edge, ten sites
 apart, in eight rows. From the south: row 0 (MX), channel 0, row 1 (R0), row 2 (MX),
@@ -864,13 +892,17 @@ multiplexer sits between their pins.
     west: lanes 2k and 2k+1 at channel k
              south: clocks, resets, scan near the trunk, s_axi_* below the AXI slave
 
-The eight rows take 8 x 219.77 = 1,758 um, so the four channels share about 230 um,
-about 57 um each, less the 10 um halos. A lane's logic (input register, pointers, fill
-count, two bank registers, read multiplexer and capture register, 170 flops or so with
-hold buffers on the bank inputs) takes about 15,000 um2, and its half of a channel offers
-685 x 37 = 25,000 um2 of rows between the halos. Each channel carries 68 lane inputs from
-the west and 70 signals of its lanes towards the east region, on Metal3 and Metal5
-(about 135 tracks each across 57 um) and on Metal5 over the banks. The pins of
+The eight rows take 8 x 219.77 = 1,758.16 um, so the four channels share 218.78 um,
+54.70 um each. Between the 10 um halos that leaves eight rows (30.24 um), 41,617 um2 of
+rows in a channel. A lane's logic (input register, pointers, fill count, two bank
+registers, read multiplexer, capture register and the tie cells of its banks' unused
+inputs) is about 103 registers and 10,100 um2 in the trial placement, so a channel's two
+lanes fill about half of it. The placer puts the odd lanes' capture registers, pointers
+and fill counts just east of the lane columns, up to 700 um from their bank pins, which
+the two-cycle read path allows. Each channel carries 68 lane inputs from the west and 70
+signals of its lanes towards the east region, on Metal3 and Metal5 (about 130 tracks each
+across 54.7 um) and on Metal5 over the banks. Global routing of the trial placement had
+no overflow (Metal2 16.8%, Metal3 17.8%). The pins of
 lanes ``2k`` and ``2k+1`` lie on the west edge around channel ``k``, and the other edges
 are placed as in ``frame_builder``: ``cell_*`` east between channels 1 and 2, ``l1_*``
 north west of the L1 SRAM, clocks and test controls south by the trunk and ``s_axi_*``
@@ -881,12 +913,14 @@ Clock structure
 
 ``clk`` rises on a trunk along the east region's west strip to mid-height, between
 channels 1 and 2, and branches there to five taps: channels 0 to 3 and the east region.
-The taps of channels 0 and 3 stand about 700 um from the branch point and those of
-channels 1 and 2 about 250 um, so the nearer taps and branches are padded to the latest,
-as in ``frame_builder``. Below each channel tap the tree spans 1,371 um of channel. In
-``frame_builder`` the same structure gave 2.215 ns of insertion and 0.379 ns of skew at
-slow over a 960 um trunk. The two outer channels add about 500 um of trunk, about 0.15 ns,
-which keeps insertion near 2.4 ns, within 2.7 ns. The axi_aclk tree stays local to the
+Each tap stands at the centre of its sinks. In the first run the branch point is at
+(1,422, 1,007) um and the channel taps at 1,239, 823, 744 and 1,346 um of Manhattan
+distance from it (channels 0 to 3), so the inner taps and their branches are padded to
+the outer ones, as in ``frame_builder``. Below each channel tap the tree spans 1,371 um of
+channel. In ``frame_builder`` the same structure gave 2.215 ns of insertion and 0.379 ns
+of skew at slow. The outer channels' branches are about 500 um longer than the inner
+ones, so insertion rises by about 0.2 to 0.3 ns, close to the 2.7 ns limit, and the first
+run's clock tree step reads 2.30 ns for the latest branch before padding. The axi_aclk tree stays local to the
 south-east. The leaf fill and buffer sizing of release 1.2 apply unchanged.
 
 Power grid and scan
@@ -902,9 +936,16 @@ other register.
 Power
 ~~~~~
 
-Release 1.2 took 7.725 mW at 100.571 MHz. At 125.714 MHz the same activity per cycle
-gives 7.725 x 1.25 = 9.66 mW, and the longer clock branches of the outer channels and
-about 230 new flops add roughly 0.5 mW, so we expect about 10.2 mW against 11.22 mW. The
-banks are enabled per access like the 1024x32 macros. Sign-off counts an SRAM access as
-the product of its macro's enable duties, which are one net in the wrapper, so the README
-gives beside it the supply power with one access energy per enabled cycle.
+Release 1.2 took 7.725 mW at 100.571 MHz on sign-off's basis. At 125.714 MHz the same
+activity per cycle gives 7.725 x 1.25 = 9.66 mW, and the longer clock branches of the outer
+channels and 119 new registers add roughly 0.5 mW, so we expect about 10.2 mW against
+11.22 mW. The goal's "same energy per clock" holds on that basis only. Sign-off counts an
+SRAM port's accesses as the product of the duties of MEN and WEN (or REN), which are one
+net in the wrapper, so a port enabled in a share p of the cycles is charged p squared
+accesses. Splitting each lane over two banks halves the enable duty of each macro, which
+halves the SRAM power that sign-off counts for the same traffic. At one access per enabled
+cycle, with the Liberty's energies at the typical corner (512x32: 42.3 pJ a write, 36.0 pJ
+a read, 28% below the 1024x32's 58.9 and 48.3 pJ), the lane memories take about 8.8 mW,
+and the block about 17 mW. ``scripts/sram_access_power.py`` gives that figure from the
+workload's enables beside sign-off's, for both levels (release 1.2: 9.60 mW of SRAMs and
+15.84 mW in all, against sign-off's 1.48 and 7.725 mW).

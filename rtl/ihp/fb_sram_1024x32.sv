@@ -120,19 +120,23 @@ module fb_sram_1024x32 (
 `ifdef FB_BW10
   // READ CAPTURE WINDOW
   // The multicycle path on the banks' outputs holds only while a bank is never read in two
-  // consecutive cycles and its data is captured exactly two edges after the read.
+  // consecutive cycles and its data is captured exactly two edges after the read, from the bank
+  // that was read.
   logic read_done;                // read in the previous cycle
   logic read_done_twice;          // read two cycles ago
+  logic read_parity_twice;        // bank of the read two cycles ago
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
       read_done_twice <= 1'b0;
+      read_parity_twice <= 1'b0;
       reset_seen <= 1'b1;
     end else begin
       read_done <= read_enable;
       read_done_twice <= read_done;
+      read_parity_twice <= read_bank;
     end
   end
 
@@ -140,6 +144,7 @@ module fb_sram_1024x32 (
     if (reset_seen && rst_n) begin
       bank_read_alternates: assert (!(read_enable && read_done && read_address[0] == read_bank));
       capture_two_after_read: assert (!read_capture || read_done_twice);
+      capture_from_read_bank: assert (!read_capture || capture_bank == read_parity_twice);
     end
   end
 `else
