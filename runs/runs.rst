@@ -168,3 +168,14 @@ reached.
      - 0 (router), 0 (KLayout)
      - 23,934
      - 513,341
+   * - `bw10_place <bw10_place.rst>`_
+     - 007abef
+     - frame_builder_bw10 (125.714 MHz), first synthesis and detailed placement; placed
+       timing at slow within the 0.40 ns target with room to spare
+     - +0.448 / +2.517 (clk / axi_aclk, slow, ideal clocks)
+     - 0 / 0
+     - -0.230 / (fast, before hold repair)
+     - 0 (global route of the placement)
+     - not routed
+     - 23,722
+     - 499,063
