@@ -1,15 +1,29 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# LEVELS
+# frame_builder is the released level. frame_builder_bw10 is built from the same RTL with FB_BW10 for the
+# 10 MHz channel, with its own settings and scripts in flow/bw10 and its own build folder.
+LEVEL ?= frame_builder
+ifeq ($(LEVEL),frame_builder)
 include $(PROJECT_ROOT)/flow/config.mk
+LEVEL_CONFIG = $(FLOW_DIR)/config.mk
+else ifeq ($(LEVEL),frame_builder_bw10)
+include $(PROJECT_ROOT)/flow/bw10/config.mk
+LEVEL_CONFIG = $(LEVEL_DIR)/config.mk
+WORK_HOME ?= $(PROJECT_ROOT)/build/bw10
+else
+$(error LEVEL is frame_builder or frame_builder_bw10, not $(LEVEL))
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 FLOW_VARIANT ?= base
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEVEL_CONFIG) \
     WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEVEL_CONFIG) \
     WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -20,6 +34,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # STAGE INPUTS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
 # redone when the content of its inputs changes, not their dates.
+ifeq ($(LEVEL),frame_builder)
 SYNTH_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.mk $(VERILOG_FILES) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc
 FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.mk $(RESULTS)/1_2_yosys.v \
@@ -37,6 +52,26 @@ VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_D
     $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
 ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
+else
+SYNTH_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/synth.mk $(DESIGN_JSON) $(VERILOG_FILES) $(FLOW_SDC) \
+    $(CONSTRAINTS_DIR)/func.sdc
+FLOORPLAN_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/floorplan.mk $(RESULTS)/1_2_yosys.v \
+    $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
+    rows.tcl) $(addprefix $(LEVEL_DIR)/,srams.tcl macros.tcl pins.tcl pdn.tcl)
+PLACE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \
+    $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+CTS_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/cts.mk $(addprefix $(LEVEL_DIR)/,srams.tcl clock_tree.tcl \
+    clock_balance.tcl post_cts.tcl) $(addprefix $(FLOW_DIR)/,locations.tcl clock_fanout.tcl clock_leaves.tcl \
+    clock_sizing.tcl route_layers.tcl) $(FLOW_SDC) $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/3_place.odb \
+    $(RESULTS)/3_place.sdc
+ROUTE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
+    $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+FINAL_INPUTS = $(LEVEL_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
+    $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
+ECO_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
+    $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
+endif
 
 define stamp
 $(STAMPS)/$(1).sha256: FORCE | $(2)
@@ -94,9 +129,10 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and an SDC for
-# each mode and corner, all from the ECO variant, under build/views. The SDCs are written by
-# flow/views.tcl with every port delay as a number, so constraints/ is not copied.
-VIEWS = $(PROJECT_ROOT)/build/views
+# each mode and corner, all from the ECO variant, under build/views (frame_builder_bw10's under its own
+# build folder). The SDCs are written by flow/views.tcl with every port delay as a number, so
+# constraints/ is not copied.
+VIEWS = $(if $(filter frame_builder,$(LEVEL)),$(PROJECT_ROOT)/build/views,$(WORK_HOME)/views)
 views: $(VIEWS)/$(DESIGN_NAME).lef
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)

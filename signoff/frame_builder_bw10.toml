@@ -1,4 +1,4 @@
-include = ["signoff/frame_builder_bw10.limits.toml"]
+include = ["signoff/frame_builder_bw10.limits.toml", "signoff/power_sources_bw10.toml"]
 design = "designs/frame_builder_bw10.json"
 
 [files]

@@ -1,0 +1,28 @@
+# CLOCK TREE FANOUT AND BALANCE
+# The tree is balanced on a trial global route, because placement estimates put the long trunks and
+# the delay cells of padded branches about 0.15 ns apart from where routing puts them.
+source $::env(FLOW_DIR)/clock_fanout.tcl
+if {[info exists ::env(CLOCK_LEAF_FILL)]} {
+    source $::env(FLOW_DIR)/clock_leaves.tcl
+}
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+# Buffers are sized on the trial route, since the tree's branch nets run up to 400 um between buffers.
+if {[info exists ::env(CLOCK_LEAF_SIZES)]} {
+    source $::env(FLOW_DIR)/clock_sizing.tcl
+}
+source $::env(LEVEL_DIR)/clock_balance.tcl
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC is read again now, so that at_mean_arrival gives each port delay its reference register on the
+# balanced tree, and timing is repaired only then. ORFS has unset SDC_FILE by this step, hence FLOW_SDC.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,4 @@
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 7954
+export ABC_AREA = 1
