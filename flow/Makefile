@@ -10,6 +10,7 @@ LEVEL_CONFIG = $(FLOW_DIR)/config.mk
 else ifeq ($(LEVEL),frame_builder_bw10)
 include $(PROJECT_ROOT)/flow/bw10/config.mk
 LEVEL_CONFIG = $(LEVEL_DIR)/config.mk
+include $(LEVEL_DIR)/eco.mk
 WORK_HOME ?= $(PROJECT_ROOT)/build/bw10
 else
 $(error LEVEL is frame_builder or frame_builder_bw10, not $(LEVEL))
@@ -69,7 +70,7 @@ ROUTE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_lay
 FINAL_INPUTS = $(LEVEL_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
     $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
-ECO_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
+ECO_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/eco.mk $(LEVEL_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 endif
 

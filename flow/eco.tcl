@@ -134,6 +134,20 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "ECO: slew and capacitance after sizing, on the wires as routed"
 report_check_types -max_slew -max_capacitance -violators -digits 4
 
+# SETUP
+# A level that sets ECO_SETUP_MARGIN also has its setup repaired here, by cell sizing alone, so that the
+# routed wires stand. The margin covers the gap between the flow's extraction and sign-off's at the slow
+# corner, where sign-off takes 1.12 times the extracted capacitance.
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  puts "ECO: setup before the repair"
+  report_worst_slack -max -digits 3
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  puts "ECO: setup after the repair, on the wires as routed"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {

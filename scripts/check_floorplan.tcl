@@ -1,9 +1,29 @@
 # Usage: CHECK_DB=placed.odb CHECK_SYNTH_DB=1_synth.odb openroad -no_init -exit scripts/check_floorplan.tcl
-# The flow's settings are read from the environment, as flow/Makefile exports them.
+# The flow's settings are read from the environment, as flow/Makefile exports them. LEVEL, if set, is
+# frame_builder (the default) or frame_builder_bw10.
 
 # TARGETS
-set target_die {0 0 2669.280 1905.120}          ;# um, fixed at RTL freeze
-set target_core {20.160 18.900 2649.120 1886.220} ;# um, the die less 20 um on the site and row grids
+set level frame_builder
+if {[info exists env(LEVEL)] && $env(LEVEL) ne ""} {
+    set level $env(LEVEL)
+}
+if {$level eq "frame_builder"} {
+    set target_die {0 0 2669.280 1905.120}          ;# um, fixed at RTL freeze
+    set target_core {20.160 18.900 2649.120 1886.220} ;# um, the die less 20 um on the site and row grids
+    set lane_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+    set lane_macros 8
+} elseif {$level eq "frame_builder_bw10"} {
+    # The derivative's outline is the one in its flow settings, held to the same utilization, aspect
+    # ratio and margins below.
+    set target_die [expr {[info exists env(DIE_AREA)] ? $env(DIE_AREA) : ""}]
+    set target_core [expr {[info exists env(CORE_AREA)] ? $env(CORE_AREA) : ""}]
+    set lane_master RM_IHPSG13_2P_512x32_c2_bm_bist
+    set lane_macros 16
+} else {
+    puts "MISS   level $level, frame_builder or frame_builder_bw10 expected"
+    puts "FLOORPLAN CHECK: 1 checked, 1 missed"
+    exit 1
+}
 set target_utilization 52.0   ;# percent of the core: standard cells less buffers, and macros
 set utilization_tolerance 0.5 ;# percentage points
 set target_aspect 1.4         ;# die width over height
@@ -15,7 +35,6 @@ set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 set chip_layers {TopMetal2 TopVia2}
 set target_chains 16
-set lane_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set l1_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # RESULTS
@@ -108,8 +127,11 @@ foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
 # OUTLINE
 proc same_box {box target} {
     set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[llength $target] != 4} {
+        return 0
+    }
     foreach number $found expected $target {
-        if {abs($number - $expected) > 0.0005} {
+        if {![string is double -strict $expected] || abs($number - $expected) > 0.0005} {
             return 0
         }
     }
@@ -152,13 +174,15 @@ check "starting utilization" [near $utilization $target_utilization $utilization
     $macro_area $core_area]
 
 # MACROS
+# A lane SRAM is keyed by its lane, and with FB_BW10 a lane bank by its lane and bank.
 set lanes {}
 set l1_srams {}
 set macros {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $lane_master && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-        dict set lanes $lane $inst
+    if {$master eq $lane_master \
+        && [regexp {g_lane\\?\[(\d+)\\?\](?:.*g_bank\\?\[(\d+)\\?\])?} [$inst getName] -> lane bank]} {
+        dict set lanes [expr {$level eq "frame_builder" ? $lane : "$lane $bank"}] $inst
     } elseif {$master eq $l1_master} {
         lappend l1_srams $inst
     }
@@ -166,11 +190,19 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-check "lane SRAMs by master and index" [expr {[lsort -integer [dict keys $lanes]] eq {0 1 2 3 4 5 6 7}}] \
-    "lanes [lsort -integer [dict keys $lanes]]"
+if {$level eq "frame_builder"} {
+    set expected_keys {0 1 2 3 4 5 6 7}
+    set found_keys [lsort -integer [dict keys $lanes]]
+    check "lane SRAMs by master and index" [expr {$found_keys eq $expected_keys}] "lanes $found_keys"
+} else {
+    set expected_keys [concat {*}[lmap lane {0 1 2 3 4 5 6 7} {list "$lane 0" "$lane 1"}]]
+    set found_keys [lsort -dictionary [dict keys $lanes]]
+    check "lane banks by master and index" [expr {$found_keys eq $expected_keys}] \
+        "lane and bank [join [lmap key $found_keys {join $key .}] { }]"
+}
 check "L1 SRAM by master" [expr {[llength $l1_srams] == 1}] "[llength $l1_srams] found"
-check "no other macros" [expr {[llength $macros] == 9}] "[llength $macros] macros"
-if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7} || [llength $l1_srams] != 1} {
+check "no other macros" [expr {[llength $macros] == $lane_macros + 1}] "[llength $macros] macros"
+if {$found_keys ne $expected_keys || [llength $l1_srams] != 1} {
     finish
 }
 set l1_sram [lindex $l1_srams 0]
@@ -183,8 +215,13 @@ proc lane {index} {
     return [dict get $::lanes $index]
 }
 
+proc bank {index bank} {
+    return [dict get $::lanes "$index $bank"]
+}
+
 foreach inst $macros {
-    set label [expr {$inst eq $l1_sram ? "L1 SRAM" : "lane [dict keys [dict filter $lanes value $inst]]"}]
+    set key [lindex [dict keys [dict filter $lanes value $inst]] 0]
+    set label [expr {$inst eq $l1_sram ? "L1 SRAM" : "lane [join $key { bank }]"}]
     set location [$inst getLocation]
     set on_grid [expr {[lindex $location 0] % $grid == 0 && [lindex $location 1] % $grid == 0 \
         && ([lindex $location 0] - [$core xMin]) % $site_width == 0}]
@@ -192,56 +229,124 @@ foreach inst $macros {
         "[$inst getPlacementStatus] at ([um [lindex $location 0]], [um [lindex $location 1]])"
 }
 
-# Rows from the bottom: lanes 0 and 2 MX, channel 1, lanes 1 and 3 R0, lanes 4 and 6 MX, channel 2,
-# lanes 5 and 7 R0. Lanes 0, 1, 4 and 5 form the west column.
-dict for {index inst} $lanes {
-    set expected [expr {$index % 2 ? "R0" : "MX"}]
-    check "lane $index orientation" [expr {[$inst getOrient] eq $expected}] \
-        "[$inst getOrient], $expected expected"
-}
-foreach index {0 1 4 5} {
-    check "lane $index flush west" [expr {[box [lane $index] xMin] == [$core xMin]}] \
-        "x [um [box [lane $index] xMin]], core [um [$core xMin]]"
-    set neighbour [lane [expr {$index + 2}]]
-    set gap [expr {[box $neighbour xMin] - [box [lane $index] xMax]}]
-    # The columns stand ten sites apart for the kit's n-buried layer spacing, rounded up to a site.
-    check "lane [expr {$index + 2}] beside lane $index" \
-        [expr {$gap >= 10 * $site_width && $gap < 11 * $site_width}] "gap [um $gap] um, ten sites expected"
-}
-foreach index {0 2} {
-    check "lane $index flush south" [expr {[box [lane $index] yMin] == [$core yMin]}] \
-        "y [um [box [lane $index] yMin]], core [um [$core yMin]]"
-}
-foreach index {5 7} {
-    check "lane $index flush north" [expr {[box [lane $index] yMax] == [$core yMax]}] \
-        "y [um [box [lane $index] yMax]], core [um [$core yMax]]"
-}
-foreach {lower upper} {1 4 3 6} {
-    check "lanes $lower and $upper back to back" [expr {[box [lane $lower] yMax] == [box [lane $upper] yMin]}] \
-        "[um [box [lane $lower] yMax]] and [um [box [lane $upper] yMin]] um"
-}
-foreach {below above} {0 1 2 3 4 5 6 7} {
-    check "lanes $below and $above in line" [expr {[box [lane $below] xMin] == [box [lane $above] xMin]}] \
-        "x [um [box [lane $below] xMin]] and [um [box [lane $above] xMin]] um"
-}
-set channel_1 [expr {[box [lane 1] yMin] - [box [lane 0] yMax]}]
-set channel_2 [expr {[box [lane 5] yMin] - [box [lane 4] yMax]}]
-check "channels of equal height" [expr {$channel_1 > 0 && abs($channel_1 - $channel_2) <= 2 * $grid}] \
-    "[um $channel_1] and [um $channel_2] um"
+if {$level eq "frame_builder"} {
+    # Rows from the bottom: lanes 0 and 2 MX, channel 1, lanes 1 and 3 R0, lanes 4 and 6 MX, channel 2,
+    # lanes 5 and 7 R0. Lanes 0, 1, 4 and 5 form the west column.
+    dict for {index inst} $lanes {
+        set expected [expr {$index % 2 ? "R0" : "MX"}]
+        check "lane $index orientation" [expr {[$inst getOrient] eq $expected}] \
+            "[$inst getOrient], $expected expected"
+    }
+    foreach index {0 1 4 5} {
+        check "lane $index flush west" [expr {[box [lane $index] xMin] == [$core xMin]}] \
+            "x [um [box [lane $index] xMin]], core [um [$core xMin]]"
+        set neighbour [lane [expr {$index + 2}]]
+        set gap [expr {[box $neighbour xMin] - [box [lane $index] xMax]}]
+        # The columns stand ten sites apart for the kit's n-buried layer spacing, rounded up to a site.
+        check "lane [expr {$index + 2}] beside lane $index" \
+            [expr {$gap >= 10 * $site_width && $gap < 11 * $site_width}] "gap [um $gap] um, ten sites expected"
+    }
+    foreach index {0 2} {
+        check "lane $index flush south" [expr {[box [lane $index] yMin] == [$core yMin]}] \
+            "y [um [box [lane $index] yMin]], core [um [$core yMin]]"
+    }
+    foreach index {5 7} {
+        check "lane $index flush north" [expr {[box [lane $index] yMax] == [$core yMax]}] \
+            "y [um [box [lane $index] yMax]], core [um [$core yMax]]"
+    }
+    foreach {lower upper} {1 4 3 6} {
+        check "lanes $lower and $upper back to back" [expr {[box [lane $lower] yMax] == [box [lane $upper] yMin]}] \
+            "[um [box [lane $lower] yMax]] and [um [box [lane $upper] yMin]] um"
+    }
+    foreach {below above} {0 1 2 3 4 5 6 7} {
+        check "lanes $below and $above in line" [expr {[box [lane $below] xMin] == [box [lane $above] xMin]}] \
+            "x [um [box [lane $below] xMin]] and [um [box [lane $above] xMin]] um"
+    }
+    set channel_1 [expr {[box [lane 1] yMin] - [box [lane 0] yMax]}]
+    set channel_2 [expr {[box [lane 5] yMin] - [box [lane 4] yMax]}]
+    check "channels of equal height" [expr {$channel_1 > 0 && abs($channel_1 - $channel_2) <= 2 * $grid}] \
+        "[um $channel_1] and [um $channel_2] um"
 
-# Every lane SRAM's signal pins must lie on the edge that faces its channel.
-dict for {index inst} $lanes {
-    set pin_y {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            lappend pin_y [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+    # Every lane SRAM's signal pins must lie on the edge that faces its channel.
+    dict for {index inst} $lanes {
+        set pin_y {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                lappend pin_y [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+            }
+        }
+        set edge [expr {$index % 2 ? [box $inst yMin] : [box $inst yMax]}]
+        set channel_side [expr {$index % 2 ? "south" : "north"}]
+        set far [expr {max(abs([tcl::mathfunc::min {*}$pin_y] - $edge), abs([tcl::mathfunc::max {*}$pin_y] - $edge))}]
+        check "lane $index pins face channel" [expr {$far <= $dbu}] \
+            "pins within [um $far] um of its $channel_side edge"
+    }
+} else {
+    # Rows from the bottom: banks 0 of lanes 0 and 1 MX, channel 0, banks 1 of lanes 0 and 1 R0, banks 0
+    # of lanes 2 and 3 MX, channel 1, and so on to channel 3. Even lanes form the west column.
+    dict for {key inst} $lanes {
+        lassign $key index bank_index
+        set expected [expr {$bank_index ? "R0" : "MX"}]
+        check "lane $index bank $bank_index orientation" [expr {[$inst getOrient] eq $expected}] \
+            "[$inst getOrient], $expected expected"
+    }
+    foreach index {0 2 4 6} {
+        foreach bank_index {0 1} {
+            set west [bank $index $bank_index]
+            set east [bank [expr {$index + 1}] $bank_index]
+            check "lane $index bank $bank_index flush west" [expr {[box $west xMin] == [$core xMin]}] \
+                "x [um [box $west xMin]], core [um [$core xMin]]"
+            set gap [expr {[box $east xMin] - [box $west xMax]}]
+            # The columns stand ten sites apart for the kit's n-buried layer spacing, rounded up to a site.
+            check "lane [expr {$index + 1}] bank $bank_index beside lane $index" \
+                [expr {$gap >= 10 * $site_width && $gap < 11 * $site_width && [box $east yMin] == [box $west yMin]}] \
+                "gap [um $gap] um, ten sites expected, y [um [box $west yMin]] and [um [box $east yMin]] um"
         }
     }
-    set edge [expr {$index % 2 ? [box $inst yMin] : [box $inst yMax]}]
-    set channel_side [expr {$index % 2 ? "south" : "north"}]
-    set far [expr {max(abs([tcl::mathfunc::min {*}$pin_y] - $edge), abs([tcl::mathfunc::max {*}$pin_y] - $edge))}]
-    check "lane $index pins face channel" [expr {$far <= $dbu}] \
-        "pins within [um $far] um of its $channel_side edge"
+    foreach column {0 1} {
+        set x {}
+        dict for {key inst} $lanes {
+            if {[lindex $key 0] % 2 == $column} {
+                lappend x [um [box $inst xMin]]
+            }
+        }
+        check "[lindex {west east} $column] column in line" [expr {[llength [lsort -unique $x]] == 1}] \
+            "x [lsort -unique -real $x] um"
+    }
+    foreach index {0 1} {
+        check "lane $index bank 0 flush south" [expr {[box [bank $index 0] yMin] == [$core yMin]}] \
+            "y [um [box [bank $index 0] yMin]], core [um [$core yMin]]"
+    }
+    foreach index {6 7} {
+        check "lane $index bank 1 flush north" [expr {[box [bank $index 1] yMax] == [$core yMax]}] \
+            "y [um [box [bank $index 1] yMax]], core [um [$core yMax]]"
+    }
+    foreach index {0 1 2 3 4 5} {
+        set lower [bank $index 1]
+        set upper [bank [expr {$index + 2}] 0]
+        check "lane $index bank 1 and lane [expr {$index + 2}] bank 0 back to back" \
+            [expr {[box $lower yMax] == [box $upper yMin]}] "[um [box $lower yMax]] and [um [box $upper yMin]] um"
+    }
+    set channels [lmap index {0 2 4 6} {expr {[box [bank $index 1] yMin] - [box [bank $index 0] yMax]}}]
+    check "channels of equal height" [expr {[tcl::mathfunc::min {*}$channels] > 0 \
+        && [tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] <= 2 * $grid}] \
+        "[join [lmap channel $channels {um $channel}] {, }] um"
+
+    # Every lane bank's signal pins must lie on the edge that faces its channel.
+    dict for {key inst} $lanes {
+        lassign $key index bank_index
+        set pin_y {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                lappend pin_y [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+            }
+        }
+        set edge [expr {$bank_index ? [box $inst yMin] : [box $inst yMax]}]
+        set channel_side [expr {$bank_index ? "south" : "north"}]
+        set far [expr {max(abs([tcl::mathfunc::min {*}$pin_y] - $edge), abs([tcl::mathfunc::max {*}$pin_y] - $edge))}]
+        check "lane $index bank $bank_index pins face channel" [expr {$far <= $dbu}] \
+            "pins within [um $far] um of its $channel_side edge"
+    }
 }
 
 check "L1 SRAM orientation" [expr {[$l1_sram getOrient] eq "R0"}] "[$l1_sram getOrient], R0 expected"
@@ -290,7 +395,7 @@ check "keep-out rows" [expr {$rows_inside == 0}] "$rows_inside rows within $targ
 check "keep-out cells" [expr {$cells_inside == 0}] "$cells_inside cells within $target_halo um of a macro"
 
 # PINS BY INTERFACE
-set lanes_east [box [lane 2] xMax]
+set lanes_east [box [expr {$level eq "frame_builder" ? [lane 2] : [bank 1 0]}] xMax]
 set axi_west [$die xMax]
 foreach bterm [$block getBTerms] {
     if {[string match s_axi_* [$bterm getName]]} {
@@ -333,14 +438,25 @@ foreach bterm [$block getBTerms] {
     } else {
         set side inside
     }
-    if {[regexp {^lane_(valid|ready|cell)\[(\d+)\]$} $name -> kind bit]} {
+    if {[regexp {^lane_(valid|ready|cell)\[(\d+)\]$} $name -> kind bit] && $level eq "frame_builder"} {
         set index [expr {$kind eq "cell" ? $bit / 32 : $bit}]
         set base [expr {$index < 4 ? 0 : 4}]
         set ok [expr {$side eq "west" && $y > [box [lane $base] yMax] && $y < [box [lane [expr {$base + 1}]] yMin]}]
         set where "west, in channel [expr {$base / 4 + 1}]"
-    } elseif {[string match cell_* $name]} {
+    } elseif {[regexp {^lane_(valid|ready|cell)\[(\d+)\]$} $name -> kind bit]} {
+        # Lanes 2k and 2k+1 enter beside channel k, between the middles of the banks around it.
+        set index [expr {$kind eq "cell" ? $bit / 32 : $bit}]
+        set base [expr {$index - $index % 2}]
+        set bottom [expr {([box [bank $base 0] yMin] + [box [bank $base 0] yMax]) / 2}]
+        set top [expr {([box [bank $base 1] yMin] + [box [bank $base 1] yMax]) / 2}]
+        set ok [expr {$side eq "west" && $y > $bottom && $y < $top}]
+        set where "west, beside channel [expr {$base / 2}]"
+    } elseif {[string match cell_* $name] && $level eq "frame_builder"} {
         set ok [expr {$side eq "east" && $y > [box [lane 1] yMin] && $y < [box [lane 4] yMax]}]
         set where "east, between the channels"
+    } elseif {[string match cell_* $name]} {
+        set ok [expr {$side eq "east" && $y > [box [bank 2 1] yMin] && $y < [box [bank 4 0] yMax]}]
+        set where "east, between channels 1 and 2"
     } elseif {[string match l1_* $name]} {
         set ok [expr {$side eq "north" && $x > $lanes_east && $x < [box $l1_sram xMin]}]
         set where "north, west of the L1 SRAM"
@@ -360,42 +476,45 @@ check "pin sides by interface" [expr {![llength $misplaced]}] \
 check "pin layers" [expr {![llength $wrong_layer]}] "[llength $wrong_layer] outside $signal_layers [lrange $wrong_layer 0 4]"
 
 # PIN LOCATIONS
-# The block drops in for release 1.1, so every signal pin must have the shape that FOOTPRINT_TCL gives it.
-set listed 0
-set moved {}
-set locations [setting FOOTPRINT_TCL]
-if {[file readable $locations]} {
-    set handle [open $locations]
-    foreach line [split [read $handle] \n] {
-        if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} \
-            $line -> name layer x y width height]} {
-            continue
-        }
-        incr listed
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
-            lappend moved "$name missing"
-            continue
-        }
-        set rect [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-        set found [list [[$rect getTechLayer] getName] [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
-        set expected [list $layer [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] \
-            [expr {$y + $height / 2}]]
-        if {[lindex $found 0] ne $layer} {
-            lappend moved "$name on [lindex $found 0]"
-            continue
-        }
-        foreach number [lrange $found 1 end] target [lrange $expected 1 end] {
-            if {abs($number - $target) > 0.0005} {
-                lappend moved "$name at [lrange $found 1 end]"
-                break
+# frame_builder drops in for release 1.1, so every signal pin must have the shape that FOOTPRINT_TCL gives
+# it. The derivative's pins are placed by the flow inside the regions checked above.
+if {$level eq "frame_builder"} {
+    set listed 0
+    set moved {}
+    set locations [setting FOOTPRINT_TCL]
+    if {[file readable $locations]} {
+        set handle [open $locations]
+        foreach line [split [read $handle] \n] {
+            if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} \
+                $line -> name layer x y width height]} {
+                continue
+            }
+            incr listed
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+                lappend moved "$name missing"
+                continue
+            }
+            set rect [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set found [list [[$rect getTechLayer] getName] [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+            set expected [list $layer [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] \
+                [expr {$y + $height / 2}]]
+            if {[lindex $found 0] ne $layer} {
+                lappend moved "$name on [lindex $found 0]"
+                continue
+            }
+            foreach number [lrange $found 1 end] target [lrange $expected 1 end] {
+                if {abs($number - $target) > 0.0005} {
+                    lappend moved "$name at [lrange $found 1 end]"
+                    break
+                }
             }
         }
+        close $handle
     }
-    close $handle
+    check "pin locations" [expr {$listed == $signal_pins && ![llength $moved]}] \
+        "$listed of $signal_pins signal pins listed in $locations, [llength $moved] elsewhere [lrange $moved 0 4]"
 }
-check "pin locations" [expr {$listed == $signal_pins && ![llength $moved]}] \
-    "$listed of $signal_pins signal pins listed in $locations, [llength $moved] elsewhere [lrange $moved 0 4]"
 
 # ROUTING AND SUPPLY LAYERS
 set chip_shapes 0

@@ -1,47 +1,74 @@
 # A -fails target runs its check on a broken copy from scripts/make_bad_input.sh and passes only when
 # the check misses for the expected reason. The broken run's log is printed with every line marked, so
 # its FAIL lines cannot be taken for those of the real checks in a shared log.
-CHECKS_DIR = build/checks
+# LEVEL selects frame_builder (the default) or frame_builder_bw10, which has no sky130 level and no
+# port comparison. The derivative's layout checks are at the end.
+LEVEL ?= frame_builder
 SHOW_CAUGHT = sed 's/^/caught on a broken input: /'
 CHECK_SKY130_NETLIST ?= build/sky130/results/sky130hd/frame_builder_sky130/base/1_2_yosys.v
+ifeq ($(LEVEL),frame_builder)
+CHECKS_DIR = build/checks
+CHECK_DESIGN = design.json
 CHECK_IHP_NETLIST ?= build/flow/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v
+LATENCY_FAULT = latency
+else ifeq ($(LEVEL),frame_builder_bw10)
+CHECKS_DIR = build/checks_bw10
+CHECK_DESIGN = designs/frame_builder_bw10.json
+CHECK_IHP_NETLIST ?= build/bw10/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v
+LATENCY_FAULT = latency-bw10
+# The banked lane memories take the decision-to-port latency to the limit.
+LATENCY_WORST = 5
+# The lane banks are read over two cycles, so the clock tree check does not hold their clock ahead of
+# the capture registers (the L1 SRAM's still is).
+export CLOCK_TWO_CYCLE_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist
+else
+$(error LEVEL is frame_builder or frame_builder_bw10, not $(LEVEL))
+endif
 
 .PHONY: checks check-reset check-reset-fails check-latency check-latency-fails check-l1-deadline \
     check-l1-deadline-fails check-ports check-ports-fails check-ports-race memory-table memory-table-fails
 
+ifeq ($(LEVEL),frame_builder)
 checks: check-reset check-latency check-l1-deadline check-ports memory-table
+else
+checks: check-reset check-latency check-l1-deadline memory-table
+endif
 
 # FOUR-STATE RESET
 check-reset:
-	bash scripts/reset_check.sh $(CHECKS_DIR)/reset
+	CHECK_DESIGN=$(CHECK_DESIGN) bash scripts/reset_check.sh $(CHECKS_DIR)/reset
 
 check-reset-fails:
 	bash scripts/make_bad_input.sh reset $(CHECKS_DIR)/bad/reset
-	! bash scripts/reset_check.sh $(CHECKS_DIR)/reset_bad $(CHECKS_DIR)/bad/reset > $(CHECKS_DIR)/reset_bad.log 2>&1
+	! CHECK_DESIGN=$(CHECK_DESIGN) bash scripts/reset_check.sh $(CHECKS_DIR)/reset_bad $(CHECKS_DIR)/bad/reset \
+	    > $(CHECKS_DIR)/reset_bad.log 2>&1
 	$(SHOW_CAUGHT) $(CHECKS_DIR)/reset_bad.log
 	grep -q "^MISS cell_valid is unknown" $(CHECKS_DIR)/reset_bad.log
 
 # DECISION TO PORT
 check-latency:
-	bash scripts/monitor_check.sh latency $(CHECKS_DIR)/latency
+	CHECK_DESIGN=$(CHECK_DESIGN) LATENCY_WORST=$(LATENCY_WORST) bash scripts/monitor_check.sh latency \
+	    $(CHECKS_DIR)/latency
 
 check-latency-fails:
-	bash scripts/make_bad_input.sh latency $(CHECKS_DIR)/bad/latency
-	! bash scripts/monitor_check.sh latency $(CHECKS_DIR)/latency_bad $(CHECKS_DIR)/bad/latency \
-	    > $(CHECKS_DIR)/latency_bad.log 2>&1
+	bash scripts/make_bad_input.sh $(LATENCY_FAULT) $(CHECKS_DIR)/bad/latency
+	! CHECK_DESIGN=$(CHECK_DESIGN) LATENCY_WORST=$(LATENCY_WORST) bash scripts/monitor_check.sh latency \
+	    $(CHECKS_DIR)/latency_bad $(CHECKS_DIR)/bad/latency > $(CHECKS_DIR)/latency_bad.log 2>&1
 	$(SHOW_CAUGHT) $(CHECKS_DIR)/latency_bad.log
 	grep -q "LATENCY MISS .* took 6 cycles" $(CHECKS_DIR)/latency_bad.log
 
 # L1 PAGE DEADLINE
 check-l1-deadline:
-	bash scripts/monitor_check.sh l1 $(CHECKS_DIR)/l1
+	CHECK_DESIGN=$(CHECK_DESIGN) bash scripts/monitor_check.sh l1 $(CHECKS_DIR)/l1
 
 check-l1-deadline-fails:
 	bash scripts/make_bad_input.sh l1 $(CHECKS_DIR)/bad/l1
-	! bash scripts/monitor_check.sh l1 $(CHECKS_DIR)/l1_bad $(CHECKS_DIR)/bad/l1 > $(CHECKS_DIR)/l1_bad.log 2>&1
+	! CHECK_DESIGN=$(CHECK_DESIGN) bash scripts/monitor_check.sh l1 $(CHECKS_DIR)/l1_bad $(CHECKS_DIR)/bad/l1 \
+	    > $(CHECKS_DIR)/l1_bad.log 2>&1
 	$(SHOW_CAUGHT) $(CHECKS_DIR)/l1_bad.log
 	grep -q "L1 MISS .* page complete [0-9]* cycles after the COMMIT response" $(CHECKS_DIR)/l1_bad.log
 
+ifeq ($(LEVEL),frame_builder)
 # PORT COMPARISON
 # The IHP netlist is an argument, for example CHECK_IHP_NETLIST=build/flow/results/.../6_final.v.
 check-ports: $(CHECK_SKY130_NETLIST)
@@ -72,3 +99,93 @@ memory-table-fails: $(CHECK_SKY130_NETLIST)
 	! tclsh scripts/memory_table.tcl $(CHECK_IHP_NETLIST) $(CHECK_SKY130_NETLIST) > $(CHECKS_DIR)/memory_table_bad.log 2>&1
 	$(SHOW_CAUGHT) $(CHECKS_DIR)/memory_table_bad.log
 	grep -q "^MISS .* has 0 RM_IHPSG13_2P_1024x32_c2_bm_bist, expected 8" $(CHECKS_DIR)/memory_table_bad.log
+
+else
+# MEMORY AND CLOCK-GATE MAPPING
+memory-table:
+	tclsh scripts/memory_table.tcl -level $(LEVEL) $(CHECK_IHP_NETLIST)
+
+# The table must refuse frame_builder's netlist, which is synthesized without FB_BW10.
+MEMORY_WRONG_NETLIST = build/flow/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v
+memory-table-fails:
+	mkdir -p $(CHECKS_DIR)
+	! tclsh scripts/memory_table.tcl -level $(LEVEL) $(MEMORY_WRONG_NETLIST) > $(CHECKS_DIR)/memory_table_bad.log 2>&1
+	$(SHOW_CAUGHT) $(CHECKS_DIR)/memory_table_bad.log
+	grep -q "^MISS .* has 0 RM_IHPSG13_2P_512x32_c2_bm_bist, expected 16" $(CHECKS_DIR)/memory_table_bad.log
+
+# LAYOUT CHECKS
+# They read what the level's flow last wrote in IHP_RESULTS and IHP_ECO_RESULTS and make none of its
+# stages, so make eco comes first. The OpenROAD checks run in the environment that flow/Makefile gives
+# its own checks, with the flow's settings, and the broken copies are written under CHECKS_DIR. A broken
+# run prints its MISS lines and verdict, marked.
+.PHONY: check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails scan-shift \
+    scan-shift-fails check-topmetal2 check-topmetal2-fails
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+IN_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(LEVEL) flow-env RUN=
+SHOW_MISSES = grep -E "^(MISS|[A-Z0-9 ]+CHECK|SCAN SHIFT)"
+
+# FLOORPLAN
+check-floorplan:
+	$(IN_FLOW)"CHECK_DB=$(IHP_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(IHP_RESULTS)/1_synth.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl"
+
+# Copies with bank 1 of lane 5 turned to MX, the die a site wider, lane_valid[3] beside channel 0 and
+# scan chain 14 cut at its first flop must each miss.
+FLOORPLAN_BAD = $(CHECKS_DIR)/floorplan_bad
+check-floorplan-fails:
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	BREAK_DB_IN=$(IHP_RESULTS)/3_place.odb BREAK_DIR=$(FLOORPLAN_BAD) $(OPENROAD) scripts/break_floorplan.tcl \
+	    > $(FLOORPLAN_BAD)/break.log 2>&1
+	CUT_DB_IN=$(IHP_RESULTS)/3_place.odb CUT_DB_OUT=$(FLOORPLAN_BAD)/chain14_cut.odb \
+	    $(OPENROAD) flow/cut_scan_chain.tcl > $(FLOORPLAN_BAD)/cut.log 2>&1
+	for copy in bank1_mx die_wide pin_channel chain14_cut; do \
+	    ! $(IN_FLOW)"CHECK_DB=$(FLOORPLAN_BAD)/$$copy.odb CHECK_SYNTH_DB=$(IHP_RESULTS)/1_synth.odb \
+	        $(OPENROAD) scripts/check_floorplan.tcl" > $(FLOORPLAN_BAD)/$$copy.log 2>&1 || exit 1; \
+	    $(SHOW_MISSES) $(FLOORPLAN_BAD)/$$copy.log | $(SHOW_CAUGHT); \
+	done
+	grep -q "^MISS   lane 5 bank 1 orientation " $(FLOORPLAN_BAD)/bank1_mx.log
+	grep -q "^MISS   die " $(FLOORPLAN_BAD)/die_wide.log
+	grep -q "^MISS   pin sides by interface .*lane_valid\[3\] on the west edge" $(FLOORPLAN_BAD)/pin_channel.log
+	grep -q "^MISS   scan chain 14 " $(FLOORPLAN_BAD)/chain14_cut.log
+
+# CLOCK TREE
+check-clock-tree:
+	$(IN_FLOW)"CHECK_DB=$(IHP_ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/clock_tree_check.tcl"
+
+# A copy whose second clk trunk buffer is a delay cell must miss.
+check-clock-tree-fails:
+	mkdir -p $(CHECKS_DIR)
+	SLOW_DB_IN=$(IHP_ECO_RESULTS)/6_final.odb SLOW_DB_OUT=$(CHECKS_DIR)/slow_trunk.odb \
+	    $(OPENROAD) flow/slow_trunk.tcl > $(CHECKS_DIR)/slow_trunk.log 2>&1
+	! $(IN_FLOW)"CHECK_DB=$(CHECKS_DIR)/slow_trunk.odb CHECK_SPEF=$(IHP_ECO_RESULTS)/6_final.spef \
+	    $(OPENROAD) scripts/clock_tree_check.tcl" > $(CHECKS_DIR)/clock_tree_bad.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/clock_tree_bad.log | $(SHOW_CAUGHT)
+	grep -q "^MISS .* clk .*insertion delay" $(CHECKS_DIR)/clock_tree_bad.log
+
+# SCAN SHIFT SIMULATION
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py $(IHP_ECO_RESULTS)/6_final.v $(CHECKS_DIR)/scan_shift
+
+# Chain 15, on axi_aclk, cut in the middle must miss there.
+scan-shift-fails:
+	mkdir -p $(CHECKS_DIR)
+	! $(PYTHON_EXE) scripts/scan_shift.py $(IHP_ECO_RESULTS)/6_final.v $(CHECKS_DIR)/scan_shift_cut --cut 15 \
+	    > $(CHECKS_DIR)/scan_shift_cut.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/scan_shift_cut.log | $(SHOW_CAUGHT)
+	grep -q "^MISS   chain 15:" $(CHECKS_DIR)/scan_shift_cut.log
+
+# TOPMETAL2 KEEP-OUT
+check-topmetal2:
+	$(PYTHON_EXE) scripts/topmetal2_check.py $(IHP_ECO_RESULTS)/6_final.gds --top frame_builder
+
+# A copy of the layout with one TopMetal2 strap must miss the keep-out.
+check-topmetal2-fails:
+	mkdir -p $(CHECKS_DIR)/topmetal2
+	$(PYTHON_EXE) scripts/topmetal2_bad_gds.py $(CHECKS_DIR)/topmetal2/strap.gds --onto $(IHP_ECO_RESULTS)/6_final.gds
+	! $(PYTHON_EXE) scripts/topmetal2_check.py $(CHECKS_DIR)/topmetal2/strap.gds --top frame_builder \
+	    > $(CHECKS_DIR)/topmetal2/strap.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/topmetal2/strap.log | $(SHOW_CAUGHT)
+	grep -q "^MISS   no TopMetal2 shapes" $(CHECKS_DIR)/topmetal2/strap.log
+endif

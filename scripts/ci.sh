@@ -26,7 +26,7 @@ job_function() {
 
 # A second draw of mutants, the one with a mutant in the per-lane underflow logic.
 job_seed() {
-    signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 3 --out build/signoff/ci_seed -j 3
+    signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 3 --out build/signoff/ci_seed -j 2
 }
 
 job_flow() {
@@ -46,11 +46,29 @@ job_checks() {
     make --no-print-directory check-reset check-latency check-l1-deadline
 }
 
+# FRAME_BUILDER_BW10
+job_bw10_bench() {
+    signoff run signoff/frame_builder_bw10.toml --only lock,design,bench --out build/signoff/ci_bw10_bench -j 2
+}
+
+job_bw10_flow() {
+    make --no-print-directory place LEVEL=frame_builder_bw10 NUM_CORES=5 &&
+    make --no-print-directory check-floorplan LEVEL=frame_builder_bw10 NUM_CORES=5 &&
+    make --no-print-directory check-floorplan-fails LEVEL=frame_builder_bw10 NUM_CORES=5 &&
+    signoff run signoff/frame_builder_bw10.toml --early build/bw10/results/ihp-sg13g2/frame_builder/base/3_place.odb -j 3 &&
+    make --no-print-directory memory-table LEVEL=frame_builder_bw10
+}
+
+job_bw10_checks() {
+    make --no-print-directory check-reset check-latency check-l1-deadline LEVEL=frame_builder_bw10 &&
+    make --no-print-directory proof proof-fails
+}
+
 job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed flow sky130 checks"
+JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

@@ -1,7 +1,7 @@
 # Usage: CHECK_DB=6_final.odb openroad -no_init -exit scripts/clock_tree_check.tcl
 # Parasitics come from CHECK_SPEF, else from the .spef beside CHECK_DB, else from OpenRCX here. Each mode
 # and corner is timed in a session of its own, because one session with both corners mixes their
-# latencies.
+# latencies. The mode SDCs are read from CONSTRAINTS_DIR, as the flow exports it, else from constraints/.
 
 # TARGETS
 set insertion_limit 2.7   ;# ns, latest arrival at any sink
@@ -11,6 +11,10 @@ set corners {slow fast}
 set clocks {clk axi_aclk}
 
 set project [file normalize [file join [file dirname [info script]] ..]]
+set constraints [file join $project constraints]
+if {[info exists env(CONSTRAINTS_DIR)] && $env(CONSTRAINTS_DIR) ne ""} {
+    set constraints $env(CONSTRAINTS_DIR)
+}
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram_libs [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
 set libraries {
@@ -42,6 +46,13 @@ if {![info exists env(CHECK_MODE)]} {
     if {$wired == 0} {
         fail "$env(CHECK_DB) has no routed wires"
     }
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams [[$inst getMaster] getName]
+        }
+    }
+    set srams [lsort -unique $srams]
 
     set spef [file rootname $env(CHECK_DB)].spef
     if {[info exists env(CHECK_SPEF)]} {
@@ -63,6 +74,7 @@ if {![info exists env(CHECK_MODE)]} {
             set ::env(CHECK_MODE) $mode
             set ::env(CHECK_CORNER) $corner
             set ::env(CHECK_SPEF) $spef
+            set ::env(CHECK_SRAMS) $srams
             set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]
             set lines [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS|INFO) }]
             puts [join $lines "\n"]
@@ -84,13 +96,13 @@ set mode $env(CHECK_MODE)
 set corner $env(CHECK_CORNER)
 lassign [dict get $libraries $corner] cell_lib sram_suffix
 read_liberty [file join $platform lib $cell_lib]
-foreach sram {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach sram $env(CHECK_SRAMS) {
     read_liberty [file join $sram_libs ${sram}_$sram_suffix]
 }
 read_db $env(CHECK_DB)
 read_spef $env(CHECK_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join $project constraints $mode.sdc]
+read_sdc [file join $constraints $mode.sdc]
 
 # SINKS
 # Every register clock pin and every SRAM clock pin, by the clock that reaches it.
@@ -149,7 +161,8 @@ puts [format "%-6s %-5s %-5s both     skew %.3f ns over %d sinks (limit %.1f)" [
     $mode $corner $skew [llength $all] $skew_limit]
 
 # SRAM CLOCK AGAINST ITS CAPTURE REGISTERS
-# The registers fed from B_DOUT, directly or through buffers, must not be clocked before the SRAM.
+# The registers fed from B_DOUT, directly or through buffers and the bank multiplexers of FB_BW10, must
+# not be clocked before the SRAM.
 proc data_loads {net depth} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -160,15 +173,20 @@ proc data_loads {net depth} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
             lappend loads $inst
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $depth < 8} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate|mux2)} $master] && $depth < 8} {
             lappend loads {*}[data_loads [[$inst findITerm X] getNet] [expr {$depth + 1}]]
         }
     }
     return $loads
 }
 
+# Macros listed in CLOCK_TWO_CYCLE_SRAMS are read over two cycles, so their clock need not lead the
+# capture registers. Their lead is reported, and sign-off times the two-cycle path.
+set two_cycle [expr {[info exists ::env(CLOCK_TWO_CYCLE_SRAMS)] ? $::env(CLOCK_TWO_CYCLE_SRAMS) : {}}]
 set worst_margin 1e9
 set worst_sram ""
+set worst_two_cycle 1e9
+set worst_two_cycle_sram ""
 dict for {name pins} $sram_pins {
     set inst [$block findInst $name]
     set captures {}
@@ -184,10 +202,19 @@ dict for {name pins} $sram_pins {
     set earliest [tcl::mathfunc::min {*}[lmap capture [lsort -unique $captures] {
         get_property [get_pins [$capture getName]/CLK] arrival_max_rise}]]
     set margin [expr {$earliest - [dict get $pins B_CLK]}]
-    if {$margin < $worst_margin} {
+    if {[lsearch -exact $two_cycle [[$inst getMaster] getName]] >= 0} {
+        if {$margin < $worst_two_cycle} {
+            set worst_two_cycle $margin
+            set worst_two_cycle_sram $name
+        }
+    } elseif {$margin < $worst_margin} {
         set worst_margin $margin
         set worst_sram $name
     }
+}
+if {$worst_two_cycle_sram ne ""} {
+    puts [format "INFO   %-5s %-5s banks    read clock %.3f ns ahead of the earliest capture register at worst (%s), read over two cycles" \
+        $mode $corner $worst_two_cycle $worst_two_cycle_sram]
 }
 set ok [expr {$worst_margin >= 0.0}]
 incr missed [expr {!$ok}]

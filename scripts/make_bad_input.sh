@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# usage: scripts/make_bad_input.sh reset|latency|l1|netlist OUT_DIR [NETLIST]
+# usage: scripts/make_bad_input.sh reset|latency|latency-bw10|l1|netlist OUT_DIR [NETLIST]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-kind=${1:?usage: scripts/make_bad_input.sh reset|latency|l1|netlist OUT_DIR [NETLIST]}
-out=${2:?usage: scripts/make_bad_input.sh reset|latency|l1|netlist OUT_DIR [NETLIST]}
+usage="usage: scripts/make_bad_input.sh reset|latency|latency-bw10|l1|netlist OUT_DIR [NETLIST]"
+kind=${1:?$usage}
+out=${2:?$usage}
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -47,6 +48,14 @@ case $kind in
         edit fb_cell_out.sv "write_slot == 2'\(k\)" "write_slot == 3'(k)" 1
         ;;
 
+    # With FB_BW10 the mapper may issue with seven cells ahead instead of six, and the output FIFO gets
+    # six slots. A cell decided after a sink stall then reaches the port six cycles later.
+    latency-bw10)
+        cp rtl/fb_mapper.sv rtl/fb_cell_out.sv "$out/"
+        edit fb_mapper.sv "^  assign space = outstanding <= 3'd5;$" "  assign space = outstanding <= 3'd6;" 1
+        edit fb_cell_out.sv "^  localparam int SLOTS = 5; " "  localparam int SLOTS = 6; " 1
+        ;;
+
     # The L1 builder waits 1,500 cycles before it writes the CRC word of every page.
     l1)
         cp rtl/fb_l1_builder.sv "$out/"
@@ -58,7 +67,7 @@ case $kind in
 
     # An inverter is put in front of the head register bit that drives cell_data[5].
     netlist)
-        netlist=${3:?usage: scripts/make_bad_input.sh netlist OUT_DIR NETLIST}
+        netlist=${3:?$usage}
         [ -f "$netlist" ] || { echo "make_bad_input: $netlist is missing" >&2; exit 1; }
         inverter=sky130_fd_sc_hd__inv_1
         grep -q 'sky130_fd_sc_hd__' "$netlist" || inverter=sg13g2_inv_1

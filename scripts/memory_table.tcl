@@ -1,4 +1,6 @@
 # usage: tclsh scripts/memory_table.tcl SKY130_NETLIST IHP_NETLIST
+#        tclsh scripts/memory_table.tcl -level frame_builder_bw10 IHP_NETLIST
+# frame_builder_bw10 has no sky130 level, so its table has the IHP rows only.
 
 proc miss {message} {
     puts "MISS $message"
@@ -53,11 +55,22 @@ proc instances {path cell} {
     return [regexp -all -line "^\\s*$cell\\s+\\S+\\s*\\(" [read_text $path]]
 }
 
-if {[llength $argv] != 2} {
+set level frame_builder
+if {[lindex $argv 0] eq "-level"} {
+    set level [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
+if {$level eq "frame_builder" && [llength $argv] == 2} {
+    set kits {ihp sky130}
+    lassign $argv netlist(sky130) netlist(ihp)
+} elseif {$level eq "frame_builder_bw10" && [llength $argv] == 1} {
+    set kits {ihp}
+    set netlist(ihp) [lindex $argv 0]
+} else {
     puts "usage: tclsh scripts/memory_table.tcl SKY130_NETLIST IHP_NETLIST"
+    puts "       tclsh scripts/memory_table.tcl -level frame_builder_bw10 IHP_NETLIST"
     exit 1
 }
-lassign $argv netlist(sky130) netlist(ihp)
 if {![info exists env(PDK_ROOT)]} {
     miss "PDK_ROOT is not set"
 }
@@ -86,9 +99,20 @@ set rows [list \
         sky130_fd_sc_hd__sdlclkp_1 $sky130_cells/lef/sky130_fd_sc_hd.lef \
         $sky130_cells/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]]
 
+# With FB_BW10 each lane FIFO is two 512x32 banks.
+if {$level eq "frame_builder_bw10"} {
+    lset rows 0 [list "Lane FIFO 1024x32" 16 0 \
+        RM_IHPSG13_2P_512x32_c2_bm_bist $ihp_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+        $ihp_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib {} {} {}]
+}
+
 # TABLE
 puts "memory table: memory and clock-gate mapping, sizes from the kits' LEF, areas from their Liberty,"
-puts "counts from $netlist(ihp) (IHP) and $netlist(sky130) (sky130)"
+if {$level eq "frame_builder"} {
+    puts "counts from $netlist(ihp) (IHP) and $netlist(sky130) (sky130)"
+} else {
+    puts "counts from $netlist(ihp) (IHP, $level)"
+}
 puts ""
 set format "| %-17s | %-6s | %-33s | %-15s | %10s | %5s | %11s |"
 set rule "|[string repeat - 19]|[string repeat - 8]|[string repeat - 35]|[string repeat - 17]|[string repeat - 12]|[string repeat - 7]|[string repeat - 13]|"
@@ -101,7 +125,7 @@ set counts {}
 foreach row $rows {
     lassign $row function expected(ihp) expected(sky130) \
         cell(ihp) lef(ihp) liberty(ihp) cell(sky130) lef(sky130) liberty(sky130)
-    foreach kit {ihp sky130} {
+    foreach kit $kits {
         lassign [lef_size $lef($kit) $cell($kit)] width height
         set area [liberty_area $liberty($kit) $cell($kit)]
         set count [instances $netlist($kit) $cell($kit)]
@@ -121,12 +145,15 @@ foreach row $rows {
         set kit_name [expr {$kit eq "ihp" ? "IHP" : "sky130"}]
         puts [format $format $label $kit_name $cell($kit) "$width x $height" [format %.2f $area] $count [format %.4f $total]]
     }
-    if {[dict get $counts $function ihp] != [dict get $counts $function sky130] && $expected(ihp) == 0} {
+    if {"sky130" in $kits && [dict get $counts $function ihp] != [dict get $counts $function sky130] \
+        && $expected(ihp) == 0} {
         miss "$function count differs between the netlists"
     }
 }
 puts $rule
 puts [format $format "Total" "IHP" "" "" "" "" [format %.4f $totals(ihp)]]
-puts [format $format "" "sky130" "" "" "" "" [format %.4f $totals(sky130)]]
+if {"sky130" in $kits} {
+    puts [format $format "" "sky130" "" "" "" "" [format %.4f $totals(sky130)]]
+}
 puts ""
 puts "memory table: PASS"

@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # usage: scripts/monitor_check.sh latency|l1 WORK_DIR [RTL_DIR]
-# Files in RTL_DIR replace the RTL files of the same name. BENCH_DESIGN, if set, names the design file
-# whose bench runs are taken instead of those in design.json.
+# Files in RTL_DIR replace the RTL files of the same name. CHECK_DESIGN, if set, names the design file
+# whose sources, defines, macros and clock are taken instead of those in design.json, and BENCH_DESIGN
+# the one whose bench runs are taken. LATENCY_WORST, if set, is the worst latency that the design must
+# show, not only stay within.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 check=${1:?usage: scripts/monitor_check.sh latency|l1 WORK_DIR [RTL_DIR]}
 work=${2:?usage: scripts/monitor_check.sh latency|l1 WORK_DIR [RTL_DIR]}
 replacements=${3:-}
+design=${CHECK_DESIGN:-design.json}
 case $check in
     latency) title="latency check" ;;
     l1) title="L1 deadline check" ;;
@@ -25,9 +28,17 @@ for tool in verilator make g++ python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -f "$design" ] || fail "$design is missing"
+read_design() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); exec(sys.argv[2])' "$design" "$1"
+}
+macros=$(read_design 'print(" ".join(d["macros"]))') || fail "$design has no macro list"
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$srams/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-    $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+models=""
+for macro in $macros; do
+    models="$models $srams/$macro.v"
+done
+models="$models $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 for model in $models; do
     [ -f "$model" ] || fail "kit model $model is missing"
 done
@@ -36,11 +47,13 @@ rm -rf "$work"
 mkdir -p "$work/runs"
 
 # SOURCES
-read_design() {
-    python3 -c 'import json, sys; d = json.load(open("design.json")); exec(sys.argv[1])' "$1"
-}
-files=$(read_design 'print(" ".join(d["files"]))') || fail "design.json has no file list"
-period=$(read_design 'print(d["clocks"][0]["period_ns"])') || fail "design.json has no clock period"
+files=$(read_design 'print(" ".join(d["files"]))') || fail "$design has no file list"
+period=$(read_design 'print(d["clocks"][0]["period_ns"])') || fail "$design has no clock period"
+define_names=$(read_design 'print(" ".join(d.get("defines", [])))') || fail "$design cannot be read"
+defines=""
+for name in $define_names; do
+    defines="$defines -D$name"
+done
 sources=""
 for file in $files; do
     source=$file
@@ -60,7 +73,7 @@ fi
 harness="tests/harness/fb_clock_gate_cells.v tests/harness/fb_latency_monitor.sv
     tests/harness/fb_l1_deadline_monitor.sv tests/harness/fb_rtl_monitors.sv"
 if ! verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -DFUNCTIONAL -Itb --top-module fb_tb -j 4 -Mdir "$work/obj" -o fb_sim \
+    --timescale 1ns/1ps -DFUNCTIONAL $defines -Itb --top-module fb_tb -j 4 -Mdir "$work/obj" -o fb_sim \
     $sources $models $harness tb/fb_tb.sv > "$work/build.log" 2>&1; then
     grep '%Error' "$work/build.log" | head -20
     fail "Verilator could not build the bench with the monitors (see $work/build.log)"
@@ -68,17 +81,17 @@ fi
 
 # RUNS
 case $check in
-    latency) echo "$title: decision in fb_mapper to the cell on cell_valid and cell_data, frame_builder RTL with the IHP wrappers, limit 5 clk cycles with cell_ready high from the decision on" ;;
-    l1) echo "$title: COMMIT response to a complete L1 page inside frame_builder (RTL with the IHP wrappers), or frame start to a complete page for a commit that waits, limit 2,000 clk cycles" ;;
+    latency) echo "$title: decision in fb_mapper to the cell on cell_valid and cell_data, frame_builder RTL with the IHP wrappers${define_names:+ and $define_names defined}, limit 5 clk cycles with cell_ready high from the decision on" ;;
+    l1) echo "$title: COMMIT response to a complete L1 page inside frame_builder (RTL with the IHP wrappers${define_names:+ and $define_names defined}), or frame start to a complete page for a commit that waits, limit 2,000 clk cycles" ;;
 esac
 
 bad=0
 index=0
-runs_from=${BENCH_DESIGN:-design.json}
+runs_from=${BENCH_DESIGN:-$design}
 [ -f "$runs_from" ] || fail "$runs_from is missing"
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$runs_from" \
     > "$work/plusargs.txt" || fail "$runs_from has no bench runs"
-[ "$runs_from" = design.json ] || echo "  bench runs from $runs_from"
+[ "$runs_from" = "$design" ] || echo "  bench runs from $runs_from"
 while read -r arguments; do
     index=$((index + 1))
     log=$work/runs/$index.log
@@ -107,7 +120,7 @@ done < "$work/plusargs.txt"
 
 # REPORT
 if [ "$check" = latency ]; then
-    awk -F'|' -v limit=5 '
+    awk -F'|' -v limit=5 -v expected="${LATENCY_WORST:-}" '
         {
             split($2, f, " ")
             for (k = 2; k < length(f); k += 2) value[f[k]] = f[k + 1]
@@ -125,6 +138,7 @@ if [ "$check" = latency ]; then
             printf "%d\n", worst > "/dev/stderr"
             if (checked == 0) { print "MISS no cell was checked"; bad = 1 }
             if (after == 0) { print "MISS no cell was checked after a sink stall"; bad = 1 }
+            if (expected != "" && worst != expected) { printf "MISS worst %d cycles, exactly %d expected\n", worst, expected; bad = 1 }
             exit (bad || misses > 0 || errors > 0 || worst > limit) ? 1 : 0
         }' "$work/summary.txt" 2> "$work/worst.txt" || bad=1
 else

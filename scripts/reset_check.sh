@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # usage: scripts/reset_check.sh WORK_DIR [RTL_DIR]
-# Files in RTL_DIR replace the RTL files of the same name.
+# Files in RTL_DIR replace the RTL files of the same name. CHECK_DESIGN, if set, names the design file
+# whose sources, defines, macros and clock are taken instead of those in design.json.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 work=${1:?usage: scripts/reset_check.sh WORK_DIR [RTL_DIR]}
 replacements=${2:-}
+design=${CHECK_DESIGN:-design.json}
 
 fail() {
     echo "MISS $*"
@@ -18,10 +20,20 @@ for tool in iverilog vvp yosys python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -f "$design" ] || fail "$design is missing"
+read_design() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); exec(sys.argv[2])' "$design" "$1"
+}
+macros=$(read_design 'print(" ".join(d["macros"]))') || fail "$design has no macro list"
+defines=$(read_design 'print(" ".join(d.get("defines", [])))') || fail "$design cannot be read"
+period=$(read_design 'print(d["clocks"][0]["period_ns"])') || fail "$design has no clock period"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $srams/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
-    $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
+for macro in $macros; do
+    models="$models $srams/$macro.v"
+done
+models="$models $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 for model in $models; do
     [ -f "$model" ] || fail "kit model $model is missing"
 done
@@ -38,8 +50,7 @@ source_of() {
     fi
 }
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    fail "design.json has no file list"
+files=$(read_design 'print(" ".join(d["files"]))') || fail "$design has no file list"
 sources=""
 for file in $files; do
     [ -f "$(source_of "$file")" ] || fail "$(source_of "$file") is missing"
@@ -64,6 +75,13 @@ sources=${sources/$axi_regs/$work/rtl/fb_axi_regs.sv}
 printf 'module fb_clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gated_clk);\nendmodule\n' \
     > "$work/rtl/fb_clock_gate_stub.sv"
 
+slang_defines=""
+icarus_defines=""
+for define in $defines; do
+    slang_defines="$slang_defines -D $define"
+    icarus_defines="$icarus_defines -D$define"
+done
+
 elaborate() {
     local module=$1
     shift
@@ -71,7 +89,7 @@ elaborate() {
     for file in "$@"; do
         inputs="$inputs $(source_of "$file")"
     done
-    yosys -q -l "$work/elaborate_$module.log" -p "read_slang -D SYNTHESIS --compat=vcs --ignore-assertions \
+    yosys -q -l "$work/elaborate_$module.log" -p "read_slang -D SYNTHESIS $slang_defines --compat=vcs --ignore-assertions \
         --keep-hierarchy --blackboxed-module fb_clock_gate --top $module $inputs $work/rtl/fb_clock_gate_stub.sv;
         hierarchy -top $module; write_verilog -noattr $work/rtl/$module.v" > /dev/null 2>&1 ||
         fail "Yosys could not elaborate $module (see $work/elaborate_$module.log)"
@@ -91,7 +109,8 @@ sed -i -E "0,/^module fb_frame_calc\(.*\);/s//&\n  parameter NUM_LANES = $num_la
 # COMPILE
 # The kit's cell models need -gno-specify, and their edge-sensitive paths draw a "sorry" that is
 # harmless without timing.
-if ! iverilog -g2012 -gno-specify -DFUNCTIONAL -s fb_reset_tb -o "$work/reset.vvp" $sources $models \
+if ! iverilog -g2012 -gno-specify -DFUNCTIONAL $icarus_defines -Pfb_reset_tb.PERIOD_NS="$period" \
+    -s fb_reset_tb -o "$work/reset.vvp" $sources $models \
     tests/harness/fb_reset_tb.sv > "$work/compile.log" 2>&1; then
     grep -v 'sorry: ifnone' "$work/compile.log" | head -20
     fail "Icarus could not compile the design (see $work/compile.log)"
@@ -101,7 +120,7 @@ unexpected=$(grep -v -e 'sorry: ifnone with an edge-sensitive path' -e 'sorry: c
 [ "$unexpected" -eq 0 ] || fail "$unexpected unexpected compiler messages (see $work/compile.log)"
 
 # RUN
-echo "reset check: frame_builder RTL with the IHP wrappers and the kit's cell and SRAM models, Icarus $(iverilog -V 2>/dev/null | sed -n '1s/^Icarus Verilog version \([^ ]*\).*/\1/p'), four-state from an unknown start"
+echo "reset check: frame_builder RTL with the IHP wrappers and the kit's cell and SRAM models${defines:+, $defines defined}, Icarus $(iverilog -V 2>/dev/null | sed -n '1s/^Icarus Verilog version \([^ ]*\).*/\1/p'), four-state from an unknown start"
 timeout 600 vvp -n "$work/reset.vvp" > "$work/run.log" 2>&1 || fail "the simulation did not finish (see $work/run.log)"
 grep -v '^VCD' "$work/run.log" | sed -E '/^MISS /!s/^/  /'
 

@@ -8,10 +8,7 @@ import sys
 
 CHAINS = 16
 CELL_LIBERTY = "sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_LIBERTY = [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib",
-]
+SRAM_PREFIX = "RM_IHPSG13_"
 CLOCK_PORTS = ["clk", "axi_aclk"]
 HELD_HIGH = ["test_mode", "scan_en", "rst_n", "axi_aresetn"]
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -205,6 +202,11 @@ def main():
     # Cells come from the kit's Liberty, SRAMs as empty modules, since no chain passes through them.
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
     srams = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
+    sram_liberty = [f"{cell}_typ_1p20V_25C.lib" for cell in sorted({cell for cell, _, _ in instances
+                                                                    if cell.startswith(SRAM_PREFIX)})]
+    for name in sram_liberty:
+        if not os.path.isfile(os.path.join(srams, name)):
+            fail(f"no Liberty {name} in {srams}")
     models = os.path.join(arguments.work_dir, "cells.v")
     subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {os.path.join(platform, CELL_LIBERTY)}; "
                     f"write_verilog -noattr {models}"], check=True)
@@ -212,7 +214,7 @@ def main():
         handle.write(CLOCK_GATE_MODEL)
     stubs = os.path.join(arguments.work_dir, "srams.v")
     subprocess.run(["yosys", "-q", "-p", "".join(f"read_liberty -lib {os.path.join(srams, name)}; "
-                                                 for name in SRAM_LIBERTY) + f"write_verilog -blackboxes {stubs}"],
+                                                 for name in sram_liberty) + f"write_verilog -blackboxes {stubs}"],
                    check=True)
 
     # SIMULATION

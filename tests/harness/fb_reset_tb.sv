@@ -2,7 +2,7 @@
 
 module fb_reset_tb;
 
-  localparam real PERIOD_NS = 9.943;
+  parameter real PERIOD_NS = 9.943;
   localparam int CORE_RESET_CYCLES = 16;       // minimum rst_n low time, clk cycles
   localparam int AXI_RESET_CYCLES = 8;         // minimum axi_aresetn low time, axi_aclk cycles
   localparam int CYCLES_BEFORE = 8;
