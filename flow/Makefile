@@ -34,11 +34,13 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # STAGE INPUTS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
-# redone when the content of its inputs changes, not their dates.
+# redone when the content of its inputs changes, not their dates. The floorplan takes the synthesized database, which
+# the floorplan reads, rather than the netlist, whose src attributes carry RTL line numbers, so that an
+# RTL edit that leaves the logic as it was redoes synthesis alone.
 ifeq ($(LEVEL),frame_builder)
 SYNTH_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.mk $(VERILOG_FILES) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc
-FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.mk $(RESULTS)/1_2_yosys.v \
+FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.mk $(RESULTS)/1_synth.odb \
     $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
     srams.tcl macros.tcl pin_locations.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \
@@ -56,7 +58,7 @@ ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW
 else
 SYNTH_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/synth.mk $(DESIGN_JSON) $(VERILOG_FILES) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc
-FLOORPLAN_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/floorplan.mk $(RESULTS)/1_2_yosys.v \
+FLOORPLAN_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/floorplan.mk $(RESULTS)/1_synth.odb \
     $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
     rows.tcl) $(addprefix $(LEVEL_DIR)/,srams.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \

@@ -179,3 +179,14 @@ reached.
      - not routed
      - 23,722
      - 499,063
+   * - `bw10_first <bw10_first.rst>`_
+     - 94c0017
+     - frame_builder_bw10, first full pass to GDS and sign-off; 28 checks pass, slack and
+       record fail (setup -0.398 ns on 7 endpoints, no recorded row)
+     - -0.398 / +3.890 (func / shift, slow)
+     - -0.956 / 0
+     - +0.027 (fast) / +0.086 (slow)
+     - 0
+     - 0 (router), 0 (KLayout, all rules)
+     - 26,825
+     - 547,013
