@@ -797,6 +797,12 @@ func, slow) gives the paths that this makes fail:
      - +0.10 ns
      - None
 
+At the first placement (run bw10_place) the worst core path had +0.448 ns with ideal
+clocks, on the divider and on the L1 buffer's path to the layout, and the product path no
+longer reached the twenty worst. No further RTL change was needed. At the first sign-off
+(run bw10_first) a clock gate's enable in the mapper, the divider and the L1 buffer's path
+to the L1 builder missed by up to 0.398 ns, which the ECO's setup sizing recovers (below).
+
 The worst frame arithmetic path is the multiplier's, not the divider's. Its product
 register was cleared only in the scan cycle that finds the next PLP, so the 8-way
 selection of the PLP's type fed the clear of all 39 product and multiplier bits. The
@@ -949,3 +955,20 @@ a read, 28% below the 1024x32's 58.9 and 48.3 pJ), the lane memories take about 
 and the block about 17 mW. ``scripts/sram_access_power.py`` gives that figure from the
 workload's enables beside sign-off's, for both levels (release 1.2: 9.60 mW of SRAMs and
 15.84 mW in all, against sign-off's 1.48 and 7.725 mW).
+
+ECO and RTL freeze
+~~~~~~~~~~~~~~~~~~
+
+The derivative's ECO stage does what ``frame_builder``'s does, and then sizes cells for
+setup (``repair_timing`` without buffering, so that the routed wires stand) to a margin of
+0.6 ns on the flow's extraction. Sign-off takes 1.12 times the extracted capacitance at the
+slow corner, and on paths through weak drivers with long wires the flow's slack was up to
+0.46 ns better than sign-off's (run bw10_first). The margin covers that gap.
+
+The derivative's RTL was frozen at commit be81cd3, after the first full pass called for no
+RTL change. Its synthesized database equals the first synthesis (``1_synth.odb``, SHA-1
+1922dde6), so the outline derived above from the first synthesis is the freeze netlist's:
+a die of 2,822.88 x 2,014.74 um (5,687,369 um2, 1.4011:1) at 52.05% starting utilization.
+``flow/bw10/floorplan.mk`` fixes it and the floorplan check holds the database to it. A later
+RTL change needs a reason from a report, a review or a failing test.
+

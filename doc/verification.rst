@@ -423,3 +423,44 @@ The port comparison runs the final IHP netlist against the sky130 netlist on the
 workload, ``underflow_lanes`` and three random runs. The layout's own checks (clock
 tree, scan shift, TopMetal2, floorplan with every pin at release 1.1's place) run on
 the final database.
+
+The 10 MHz derivative
+---------------------
+
+``frame_builder_bw10`` is the same RTL with ``FB_BW10``, so the locked bench runs on it
+unchanged through its own design file, with its clock period. All 15 runs pass, with
+27,404 cycles for the 32K symbol and 984 cycles to the L1 page, as on ``frame_builder``.
+The bench reaches 100% of the derivative's lines (1,042) and 434 of its 435 branches, the
+same branch as before being the one left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the derivative
+   * - Mutants, default draw
+     - 27 of 30, and 20 of 20 in control logic. The survivors (6, 8 and 15) are the aux cell
+       register's clock and reset and the L1 SRAM's write clock, as in ``frame_builder``,
+       for the reasons above.
+   * - Mutants, ``--seed 3``
+     - 30 of 30, and 20 of 20
+   * - Mutants in the derivative's own logic
+     - Every one drawn was caught (bank write select, bank write enable, the L1 cells' second
+       register, the L1 buffer's slot enables) or proved to change no output (a lane's or
+       the L1 buffer's second pop register stuck at 1, which only loads a capture register
+       more often)
+   * - Lane bank proof (``make proof``)
+     - Passes for any pop sequence and reset, and fails on the three broken inputs of
+       ``make proof-fails``
+   * - Decision to port (own check)
+     - Exactly 5 cycles, the limit, over 1,168,055 cells, 5 after a sink stall
+   * - L1 deadline (own check)
+     - 1,052 cycles at worst, against 2,000
+   * - Four-state reset (own check)
+     - No control output unknown after reset
+
+The wrapper's three assertions are live in every bench run. The proof reads them from a
+bound copy of the properties, because the wrapper's own check waits for a first reset
+through a register with an initial value, which the formal frontend turns into a constant.
+An early version of the proof was vacuous for that reason, which its broken inputs showed,
+and a missing property on the bank select was found in the design review (D6).
