@@ -190,3 +190,14 @@ reached.
      - 0 (router), 0 (KLayout, all rules)
      - 26,825
      - 547,013
+   * - `bw10_eco <bw10_eco.rst>`_
+     - 5774fc8
+     - frame_builder_bw10: the ECO stage's setup sizing (0.6 ns margin) on bw10_first's
+       routed database, sign-off with --record; SIGNOFF PASS, power 10.042 mW
+     - +0.249 / +3.890 (func / shift, slow)
+     - 0 / 0
+     - +0.027 (fast) / +0.086 (slow)
+     - 0
+     - 0 (router), 0 (KLayout, all rules)
+     - 26,825
+     - 547,060
