@@ -8,7 +8,8 @@ signalling with its CRC-32 for the L1 encoder, and takes its configuration over 
 
 It is one flat hard block, `frame_builder`, on IHP SG13G2 at 100.571 MHz with nine two-port
 SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
-`frame_builder_sky130`.
+`frame_builder_sky130`. A second IHP level, `frame_builder_bw10`, is the same block for the
+10 MHz channel at 125.714 MHz (see The 10 MHz derivative below).
 
 <img src="runs/route_release_1v2.png" width="420" alt="Routed layout of frame_builder at release 1.2">
 
@@ -67,6 +68,65 @@ The block has fewer cells than the statement of work's estimate of about 31,000 
 cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
 The specification states the corrected planned size.
 
+## The 10 MHz derivative
+
+`frame_builder_bw10` is built from the same RTL with the define `FB_BW10`, for an SoC that
+also carries the 10 MHz channel, whose sample rate is 80/7 MHz: its core clock is eleven
+times that, 125.714 MHz, and the AXI clock half of it. Function, ports, pin sides, modes and
+scan chains are `frame_builder`'s. The 1024x32 SRAM reads too slowly for that clock, so each
+lane FIFO is two 512x32 banks on address parity, read over two cycles, with one more
+mapper stage; decision to port then takes exactly the 5 cycles allowed. The die is larger
+(2,822.88 x 2,014.74 um) and the sixteen banks face four channels. The specification's
+section The 10 MHz derivative gives the plan, and the design review cases D1 to D8 its
+review. Without the define the RTL synthesizes to release 1.2's database, and
+`frame_builder` rebuilds byte for byte as released (run fb_identity).
+
+**Signed off, not yet released.** Run bw10_eco (commit 5774fc8, `runs/bw10_eco.rst`) gave
+SIGNOFF PASS for `frame_builder_bw10` with every check, DRC on all rules included, and its
+figures are recorded in `runs/signoff.csv`. Its hand-off views and integration notes, a
+clean-checkout `make release`, and the die area among the locked limits are still to come.
+
+<img src="runs/route_bw10.png" width="420" alt="Routed layout of frame_builder_bw10">
+
+| Target | Specification | Run bw10_eco |
+| --- | --- | --- |
+| Core clock, slow corner | 7.954 ns (125.714 MHz) | setup +0.249 ns (func), +3.890 ns (shift) |
+| Setup at the fast corner | no negative slack | +2.392 ns (func), +6.413 ns (shift) |
+| Hold, every mode and corner | no negative slack | +0.027 ns worst (fast), +0.086 ns (slow) |
+| Port budgets | 3.2, 3.6, 4.32 and 7.2 ns outside (lanes, cells, L1, AXI) | met, within the setup slack above |
+| Insertion delay | at most 2.7 ns | 2.360 ns worst (clk, slow, own check) |
+| Skew | at most 0.6 ns | 0.443 ns (slow), 0.223 ns (fast) |
+| Workload power, func at typ (sign-off) | at most 11.22 mW | 10.042 mW (clock 5.213) |
+| Supply power, one SRAM access per enabled cycle | stated beside sign-off's | 17.99 mW (SRAMs 8.745 mW) |
+| Outline | 1.4:1 at 52% | 2,822.88 x 2,014.74 um (1.4011:1), 52.05% at the floorplan |
+| Size | at most 36,000 cells at synthesis | 16,439 at synthesis, 26,825 placed, 547,060 um2 |
+| DRC, LVS | clean, no waiver | 0 markers on all 862 rules, LVS clean |
+| Static IR drop | within 2% per rail | 0.140% (1.69 mV) |
+| Scan | 16 chains through every flop | 16 chains of 256 to 349 flops (own scan shift) |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles |
+| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst (own check) |
+| Decision to port | at most 5 cycles | 5 cycles |
+
+The power goal is met on sign-off's basis, which counts an SRAM port enabled in a share p
+of the cycles as p squared accesses. Two banks halve each macro's duty and so halve what
+sign-off counts, for the same traffic, so the supply power at one access per enabled cycle
+is given beside it. Release 1.2 of `frame_builder` takes 15.84 mW on that basis
+(`make sram-power` on its sign-off run, SRAMs 9.60 mW).
+
+Open for the derivative:
+
+- The hand-off views, the views check, the integration notes and `make release`, which
+  follow once the derivative's outline has joined the locked limits.
+- Hold at the fast corner is +0.027 ns, as thin as `frame_builder`'s.
+- The clock network takes 5.21 mW, against 3.20 mW in `frame_builder` at 100.571 MHz
+  (4.0 mW scaled to 125.714 MHz). The four channels' longer branches and their padding were
+  not reduced.
+- The banks' clocks lead their capture registers by -0.010 ns at fast. That is allowed by
+  the two-cycle read and reported by the own clock tree check, which holds only the L1
+  SRAM's clock to its lead.
+- Mutants 6, 8 and 15 survive the default draw, as in `frame_builder`, and the density rules
+  were not run.
+
 ## Using it
 
 The tools come with the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
@@ -77,7 +137,7 @@ signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what is missing from Debian and runs `make ci` |
-| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, side by side |
+| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, and for the derivative its bench, flow through placement with the floorplan check and `--early`, RTL checks and proof, side by side |
 | `make model` | Model self-test, and the generated vectors checked against `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
@@ -88,9 +148,12 @@ signed off.
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, and the project's own checks with their runs on broken inputs |
+| `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, each with the project's own checks and their runs on broken inputs |
+| `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
+| `make proof`, `proof-fails` | The SBY proof of the derivative's two-cycle lane reads, and its three broken inputs |
+| `make sram-power` | The SRAMs' supply power at one access per enabled cycle, from a level's sign-off run |
 | `make power-breakdown` | The power tables of the signed-off run (`build/signoff/frame_builder`): groups, the clock network by role, clock gates, ungated registers, SRAM enables and power by unit |
-| `make release` | `make views`, then `make signoff` with `signoff run --release` and the views check among the own checks |
+| `make release` | `make views`, then `frame_builder`'s part of `make signoff` with `signoff run --release` and the views check among the own checks |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -101,9 +164,10 @@ changes.
 | --- | --- |
 | `doc/` | Specification, interface specification, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `rtl/ihp` and `rtl/sky130` hold the kit wrappers |
+| `designs/`, `formal/` | The design files of the sky130 reference and the derivative; the derivative's lane bank proof |
 | `tb/`, `model/`, `tests/cases/` | Testbench, Python reference model, generated test vectors |
-| `constraints/` | SDC for the `func` and `shift` modes, and the sky130 variants |
-| `flow/` | OpenROAD-flow-scripts settings and hooks for IHP, and the sky130 synthesis |
+| `constraints/` | SDC for the `func` and `shift` modes, the sky130 variants and the derivative's (`bw10`) |
+| `flow/` | OpenROAD-flow-scripts settings and hooks for IHP, the derivative's in `flow/bw10`, and the sky130 synthesis |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks and the CI runner |
 | `runs/` | Run table, run records and layout pictures |
