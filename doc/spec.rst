@@ -956,6 +956,11 @@ and the block about 17 mW. ``scripts/sram_access_power.py`` gives that figure fr
 workload's enables beside sign-off's, for both levels (release 1.2: 9.60 mW of SRAMs and
 15.84 mW in all, against sign-off's 1.48 and 7.725 mW).
 
+Run bw10_eco measured 10.042 mW on sign-off's basis: clock network 5.213 mW, registers
+3.703 mW, SRAMs 0.793 mW and logic 0.333 mW. The clock network is 1.2 mW above the scaled
+estimate, because the four channels' branches are longer and padded to the outer ones. At
+one access per enabled cycle the SRAMs take 8.745 mW and the block 17.99 mW.
+
 ECO and RTL freeze
 ~~~~~~~~~~~~~~~~~~
 
