@@ -684,6 +684,37 @@ We take two 512x32 banks per lane with a two-cycle read:
   wire and the 11-way multiplexer. In the trial placement the longest such path runs
   2.0 mm (lane 6) and has +2.62 ns of slack at slow.
 
+``make memory-table LEVEL=frame_builder_bw10`` gives the derivative's mapping from its
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (mm2)
+   * - Lane FIFO 1024x32, two banks a lane
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650
+     - 16
+     - 2.4104
+   * - L1 pages 256x32
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,267
+     - 1
+     - 0.0963
+   * - Clock gate
+     - sg13g2_slgcp_1
+     - 8.16 x 3.78
+     - 30.84
+     - 109
+     - 0.0034
+
 Bank 0 holds the even addresses and bank 1 the odd ones, each addressed by bits 9 to 1.
 A lane's FIFO reads consecutive addresses, so consecutive reads alternate between the
 banks and a bank is read at most every other cycle, whatever the pop pattern. Writes
