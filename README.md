@@ -79,7 +79,7 @@ mapper stage; decision to port then takes exactly the 5 cycles allowed. The die 
 (2,822.88 x 2,014.74 um) and the sixteen banks face four channels. The specification's
 section The 10 MHz derivative gives the plan, and the design review cases D1 to D8 its
 review. Without the define the RTL synthesizes to release 1.2's database, and
-`frame_builder` rebuilds byte for byte as released (run fb_identity).
+`frame_builder` rebuilds to release 1.2's databases and netlist (run fb_identity).
 
 **Signed off, not yet released.** Run bw10_eco (commit 5774fc8, `runs/bw10_eco.rst`) gave
 SIGNOFF PASS for `frame_builder_bw10` with every check, DRC on all rules included, and its
