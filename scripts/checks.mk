@@ -105,13 +105,15 @@ else
 memory-table:
 	tclsh scripts/memory_table.tcl -level $(LEVEL) $(CHECK_IHP_NETLIST)
 
-# The table must refuse frame_builder's netlist, which is synthesized without FB_BW10.
-MEMORY_WRONG_NETLIST = build/flow/results/ihp-sg13g2/frame_builder/base/1_2_yosys.v
+# The table must refuse a copy of the derivative's netlist whose first bank is a 1024x32 macro. The copy
+# is made from the level's own netlist, so the run needs no other level's build.
+MEMORY_WRONG_NETLIST = $(CHECKS_DIR)/bad/netlist/one_bank_1024x32.v
 memory-table-fails:
-	mkdir -p $(CHECKS_DIR)
+	mkdir -p $(dir $(MEMORY_WRONG_NETLIST))
+	sed '0,/RM_IHPSG13_2P_512x32_c2_bm_bist/s//RM_IHPSG13_2P_1024x32_c2_bm_bist/' $(CHECK_IHP_NETLIST) > $(MEMORY_WRONG_NETLIST)
 	! tclsh scripts/memory_table.tcl -level $(LEVEL) $(MEMORY_WRONG_NETLIST) > $(CHECKS_DIR)/memory_table_bad.log 2>&1
 	$(SHOW_CAUGHT) $(CHECKS_DIR)/memory_table_bad.log
-	grep -q "^MISS .* has 0 RM_IHPSG13_2P_512x32_c2_bm_bist, expected 16" $(CHECKS_DIR)/memory_table_bad.log
+	grep -q "^MISS .* has 15 RM_IHPSG13_2P_512x32_c2_bm_bist, expected 16" $(CHECKS_DIR)/memory_table_bad.log
 
 # LAYOUT CHECKS
 # They read what the level's flow last wrote in IHP_RESULTS and IHP_ECO_RESULTS and make none of its
