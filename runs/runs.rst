@@ -201,3 +201,15 @@ reached.
      - 0 (router), 0 (KLayout, all rules)
      - 26,825
      - 547,060
+   * - `make_signoff_1v3a <make_signoff_1v3a.rst>`_
+     - ef539e6, 5b4d786
+     - Both IHP levels from clean checkouts: SIGNOFF PASS for frame_builder at release
+       1.2's figures and for frame_builder_bw10 at bw10_eco's; one derivative broken-input
+       run fixed in 387a501 and run again
+     - +1.095 / +0.249 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.037 / +0.027 (fast)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 23,934 / 26,825
+     - 513,341 / 547,060
