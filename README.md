@@ -83,8 +83,10 @@ review. Without the define the RTL synthesizes to release 1.2's database, and
 
 **Signed off, not yet released.** Run bw10_eco (commit 5774fc8, `runs/bw10_eco.rst`) gave
 SIGNOFF PASS for `frame_builder_bw10` with every check, DRC on all rules included, and its
-figures are recorded in `runs/signoff.csv`. Its hand-off views and integration notes, a
-clean-checkout `make release`, and the die area among the locked limits are still to come.
+figures are recorded in `runs/signoff.csv`. Both IHP levels built from clean checkouts then
+gave SIGNOFF PASS at their recorded figures, with every own check (run make_signoff_1v3a,
+`runs/make_signoff_1v3a.rst`). Its hand-off views and integration notes, a clean-checkout
+`make release`, and the die area among the locked limits are still to come.
 
 <img src="runs/route_bw10.png" width="420" alt="Routed layout of frame_builder_bw10">
 
