@@ -80,6 +80,12 @@ max = 27999
 figure = "bench_l1_cycles"
 max = 2000
 
+# Outline at RTL freeze: 1.4:1 at 52% starting utilization (2,822.88 x 2,014.74 um).
+[[goal]]
+figure = "die_area_um2"
+min = 5630000
+max = 5744000
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
