@@ -29,12 +29,13 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff signoff-frame_builder \
-    signoff-frame_builder_bw10 release views function-seed power-breakdown sram-power proof proof-fails clean
+    signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 views function-seed power-breakdown sram-power proof proof-fails clean
 
 all: eco views sky130
 
 include scripts/checks.mk
 include formal/formal.mk
+include scripts/worst_paths.mk
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -104,7 +105,7 @@ else
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-reset-fails check-latency-fails \
-    check-l1-deadline-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS)
+    check-l1-deadline-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS) $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco
 endif
 # The mapping table compares the synthesized netlists: the clock tree clones clock gates (133 in the final
@@ -169,18 +170,42 @@ signoff-frame_builder: eco sky130
 signoff-frame_builder_bw10: eco
 	rc=0; \
 	$(MAKE) --no-print-directory own-checks NUM_CORES=3 > build/bw10_own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(IHP) --out build/signoff/frame_builder_bw10 -j $(BW10_CORES) || rc=1; \
+	signoff run $(IHP) $(SIGNOFF_RELEASE) --out build/signoff/frame_builder_bw10 -j $(BW10_CORES) || rc=1; \
 	if wait $$checks; then echo "own checks: pass (build/bw10_own_checks.log)"; \
 	else echo "own checks: FAIL (build/bw10_own_checks.log)"; rc=1; fi; \
 	grep -E "^($(OWN_RESULTS))|^caught on a broken input: ($(OWN_RESULTS))|\*\*\*" build/bw10_own_checks.log; \
 	exit $$rc
 
 # RELEASE
-# frame_builder's sign-off with the release bars, after the hand-off views are built, and with the views
-# check among the own checks.
-release: views
+# Both IHP levels are built to their hand-off views and signed off with the release bars, each with its
+# own checks and the views check among them, and frame_builder with the second mutant draw and the sky130
+# reference as in make signoff. The two halves run side by side, each in a build folder of its own, with
+# fewer sign-off threads than make signoff gives them. Logs: build/release_LEVEL.log.
+RELEASE_CORES ?= 6
+RELEASE_LEVELS = frame_builder frame_builder_bw10
+
+release:
+	mkdir -p build
+	rc=0; pids=""; \
+	for level in $(RELEASE_LEVELS); do \
+	    $(MAKE) --no-print-directory release-$$level LEVEL=$$level > build/release_$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || rc=1; done; \
+	for level in $(RELEASE_LEVELS); do \
+	    echo "== $$level (build/release_$$level.log)"; \
+	    grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) |^own checks|^($(OWN_RESULTS))|^caught on a broken input: ($(OWN_RESULTS))|\*\*\*" \
+	        build/release_$$level.log; \
+	done; \
+	exit $$rc
+
+release-frame_builder: views
 	$(MAKE) --no-print-directory signoff-frame_builder LEVEL=frame_builder SIGNOFF_RELEASE=--release \
-	    VIEW_CHECKS="check-views check-views-fails"
+	    LEVEL_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails"
+
+release-frame_builder_bw10: views
+	$(MAKE) --no-print-directory signoff-frame_builder_bw10 LEVEL=frame_builder_bw10 SIGNOFF_RELEASE=--release \
+	    BW10_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails"
 
 # POWER BREAKDOWN
 # The tables of scripts/power_report.py on the signed-off run's power and activity (build/signoff/frame_builder).

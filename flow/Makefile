@@ -141,7 +141,7 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef VIEWS_OUT=$(VIEWS) \
-	    $(OPENROAD) $(FLOW_DIR)/views.tcl
+	    VIEWS_SRAMS="$(SRAMS)" $(OPENROAD) $(FLOW_DIR)/views.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
@@ -150,15 +150,16 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
 # The views as the chip reads them: the LEF against the routed die and the pin edges, each Liberty
 # model and SDC in OpenSTA with the final netlist. It reads what make views last wrote.
 check-views:
-	CHECK_VIEWS=$(VIEWS) CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl
+	CHECK_VIEWS=$(VIEWS) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SRAMS="$(SRAMS)" \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl
 
 # The same check on a copy whose LEF is 10 um wider, has cell_valid on TopMetal2 and a TopMetal1
 # obstruction over the supply pins, whose functional slow SDC sources a file and whose shift fast SDC
 # loads a port that the netlist lacks must miss each.
-VIEWS_BROKEN = $(PROJECT_ROOT)/build/views_broken
+VIEWS_BROKEN = $(VIEWS)_broken
 check-views-fails:
 	bash $(PROJECT_ROOT)/scripts/break_views.sh $(VIEWS) $(VIEWS_BROKEN)
-	! CHECK_VIEWS=$(VIEWS_BROKEN) CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	! CHECK_VIEWS=$(VIEWS_BROKEN) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SRAMS="$(SRAMS)" \
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl > $(VIEWS_BROKEN)/check_views.log
 	grep "^MISS   LEF size is the die " $(VIEWS_BROKEN)/check_views.log
 	grep "^MISS   nothing on TopMetal2 .*pin cell_valid" $(VIEWS_BROKEN)/check_views.log

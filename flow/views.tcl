@@ -9,7 +9,6 @@
 # The SDC of each mode and corner has every port delay as a plain number, from the budget and the mean
 # clock arrival at the block's registers at that corner, so it reads without the sign-off tool's sdc.tcl.
 
-set project [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram_libs [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
 set libraries {
@@ -17,15 +16,19 @@ set libraries {
     typ {sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C.lib}
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C.lib}
 }
-set srams {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set modes {func shift}
 
-foreach name {VIEWS_DB VIEWS_SPEF} {
+foreach name {VIEWS_DB VIEWS_SPEF CONSTRAINTS_DIR} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "MISS   cannot read $name"
         exit 1
     }
 }
+if {![info exists ::env(VIEWS_SRAMS)] || ![llength $::env(VIEWS_SRAMS)]} {
+    puts "MISS   VIEWS_SRAMS names no SRAM"
+    exit 1
+}
+set srams $::env(VIEWS_SRAMS)
 file mkdir $::env(VIEWS_OUT)
 set design frame_builder
 
@@ -94,7 +97,7 @@ proc set_output_delay {args} {
     lappend ::port_delays sdc_set_output_delay $args
 }
 set ::clock_tree_built 1
-read_sdc [file join $project constraints $mode.sdc]
+read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
 rename set_driving_cell {}
 rename set_input_delay {}
 rename set_output_delay {}

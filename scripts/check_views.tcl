@@ -12,7 +12,7 @@ set libraries {
     typ {sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C.lib}
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C.lib}
 }
-set srams {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set srams [expr {[info exists ::env(CHECK_SRAMS)] ? $::env(CHECK_SRAMS) : {}}]
 
 proc view {name} {
     return [file join $::env(CHECK_VIEWS) $name]
@@ -145,6 +145,10 @@ proc session {item settings} {
 }
 
 # VIEWS
+if {![llength $srams]} {
+    check "input CHECK_SRAMS" 0 "names no SRAM"
+    finish
+}
 foreach name {CHECK_VIEWS CHECK_DB} {
     if {![info exists env($name)] || ![file readable $env($name)]} {
         check "input $name" 0 "cannot read [expr {[info exists env($name)] ? $env($name) : {(unset)}}]"
