@@ -446,9 +446,13 @@ same branch as before being the one left.
      - 30 of 30, and 20 of 20
    * - Mutants in the derivative's own logic
      - Every one drawn was caught (bank write select, bank write enable, the L1 cells' second
-       register, the L1 buffer's slot enables) or proved to change no output (a lane's or
-       the L1 buffer's second pop register stuck at 1, which only loads a capture register
-       more often)
+       register, the L1 buffer's slot enables) or proved to change no output of the block
+       (the L1 buffer's or lane 0's second pop register stuck at 1, ``make mutant-equiv``).
+       The lane mutant does change the lane's own ``read_cell``.
+   * - Mutant equivalence (``make mutant-equiv``)
+     - L1 buffer proved at its outputs, lane 0 proved at the outputs of the mapper and output
+       stage, lane 0 at its own outputs a listed miss; both miters fail on the register
+       stuck at 0 (``make mutant-equiv-fails``)
    * - Lane bank proof (``make proof``)
      - Passes for any pop sequence and reset, and fails on the three broken inputs of
        ``make proof-fails``
@@ -464,3 +468,20 @@ bound copy of the properties, because the wrapper's own check waits for a first 
 through a register with an initial value, which the formal frontend turns into a constant.
 An early version of the proof was vacuous for that reason, which its broken inputs showed,
 and a missing property on the bank select was found in the design review (D6).
+
+Sign-off's analysis of the ``--seed 3`` draw counts two mutants in the derivative's logic as
+equivalent: the second pop register (``pop_done_twice``) stuck at 1 in lane 0 and in the L1
+buffer. We compare each with the unmutated RTL in SBY miters from reset, in functional mode
+(``make mutant-equiv``). The L1 buffer is proved equivalent at its own outputs (abc pdr),
+because its extra loads take the word that its capture register already holds. The lane is
+not equivalent at its own outputs: its capture register also loads when no read is due, for
+example at the second edge after reset, so ``read_cell`` takes the other bank's word between
+pops. That proof stays in as a listed miss with its counterexample, and the target fails if
+it ever passes. With the mapper and two output stages around the lane, we prove by
+k-induction that the output stage takes lane 0's ``read_cell`` only three edges after its
+pop, in the cycle after the correct capture, and that every output of that scope is equal.
+The mutant therefore changes nothing at the block's ports and is not counted as surviving.
+Both miters fail on the register stuck at 0 (``make mutant-equiv-fails``). The proofs are
+on RTL without delays, for lane 0 as drawn, and do not see that the mutant's extra capture
+one edge after a bank read would break the two-cycle path in silicon, although the value is
+overwritten before it is used.

@@ -61,7 +61,7 @@ job_bw10_flow() {
 
 job_bw10_checks() {
     make --no-print-directory check-reset check-latency check-l1-deadline LEVEL=frame_builder_bw10 &&
-    make --no-print-directory proof proof-fails
+    make --no-print-directory proof proof-fails mutant-equiv mutant-equiv-fails
 }
 
 job_ports() {
