@@ -34,6 +34,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 all: eco views sky130
 
 include scripts/checks.mk
+include scripts/levels.mk
 include formal/formal.mk
 include scripts/worst_paths.mk
 

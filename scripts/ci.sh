@@ -64,11 +64,16 @@ job_bw10_checks() {
     make --no-print-directory proof proof-fails mutant-equiv mutant-equiv-fails
 }
 
+# The two levels' RTL at every port, with the stated differences.
+job_levels() {
+    make --no-print-directory compare-levels compare-levels-fails
+}
+
 job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks"
+JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done
