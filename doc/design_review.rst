@@ -9,7 +9,8 @@ second reading of the plan later added the cases P1 to P4. The power plan of rel
 1.2 was read by a reviewer who had no part in it, with the requirements and the
 specification, on a trial clock tree built with the plan (cases L1 to L3). The plan of the
 10 MHz derivative ``frame_builder_bw10`` was read in the same way, with its RTL, its proof and
-its first placement (cases D1 to D8). No case there broke a requirement or a limit.
+its first placement (cases D1 to D8). No case there broke a requirement or a limit. A reading
+of the derivative's signed-off state before its release added the cases D9 to D11.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,32 @@ its first placement (cases D1 to D8). No case there broke a requirement or a lim
      - M
      - Corrected from the flow's outline.
      - The derivative's floorplan check
+   * - D9
+     - Derivative, verification. The verification plan said that two mutants of the new logic
+       (the second pop register stuck at 1 in a lane and in the L1 buffer) were proved to
+       change no output. No proof or run backed that.
+     - M
+     - SBY miters of each unit against its mutated copy. The L1 buffer is proved at its
+       outputs. The lane is not equivalent at its own ``read_cell``, which takes the other
+       bank's word between pops. That result stays as a listed miss, and the lane is proved at
+       the outputs of the mapper and output stage around it. The verification plan says so.
+     - ``make mutant-equiv`` and ``make mutant-equiv-fails`` (CI)
+   * - D10
+     - Derivative, interface. The interface specification named the derivative only at the
+       clock, while its extra mapper stage and two-cycle lane reads change what is seen at the
+       ports.
+     - M
+     - The two levels' RTL compared at every port on the workload, underflow_lanes and three
+       random runs. Every cell leaves one cycle later, the lane-to-port latency is at least 6
+       cycles, and with the output stopped near an empty lane UNDERFLOW can differ. The
+       interface specification and the integration notes state each difference.
+     - ``make compare-levels`` and ``make compare-levels-fails`` (CI), run compare_levels
+   * - D11
+     - Derivative, timing record. Only the first pass's seven failing paths were on record,
+       and the ECO's 0.6 ns margin rested on one gap of 0.46 ns between the flow's slack and
+       sign-off's.
+     - M
+     - Sign-off's five worst setup and hold endpoints per mode at slow and fast, and the flow's
+       slack beside sign-off's ten worst at slow, in the release record. The specification
+       states the measured gap (0.231 to 0.410 ns, all of it the 1.12 capacitance scale).
+     - ``make worst-paths`` on the release run make_release_1v3

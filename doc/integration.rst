@@ -249,3 +249,160 @@ Over every register, clock gate and SRAM clock pin, the project's clock tree che
 layout gives 1.836 to 2.215 ns for ``clk`` at slow (mean 2.069 ns) and 0.835 to 0.994 ns
 at fast (mean 0.929 ns), within the specification's 2.7 ns, with a skew of 0.379 ns at
 slow and 0.159 ns at fast over both clocks. The typical corner was not read by that check.
+
+The 10 MHz derivative
+---------------------
+
+``frame_builder_bw10`` is a separate hard block for an SoC that carries the 10 MHz
+channel. Its ports, names, function, registers, modes and scan chains are
+``frame_builder``'s, but its clocks run at 125.714 MHz (``clk``) and 62.857 MHz
+(``axi_aclk``), and its outline, pin places and trees are its own, so it is not a drop-in
+for ``frame_builder``. Both levels' netlist module and LEF macro are named
+``frame_builder``, so a chip carries one of them. ``make views LEVEL=frame_builder_bw10``
+builds its views under ``build/bw10/views/`` with the same file names as above, and ``make
+check-views LEVEL=frame_builder_bw10`` reads them back. The figures below are from the
+clean-checkout release run make_release_1v3 unless another run is named.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 2,822.88 x 2,014.74 um (5,687,369 um2, 1.4011:1), with the core at 20.16 um
+from the west and east edges and 18.90 um from the south and north edges. The pins are
+placed by the flow inside the regions of the specification, and the LEF gives each
+one. The ranges are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - ``frame_builder_bw10``
+     - ``frame_builder``
+   * - ``lane_*`` of lanes 0 and 1
+     - west, Metal3
+     - y 235.5 to 294.5 um (channel 0)
+     - y 413.6 to 557.4 um (lanes 0 to 3)
+   * - ``lane_*`` of lanes 2 and 3
+     - west, Metal3
+     - y 708.4 to 783.4 um (channel 1)
+     -
+   * - ``lane_*`` of lanes 4 and 5
+     - west, Metal3
+     - y 1,229.2 to 1,340.3 um (channel 2)
+     - y 1,346.0 to 1,492.4 um (lanes 4 to 7)
+   * - ``lane_*`` of lanes 6 and 7
+     - west, Metal3
+     - y 1,724.0 to 1,780.5 um (channel 3)
+     -
+   * - ``cell_*``
+     - east, Metal3
+     - y 973.0 to 1,226.9 um
+     - y 1,305.7 to 1,337.8 um
+   * - ``l1_*``
+     - north, Metal2
+     - x 1,464.4 to 2,089.5 um
+     - x 1,406.8 to 1,935.9 um
+   * - clocks, resets, ``test_mode``, ``scan_*``
+     - south, Metal2
+     - x 1,406.8 to 1,526.0 um
+     - x 1,406.8 to 1,526.0 um
+   * - ``s_axi_*``
+     - south, Metal2
+     - x 1,526.8 to 2,215.3 um
+     - x 1,526.8 to 2,154.8 um
+
+Each lane's 34 pins enter beside the channel between its two banks, so the interleaver's
+eight lanes arrive at four places along the west edge rather than two.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``axi_aclk`` is ``clk`` divided by two, aligned as for ``frame_builder``. The port budgets
+outside the block are 3.2 ns for the lanes, 3.6 ns for the cell stream, 4.32 ns for the L1
+ports and 7.2 ns for AXI4-Lite, each counted from the mean clock arrival at the block's
+registers. The chip's trees must be balanced to these means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, sign-off
+     - ``axi_aclk``, sign-off
+     - ``clk``, hand-off SDC
+     - ``axi_aclk``, hand-off SDC
+   * - slow
+     - 2.196 ns
+     - 2.188 ns
+     - 2.125 ns
+     - 2.154 ns
+   * - typ
+     - 1.387 ns
+     - 1.364 ns
+     - 1.387 ns
+     - 1.364 ns
+   * - fast
+     - 0.934 ns
+     - 0.903 ns
+     - 0.968 ns
+     - 0.917 ns
+
+Over every register, clock gate and SRAM clock pin, the project's clock tree check gives
+1.917 to 2.360 ns for ``clk`` at slow and 0.875 to 1.098 ns at fast, within the 2.7 ns
+limit, with a skew of 0.443 ns at slow and 0.223 ns at fast. The lane banks' clock pins
+arrive up to 0.010 ns before their capture registers' at fast, which the two-cycle read
+allows. Hold at fast is +0.027 ns inside the block, so the chip should keep its own
+hold margin at the block's ports.
+
+The resets keep their lengths in cycles: ``rst_n`` low for at least 16 ``clk`` cycles
+and ``axi_aresetn`` for at least 8 ``axi_aclk`` cycles, 127.3 ns each at these clocks.
+
+At the ports
+~~~~~~~~~~~~
+
+What is seen at the ports differs from ``frame_builder`` in timing, and in one case of the
+UNDERFLOW flag. The interface specification gives each difference with its measurement
+(section The 10 MHz derivative at the ports, run compare_levels). Every cell leaves one cycle
+later, a lane's cell must be taken at least 6 cycles before it leaves rather than 5, a lane
+can take one more cell before ``lane_ready`` falls while ``cell_ready`` is low, and the stall
+of ``l1_rx_ready`` before a P2 symbol comes one cycle later. With the output stopped a few
+cells ahead of an empty lane, UNDERFLOW can be set in one level and not in the other, because
+the derivative holds one more cell after the mapper's decision. Resets, the first accepted
+transfer on every interface, the commit and the workload's cycle counts are the same. The
+interleaver's lead over the mapper should allow for the extra cycle.
+
+Supply, layers and fill
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are vertical TopMetal1 straps, 4 um wide at a 151.2 um pitch for each
+net (18 VDD, 19 VSS), on the grid of ``frame_builder``. TopMetal2 and TopVia2 are left to
+the chip, with the TopMetal2 spacing rule as above. The block is signed off with the
+chip's TopMetal2 straps at a 200 um pitch for each net, which gives 180 VDD and 171 VSS
+feed points (``signoff/power_sources_bw10.toml``), and the static drop is 0.140% (1.69 mV)
+of the 2% budget. The block has no metal fill and the density rules were not run, as for
+``frame_builder``. The SRAM outlines are 16 banks of 512x32 and the 256x32 L1 memory, and
+the fill notes above apply to them.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sign-off basis
+   * - Clock network
+     - 5.213 mW
+   * - Registers
+     - 3.703 mW
+   * - SRAMs
+     - 0.793 mW
+   * - Logic
+     - 0.333 mW
+   * - Total
+     - 10.042 mW
+
+Sign-off counts an SRAM port enabled in a share p of the cycles as p squared accesses, and
+two banks a lane halve each macro's share. At one access per enabled cycle the SRAMs take
+8.745 mW and the block 17.99 mW (``make sram-power LEVEL=frame_builder_bw10``, run
+bw10_eco), so the chip's supply should be sized for about 18 mW. ``frame_builder``
+takes 15.84 mW on that basis.

@@ -723,3 +723,164 @@ Resources that requests can meet on
    * - Page build and page stream
      - Cannot meet. The two pages of the L1 SRAM alternate, a page is streamed
        only once complete, and the page being streamed is never built.
+
+The 10 MHz derivative at the ports
+----------------------------------
+
+``frame_builder_bw10`` has the same ports, registers and function as ``frame_builder``. What is
+seen at its ports differs in timing, and the differences come from three changes inside it. A
+lane read takes two cycles and the mapper has one more stage, so a decided cell reaches
+``cell_data`` on the fifth edge rather than the fourth. Six cells can be between the decision
+and the port rather than five. L1 cells pass a second register. Every number in this section is
+a count of each level's own ``clk`` cycles.
+
+We compared the RTL of the two levels in run compare_levels (``make compare-levels`` at commit
+9a44d1f). Each level runs the testbench at its own clock and answers with its own ready signals.
+The k-th event on each port of one level is matched with the k-th event of the other, within
+each core reset, and an offset is the ``frame_builder_bw10`` cycle less the ``frame_builder``
+cycle. AXI reads are matched by address and data in order, so that a polling loop that turns
+once more in one level does not shift the later reads. Offsets are reported and never fail the
+comparison. A difference in content fails it unless it is one of the stated differences below,
+and a stated difference that no longer occurs fails it too.
+
+The comparison ran five tests: workload, underflow_lanes and random with seeds 1 to 3.
+
+Differences in timing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - ``frame_builder``
+     - ``frame_builder_bw10``
+     - Run and measurement
+   * - ``cell_*``
+     - Reference
+     - Every cell is offered one cycle later
+     - workload: all 201,845 cells of frames 0 and 1 at +1. The first cell after the first
+       COMMIT is offered at cycle 1,434 and 1,435 in the two levels.
+   * - Lane to ``cell_*``
+     - At least 5 cycles from a lane transfer to the same cell offered on ``cell_*``
+     - At least 6 cycles
+     - underflow_lanes: 5 to 5,868 and 6 to 5,871. With full FIFOs (workload) the most common
+       latency is 1,026 and 1,027 cycles.
+   * - ``lane_ready``
+     - Falls when the lane's cells between its port and the ``cell_*`` port number 1,024 to
+       1,029, most often 1,027
+     - 1,024 to 1,030, most often 1,028
+     - workload: 14,097 and 14,094 falls. The FIFO holds 1,024 cells in both. The derivative
+       holds one more cell after its FIFO, so a lane can take one more cell before
+       ``lane_ready`` falls while ``cell_ready`` is low.
+   * - ``l1_rx_ready``
+     - Low for 13 cycles when the L1 return buffer fills before a P2 symbol
+     - Low for the same 13 cycles, one cycle later
+     - workload: low from cycle 102,408 and 102,409 and high again from 102,421 and 102,422.
+       Under encoder stalls it toggles more often (47 edges against 33).
+   * - Cells after a core reset
+     - First cell on ``cell_*`` taken on edge 1,134 after the release of ``rst_n``
+     - Edge 1,135
+     - underflow_lanes: 32 releases. Lane cells, coded L1 cells and ``l1_tx`` words are first
+       taken on the same edge in both levels.
+
+Where the testbench stalls the stream at random (the last frame of workload), the offsets range
+from -35 to +21 cycles, because the stalls themselves fall on other cells.
+
+Differences in content
+~~~~~~~~~~~~~~~~~~~~~~
+
+In run compare_levels the levels differ in content only in the register reads below, all in
+underflow_lanes. Each is a stated difference, listed in ``tests/level_differences.txt`` with its
+run, its reads (index in each level's sequence of AXI reads) and the values read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads
+     - ``frame_builder``
+     - ``frame_builder_bw10``
+     - Cause
+   * - ERRORS, reads 8,651 and 8,646
+     - 0x00000000
+     - 0x00001001
+     - The output is stopped 6 cells ahead of the lane 4 cell that runs empty. The derivative
+       holds one more cell after the mapper's decision, so its mapper reaches the empty lane
+       and sets UNDERFLOW and the lane 4 flag.
+   * - ERRORS, reads 8,788 and 8,783
+     - 0x00001001
+     - 0x00000000
+     - The testbench searches for the largest lead that still sets the flag, so after the read
+       above it stops the output 5 cells ahead in ``frame_builder`` and 7 cells ahead in the
+       derivative. Both values follow the rule of each level.
+   * - STATUS, reads 551/551, 828/827, 972/970, 1,659/1,656 and 2,080/2,076
+     - One more read of 0x00000105 (BUSY and RUNNING)
+     - No such read
+     - In 5 of the 72 commits the testbench polls STATUS on other cycles in the two levels, and
+       ``frame_builder`` sees BUSY high once more before it reads BUSY low. In all 72 commits
+       the cycles between which BUSY fell, counted from the release of ``rst_n``, overlap in the
+       two levels.
+
+The UNDERFLOW reads are a real difference of the two levels. Both levels follow the rule in
+Registers (the mapper waits for an empty lane while the output has room), but the derivative has
+one more cell of room, so the same stall can set the flag in one level and not in the other. The
+STATUS reads differ only in when the testbench looks.
+
+Equal at the ports
+~~~~~~~~~~~~~~~~~~
+
+Apart from the reads above, every compared event had the same content in both levels:
+
+* every cell, lane transfer, L1 page word, coded L1 cell, AXI write response and AXI read in
+  workload and underflow_lanes (302,767 and 74,054 cells)
+* in the random runs, everything up to the point given in the next subsection
+* in workload, 51 of the 68 ``l1_tx`` words taken on the same cycle (the others are in the last
+  frame, whose encoder stalls are random)
+* in workload, the first STATUS read with BUSY low 976 cycles after the COMMIT handshake in both
+  levels
+* the workload figures of 27,404 cycles per 32K data symbol and 984 cycles from COMMIT to a
+  complete L1 page
+
+What is not compared
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench draws every random choice from one sequence and reacts to the ready signals. Once
+the two levels answer on other cycles, it can ask each level for other things. The comparison
+therefore stops at the first request of the testbench that differs between the levels, where a
+request is an AXI write, the address of an AXI read or a change of a reset. Extra turns of a
+polling loop do not count as a request that differs, but their values are compared. Events from
+that point on are counted and not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Not compared from cycle (``frame_builder`` / ``frame_builder_bw10``)
+     - First request that differs
+     - Cells on ``cell_*`` compared / not compared
+   * - random seed 1
+     - 1,409 / 1,409
+     - AXI read 58 of ERRORS against ID
+     - 14 / 22,157 and 25,726
+   * - random seed 2
+     - 1,379 / 1,377
+     - AXI read 78 of FRAME_COUNT against ID
+     - 176 / 25,150 and 18,263
+   * - random seed 3
+     - 841 / 849
+     - AXI read 23 of ERRORS against FRAME_P2
+     - 6 / 25,919 and 30,335
+
+In workload and underflow_lanes the requests of the testbench are the same in both levels, and
+the whole run is compared. The random runs therefore cover only the first configuration and the
+filling of the lanes, and are of little weight in this comparison.
+
+The following are not compared:
+
+* The stalls that the testbench itself applies (``lane_valid``, ``l1_rx_valid`` and
+  ``cell_ready``) are not counted as requests. In the random runs they already fall on other
+  cycles before the point above, and in underflow_lanes the output stops on other cells after
+  ERRORS read 8,651. They change the timing of the events, and the content only through the
+  reads listed above.
+* The content of the ``lane_ready`` and ``l1_rx_ready`` edges, which are paired by time within 64
+  cycles and reported as offsets.
+* The scan ports and the netlists of the two levels.

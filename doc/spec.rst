@@ -1001,6 +1001,19 @@ setup (``repair_timing`` without buffering, so that the routed wires stand) to a
 slow corner, and on paths through weak drivers with long wires the flow's slack was up to
 0.46 ns better than sign-off's (run bw10_first). The margin covers that gap.
 
+On the signed-off layout we measured the gap with ``make worst-paths``, which sets sign-off's
+ten worst functional setup endpoints at slow beside the flow's slack on the ECO database. In
+the sign-off run of the derivative's clean build at commit 387a501 (run make_signoff_1v3a) the
+flow's slack is above sign-off's by 0.321 ns on average, from 0.231 to 0.410 ns, and the largest
+gap is at the worst endpoint (0.249 ns at sign-off, 0.659 ns in the flow). Sign-off's slow
+extraction is the flow's own with every wire capacitance taken 1.12 times, while pin
+capacitances stay as in Liberty, so the gap grows where weak drivers load long wires. Timed on
+sign-off's parasitics, the flow's own session gives sign-off's slack to within 0.0001 ns on the
+nine register paths, and to within 0.031 ns on the one input path, whose port delays count from
+another reference register. The 0.6 ns margin therefore covers the largest gap with 0.19 ns to
+spare. On ``frame_builder`` the gap at the worst endpoint is 0.022 ns, because its worst paths
+start at SRAM outputs whose access time is fixed in Liberty.
+
 The derivative's RTL was frozen at commit be81cd3, after the first full pass called for no
 RTL change. Its synthesized database equals the first synthesis (``1_synth.odb``, SHA-1
 1922dde6), so the outline derived above from the first synthesis is the freeze netlist's:
