@@ -385,6 +385,9 @@ the fill notes above apply to them.
 Power
 ~~~~~
 
+Sign-off gives 10.042 mW on the workload at the typical corner in functional mode. The groups
+below are from ``make power-breakdown`` on run bw10_eco, whose layout this is.
+
 .. list-table::
    :header-rows: 1
 

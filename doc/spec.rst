@@ -1003,8 +1003,8 @@ slow corner, and on paths through weak drivers with long wires the flow's slack 
 
 On the signed-off layout we measured the gap with ``make worst-paths``, which sets sign-off's
 ten worst functional setup endpoints at slow beside the flow's slack on the ECO database. In
-the sign-off run of the derivative's clean build at commit 387a501 (run make_signoff_1v3a) the
-flow's slack is above sign-off's by 0.321 ns on average, from 0.231 to 0.410 ns, and the largest
+the release run make_release_1v3 (commit 3acb121, the layout of runs bw10_eco and
+make_signoff_1v3a) the flow's slack is above sign-off's by 0.321 ns on average, from 0.231 to 0.410 ns, and the largest
 gap is at the worst endpoint (0.249 ns at sign-off, 0.659 ns in the flow). Sign-off's slow
 extraction is the flow's own with every wire capacitance taken 1.12 times, while pin
 capacitances stay as in Liberty, so the gap grows where weak drivers load long wires. Timed on

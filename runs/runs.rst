@@ -213,3 +213,15 @@ reached.
      - 0 (router), 0 (KLayout)
      - 23,934 / 26,825
      - 513,341 / 547,060
+   * - `make_release_1v3 <make_release_1v3.rst>`_
+     - 3acb121
+     - Release 1.3 from a clean checkout: both IHP levels side by side, SIGNOFF PASS under
+       --release for each with every own check and the views check; frame_builder's
+       databases and views equal release 1.2's
+     - +1.095 / +0.249 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.037 / +0.027 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 23,934 / 26,825
+     - 513,341 / 547,060

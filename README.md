@@ -11,21 +11,18 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`. A second IHP level, `frame_builder_bw10`, is the same block for the
 10 MHz channel at 125.714 MHz (see The 10 MHz derivative below).
 
-<img src="runs/route_release_1v2.png" width="420" alt="Routed layout of frame_builder at release 1.2">
+<img src="runs/route_release_1v2.png" width="380" alt="Routed layout of frame_builder at release 1.2"> <img src="runs/route_bw10.png" width="400" alt="Routed layout of frame_builder_bw10 at release 1.3">
 
-**Release 1.2, from commit 633799b.** Release 1.2 is a new layout of the same block at
-lower workload power, a drop-in for release 1.1: the same outline, pins and function,
-with release 1.1's function now in `rtl/` and its testbench in `tb/`. `make release` from
-a clean checkout (run make_release_1v2, `runs/make_release_1v2.rst`) gave SIGNOFF PASS
-for `frame_builder` under `signoff run --release`, with the power goal met at 7.725 mW
-(27% below release 1.1's 10.566 mW), and every own check passed. The sky130 reference
+**Release 1.3, from commit 3acb121.** Release 1.3 adds the 10 MHz derivative
+`frame_builder_bw10` beside `frame_builder`, whose layout stays release 1.2's. `make release`
+from a clean checkout (run make_release_1v3, `runs/make_release_1v3.rst`) gave SIGNOFF PASS
+under `signoff run --release` for both IHP levels, with every own check and the views check
+passing on each. `frame_builder`'s databases, netlist and views are release 1.2's byte for
+byte (the GDS equal under `strmcmp`, the SPEF but for its date line). The derivative's
+hand-off views are in `build/bw10/views`, its outline is among the locked limits, and the
+interface specification and integration notes cover it. The sky130 reference
 `frame_builder_sky130` gives SIGNOFF PARTIAL by its stated scope (see Reference level).
-`signoff/pending` is empty. The hand-off views are release 1.2's.
-
-The saving comes from the clock tree alone: its leaves are filled to the fanout limit and
-every buffer below the taps takes the smallest size that holds its slew limit, where
-release 1.1's tree used the largest size throughout. The specification's power plan
-gives the breakdown that decided it (`runs/lp_base.rst`).
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -34,14 +31,19 @@ gives the breakdown that decided it (`runs/lp_base.rst`).
 | 1.0 | 22d6113 | First release: the block from RTL to GDS, its hand-off views and the sky130 reference netlist | `runs/make_release.rst` |
 | 1.1 | fcd4ade | Per-lane underflow flags and ID version 2, as a functional ECO on release 1.0's routed database (patches in `eco/eco1` of that commit) | `runs/make_release_1v1.rst` |
 | 1.2 | 633799b | Workload power 7.725 mW, a new layout with the clock tree's leaves filled and its buffers sized; release 1.1's function folded into the sources | `runs/make_release_1v2.rst` |
+| 1.3 | 3acb121 | `frame_builder_bw10`, the block for the 10 MHz channel at 125.714 MHz, with its views and integration notes; `frame_builder` unchanged | `runs/make_release_1v3.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout. Each was
 signed off under the locked limits and testbench of its time. Today's lock holds release
-1.1's testbench and the power goal of release 1.2, so `signoff run` on release 1.0's
-commit would report its `tb/` as different from the locked one, and on release 1.0's or
-1.1's commit it would report that the limits file lacks the power goal.
+1.1's testbench, the power goal of release 1.2 and the derivative's outline, so `signoff
+run` on release 1.0's commit would report its `tb/` as different from the locked one, and
+on earlier commits it would report the limits files that they lack. The commits after
+3acb121 add the level comparison, the mutant proofs, documents and run records, none of
+which the build reads.
 
-| Target | Specification | Release 1.2 | Release 1.1 |
+## frame_builder
+
+| Target | Specification | Release 1.3 (= 1.2) | Release 1.1 |
 | --- | --- | --- | --- |
 | Workload power, func at typ | at most 8.98 mW | 7.725 mW (clock 3.198) | 10.566 mW (clock 5.980) |
 | Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +1.095 ns (func), +5.284 ns (shift) | +0.532 ns, +4.784 ns |
@@ -61,36 +63,28 @@ commit would report its `tb/` as different from the locked one, and on release 1
 | Decision to port | at most 5 cycles | 4 cycles | 4 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out` over 1,185,014 cycles, underflow test included | same |
 
-Release 1.2's figures are from run make_release_1v2 at commit 633799b, release 1.1's from
-run make_release_1v1 at commit fcd4ade.
+The release 1.3 column is from run make_release_1v3 at commit 3acb121, which rebuilt release
+1.2's layout and gave its figures again. Release 1.1's are from run make_release_1v1 at
+commit fcd4ade.
 
 The block has fewer cells than the statement of work's estimate of about 31,000 placed
 cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
 The specification states the corrected planned size.
 
-## The 10 MHz derivative
+## frame_builder_bw10, the 10 MHz derivative
 
 `frame_builder_bw10` is built from the same RTL with the define `FB_BW10`, for an SoC that
 also carries the 10 MHz channel, whose sample rate is 80/7 MHz: its core clock is eleven
-times that, 125.714 MHz, and the AXI clock half of it. Function, ports, pin sides, modes and
-scan chains are `frame_builder`'s. The 1024x32 SRAM reads too slowly for that clock, so each
-lane FIFO is two 512x32 banks on address parity, read over two cycles, with one more
-mapper stage; decision to port then takes exactly the 5 cycles allowed. The die is larger
-(2,822.88 x 2,014.74 um) and the sixteen banks face four channels. The specification's
-section The 10 MHz derivative gives the plan, and the design review cases D1 to D8 its
-review. Without the define the RTL synthesizes to release 1.2's database, and
-`frame_builder` rebuilds to release 1.2's databases and netlist (run fb_identity).
+times that, 125.714 MHz, and the AXI clock half of it. Function, ports, registers, pin
+sides, modes and scan chains are `frame_builder`'s. The 1024x32 SRAM reads too slowly for
+that clock, so each lane FIFO is two 512x32 banks on address parity, read over two cycles,
+with one more mapper stage. Decision to port then takes exactly the 5 cycles allowed, and
+every cell leaves one cycle later than in `frame_builder` (interface specification, The 10
+MHz derivative at the ports). The die is larger and the sixteen banks face four channels,
+so the block is not a drop-in for `frame_builder`. The specification's section The 10 MHz
+derivative gives the plan, and the design review cases D1 to D11 its review.
 
-**Signed off, not yet released.** Run bw10_eco (commit 5774fc8, `runs/bw10_eco.rst`) gave
-SIGNOFF PASS for `frame_builder_bw10` with every check, DRC on all rules included, and its
-figures are recorded in `runs/signoff.csv`. Both IHP levels built from clean checkouts then
-gave SIGNOFF PASS at their recorded figures, with every own check (run make_signoff_1v3a,
-`runs/make_signoff_1v3a.rst`). Its hand-off views and integration notes, a clean-checkout
-`make release`, and the die area among the locked limits are still to come.
-
-<img src="runs/route_bw10.png" width="420" alt="Routed layout of frame_builder_bw10">
-
-| Target | Specification | Run bw10_eco |
+| Target | Specification | Release 1.3 |
 | --- | --- | --- |
 | Core clock, slow corner | 7.954 ns (125.714 MHz) | setup +0.249 ns (func), +3.890 ns (shift) |
 | Setup at the fast corner | no negative slack | +2.392 ns (func), +6.413 ns (shift) |
@@ -100,34 +94,21 @@ gave SIGNOFF PASS at their recorded figures, with every own check (run make_sign
 | Skew | at most 0.6 ns | 0.443 ns (slow), 0.223 ns (fast) |
 | Workload power, func at typ (sign-off) | at most 11.22 mW | 10.042 mW (clock 5.213) |
 | Supply power, one SRAM access per enabled cycle | stated beside sign-off's | 17.99 mW (SRAMs 8.745 mW) |
-| Outline | 1.4:1 at 52% | 2,822.88 x 2,014.74 um (1.4011:1), 52.05% at the floorplan |
+| Outline | 1.4:1 at 52%, die area 5,630,000 to 5,744,000 um2 | 2,822.88 x 2,014.74 um (5,687,369 um2, 1.4011:1), 52.05% at the floorplan |
 | Size | at most 36,000 cells at synthesis | 16,439 at synthesis, 26,825 placed, 547,060 um2 |
-| DRC, LVS | clean, no waiver | 0 markers on all 862 rules, LVS clean |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean |
 | Static IR drop | within 2% per rail | 0.140% (1.69 mV) |
 | Scan | 16 chains through every flop | 16 chains of 256 to 349 flops (own scan shift) |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst (own check) |
 | Decision to port | at most 5 cycles | 5 cycles |
 
-The power goal is met on sign-off's basis, which counts an SRAM port enabled in a share p
-of the cycles as p squared accesses. Two banks halve each macro's duty and so halve what
-sign-off counts, for the same traffic, so the supply power at one access per enabled cycle
-is given beside it. Release 1.2 of `frame_builder` takes 15.84 mW on that basis
-(`make sram-power` on its sign-off run, SRAMs 9.60 mW).
-
-Open for the derivative:
-
-- The hand-off views, the views check, the integration notes and `make release`, which
-  follow once the derivative's outline has joined the locked limits.
-- Hold at the fast corner is +0.027 ns, as thin as `frame_builder`'s.
-- The clock network takes 5.21 mW, against 3.20 mW in `frame_builder` at 100.571 MHz
-  (4.0 mW scaled to 125.714 MHz). The four channels' longer branches and their padding were
-  not reduced.
-- The banks' clocks lead their capture registers by -0.010 ns at fast. That is allowed by
-  the two-cycle read and reported by the own clock tree check, which holds only the L1
-  SRAM's clock to its lead.
-- Mutants 6, 8 and 15 survive the default draw, as in `frame_builder`, and the density rules
-  were not run.
+The figures are from run make_release_1v3 at commit 3acb121, whose databases equal those of
+runs bw10_eco and make_signoff_1v3a byte for byte. The power goal is met on sign-off's
+basis, which counts an SRAM port enabled in a share p of the cycles as p squared accesses.
+Two banks halve each macro's duty and so halve what sign-off counts for the same traffic,
+so the supply power at one access per enabled cycle is given beside it. `frame_builder`
+takes 15.84 mW on that basis (`make sram-power` on its sign-off run, SRAMs 9.60 mW).
 
 ## Using it
 
@@ -139,23 +120,26 @@ signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what is missing from Debian and runs `make ci` |
-| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, and for the derivative its bench, flow through placement with the floorplan check and `--early`, RTL checks and proof, side by side |
+| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, and for the derivative its bench, flow through placement with the floorplan check and `--early`, RTL checks, lane bank proof and mutant proofs, and the level comparison, side by side |
 | `make model` | Model self-test, and the generated vectors checked against `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
 | `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`: the final database |
-| `make views` | Hand-off views in `build/views` from the final database: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| `make views` | Hand-off views in `build/views` (the derivative's in `build/bw10/views`) from the final database: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner |
 | `make check-views` | Reads the built views as the chip will, with a `-fails` target |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
 | `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, each with the project's own checks and their runs on broken inputs |
-| `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
+| `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `views`, `check-views`, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
 | `make proof`, `proof-fails` | The SBY proof of the derivative's two-cycle lane reads, and its three broken inputs |
+| `make mutant-equiv`, `mutant-equiv-fails` | SBY miters of the two mutants that sign-off counts as equivalent in the derivative's logic, with one listed miss (see the verification plan) and two broken inputs |
+| `make compare-levels`, `compare-levels-fails` | The two IHP levels' RTL compared at every port on five bench runs, content against `tests/level_differences.txt`, offsets reported |
+| `make worst-paths` | Sign-off's worst setup and hold endpoints of a level (`WORST_LEVEL`, default the derivative) and the flow's slack beside the ten worst, from a sign-off run |
 | `make sram-power` | The SRAMs' supply power at one access per enabled cycle, from a level's sign-off run |
 | `make power-breakdown` | The power tables of the signed-off run (`build/signoff/frame_builder`): groups, the clock network by role, clock gates, ungated registers, SRAM enables and power by unit |
-| `make release` | `make views`, then `frame_builder`'s part of `make signoff` with `signoff run --release` and the views check among the own checks |
+| `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks; logs `build/release_LEVEL.log` |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -190,39 +174,50 @@ both). These checks cannot apply to it:
 | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
 | `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
 
-## Closed at release 1.2
+## Closed at release 1.3
 
-- Every target in the table above is met, with SIGNOFF PASS under `--release`, the power
-  goal of 8.98 mW met at 7.725 mW and `signoff/pending` empty.
-- The layout is a drop-in for release 1.1: the LEF's size and every pin shape are equal to
-  release 1.1's (`scripts/lef_compare.py`, in the release record), and the mean clock
-  arrival and the power that the chip balances to are in the integration notes.
-- Release 1.1's function is in the sources. The locked bench passes on them, and the final
-  IHP netlist and the sky130 netlist give the same streams at every output port but
-  `scan_out`, AXI read data included, on the workload, the underflow test and three random
-  runs.
-- The hand-off views of release 1.2 stand alone and pass the views check.
+- Both IHP levels give SIGNOFF PASS under `--release` from a clean checkout, every own
+  check and the views check pass on each, and `signoff/pending` is empty.
+- The derivative's outline is among the locked limits (die area 5,630,000 to 5,744,000 um2,
+  measured 5,687,369 um2).
+- The derivative's hand-off views stand alone and pass the views check. The integration
+  notes give its outline, pin map, clock arrivals, resets, supply, fill and power.
+- The two levels' RTL are compared at every port (`make compare-levels`), and the interface
+  specification states each difference (design review D10).
+- The two mutants that sign-off counts as equivalent in the derivative's logic have proofs
+  (`make mutant-equiv`, D9), and the worst paths and the flow's gap to sign-off are on
+  record (`make worst-paths`, D11).
 
 ## Open items
 
+- Hold at the fast corner is thin: +0.027 ns on the derivative and +0.037 ns on
+  `frame_builder`.
+- The derivative's clock network takes 5.21 mW, against 3.20 mW in `frame_builder` at
+  100.571 MHz (4.0 mW scaled to 125.714 MHz). The four channels' longer branches and their
+  padding were not reduced.
+- The derivative's lane banks are clocked up to 0.010 ns ahead of their capture registers at
+  fast. The two-cycle read allows it, and the own clock tree check reports it without
+  holding it.
+- Three mutants survive each level's default draw, the same three faults in both: 6, 7
+  and 14 in `frame_builder`'s (7 survives where its analysis does not finish in time to set
+  it aside) and 6, 8 and 15 in the derivative's (`doc/verification.rst` gives the reasons).
+  The `--seed 3` draw catches every mutant. The lane mutant of D9 is equivalent at the
+  block's ports but not at the lane's own outputs, which stays as a listed miss of
+  `make mutant-equiv`.
+- The level comparison covers the random runs only up to the first request of the bench
+  that differs between the levels (cycles 841 to 1,409), because the bench reacts to each
+  level's timing.
+- Neither level has metal fill, and the kit's density rules were not run. The integration
+  notes say what the chip's fill must do.
 - The sky130 reference level is a netlist and is not signed off as a layout (see Reference
-  level).
-- The block is delivered without metal fill, and the kit's density rules were not run.
-  The integration notes say what the chip's fill must do.
-- Sign-off's power counts an SRAM port's accesses as the square of its enable duty,
-  because the timer takes MEN and WEN (or REN), one net in the wrappers, as independent.
-  The macros' 1.48 mW is therefore low: at one access energy per enabled cycle the eight
-  lane memories take about 9.6 mW on the workload (`runs/lp_base.rst`). The accesses are
-  the function's and equal in releases 1.1 and 1.2, so the saving is not affected, but the
-  block's true supply current is higher than `power_mw` says.
-- The 498 registers that no clock gate serves take 1.97 mW of the registers' 2.8 mW. Gating
-  the lanes' pointers and fill counts would save about 0.7 mW more, with an RTL change that
-  release 1.2 did not need (specification, power plan).
-- The hold slack at fast is +0.037 ns, against +0.064 ns at release 1.1, and the skew at
-  slow 0.379 ns against 0.326 ns: the smaller clock buffers spread the sinks more.
-- Mutants 6 and 14 survive sign-off's default draw, and mutant 7 survives where its
-  analysis does not finish in time to set it aside (`doc/verification.rst` gives the
-  reasons). The second draw (`--seed 3`) has no survivor.
+  level). The derivative has no sky130 level.
+- Sign-off's power counts an SRAM port's accesses as the square of its enable duty, because
+  the timer takes MEN and WEN (or REN), one net in the wrappers, as independent. The
+  block's true supply current is higher than `power_mw` says: 15.84 mW for `frame_builder`
+  and 17.99 mW for the derivative at one access per enabled cycle.
+- The 498 registers of `frame_builder` that no clock gate serves take 1.97 mW of the
+  registers' 2.8 mW. Gating the lanes' pointers and fill counts would save about 0.7 mW more,
+  with an RTL change (specification, power plan).
 - The bench cannot see the accept cycle, so it checks that the lane flags follow
   UNDERFLOW across it rather than the rule itself, and a read of ERRORS in the cycle of a
   set or an accept is not tested on its own (`doc/verification.rst`).
