@@ -5,6 +5,14 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.3
+----------------------
+
+Release 1.3 adds ``frame_builder_bw10``, the block for the 10 MHz channel, described at the
+end of this note. ``frame_builder`` is unchanged: its databases, netlist and views are release
+1.2's, the GDS equal under ``strmcmp`` and the SPEF but for its date line (run
+make_release_1v3), so a chip built on release 1.2 needs nothing new.
+
 Changes at release 1.2
 ----------------------
 
@@ -348,9 +356,9 @@ registers. The chip's trees must be balanced to these means:
 
 Over every register, clock gate and SRAM clock pin, the project's clock tree check gives
 1.917 to 2.360 ns for ``clk`` at slow and 0.875 to 1.098 ns at fast, within the 2.7 ns
-limit, with a skew of 0.443 ns at slow and 0.223 ns at fast. The lane banks' clock pins
-arrive up to 0.010 ns before their capture registers' at fast, which the two-cycle read
-allows. Hold at fast is +0.027 ns inside the block, so the chip should keep its own
+limit, with a skew of 0.443 ns at slow and 0.223 ns at fast. At fast, a lane bank's clock pin
+arrives up to 0.010 ns after the earliest of its capture registers (lane 7, bank 1), which
+the two-cycle read allows. The L1 SRAM's clock leads its capture registers by 0.047 ns. Hold at fast is +0.027 ns inside the block, so the chip should keep its own
 hold margin at the block's ports.
 
 The resets keep their lengths in cycles: ``rst_n`` low for at least 16 ``clk`` cycles

@@ -449,6 +449,11 @@ same branch as before being the one left.
        register, the L1 buffer's slot enables) or proved to change no output of the block
        (the L1 buffer's or lane 0's second pop register stuck at 1, ``make mutant-equiv``).
        The lane mutant does change the lane's own ``read_cell``.
+   * - Level comparison (``make compare-levels``)
+     - Both levels' RTL under the bench at their own clocks, port events matched in order on
+       five runs: content equal but for the seven reads of ``tests/level_differences.txt``,
+       random runs compared up to the bench's first differing request (run compare_levels);
+       four broken inputs reported (``make compare-levels-fails``)
    * - Mutant equivalence (``make mutant-equiv``)
      - L1 buffer proved at its outputs, lane 0 proved at the outputs of the mapper and output
        stage, lane 0 at its own outputs a listed miss; both miters fail on the register

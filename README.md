@@ -195,9 +195,9 @@ both). These checks cannot apply to it:
 - The derivative's clock network takes 5.21 mW, against 3.20 mW in `frame_builder` at
   100.571 MHz (4.0 mW scaled to 125.714 MHz). The four channels' longer branches and their
   padding were not reduced.
-- The derivative's lane banks are clocked up to 0.010 ns ahead of their capture registers at
-  fast. The two-cycle read allows it, and the own clock tree check reports it without
-  holding it.
+- At fast, a lane bank of the derivative is clocked up to 0.010 ns after the earliest of
+  its capture registers, where a single-cycle SRAM's clock must lead them. The two-cycle read
+  allows it, and the own clock tree check reports it without holding it.
 - Three mutants survive each level's default draw, the same three faults in both: 6, 7
   and 14 in `frame_builder`'s (7 survives where its analysis does not finish in time to set
   it aside) and 6, 8 and 15 in the derivative's (`doc/verification.rst` gives the reasons).
