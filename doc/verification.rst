@@ -490,3 +490,23 @@ Both miters fail on the register stuck at 0 (``make mutant-equiv-fails``). The p
 on RTL without delays, for lane 0 as drawn, and do not see that the mutant's extra capture
 one edge after a bank read would break the two-cycle path in silicon, although the value is
 overwritten before it is used.
+
+Known limits of these checks:
+
+- The mutant miters hold ``scan_en`` low. With it left free the L1 buffer's miter fails too,
+  since in the RTL ``scan_en`` only opens the clock gates and so lets the mutant's capture
+  register load. The proofs were run on RTL, not on the netlist in which sign-off draws the
+  mutants, although the netlist keeps ``pop_done_twice`` as a register of its own. In the
+  unit miters the clock may stall for any number of steps, which only adds behaviour.
+- The level comparison judges content only up to the first request of the bench that differs
+  between the levels, which leaves 6 to 176 output cells compared in each random run. The
+  bench's own stalls are not counted as requests. An event left without a partner right at
+  that point, or at the end of a core reset, is counted as not compared rather than lost,
+  ready edges are paired only within 64 cycles, and after an inserted or missing event the
+  k-th matching overstates the number of differing events. Scan ports, ``test_mode`` and the
+  netlists are not compared, and the list of stated differences names reads by their index,
+  so any change of timing in either level needs the list to be updated.
+- ``make worst-paths`` reads sign-off's own table of every endpoint (``sta.tsv``), which is
+  an internal file of the tool, and cross-checks only the five paths of each group that its
+  path reports hold. Every macro is classed as an SRAM, and ``set_max_delay`` paths count as
+  setup.
