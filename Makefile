@@ -97,14 +97,14 @@ sky130-early: sky130
 # fails if one failed. The derivative has no sky130 level, so no port comparison, and no picture.
 ifeq ($(LEVEL),frame_builder)
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails image-route
+    check-topmetal2-fails check-spares check-spares-fails image-route
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-ports check-reset-fails check-latency-fails \
     check-l1-deadline-fails check-ports-fails check-ports-race check-floorplan check-floorplan-fails $(ROUTED_CHECKS) \
     $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco sky130
 else
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails
+    check-topmetal2-fails check-spares check-spares-fails
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-reset-fails check-latency-fails \
     check-l1-deadline-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS) $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco
@@ -142,7 +142,7 @@ SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,rtl,structure,cr
 # build/bw10_own_checks.log.
 LEVEL_CORES ?= 8
 BW10_CORES ?= 12
-OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table
+OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SPARE CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table
 
 signoff:
 	rc=0; \

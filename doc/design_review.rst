@@ -10,7 +10,8 @@ second reading of the plan later added the cases P1 to P4. The power plan of rel
 specification, on a trial clock tree built with the plan (cases L1 to L3). The plan of the
 10 MHz derivative ``frame_builder_bw10`` was read in the same way, with its RTL, its proof and
 its first placement (cases D1 to D8). No case there broke a requirement or a limit. A reading
-of the derivative's signed-off state before its release added the cases D9 to D11.
+of the derivative's signed-off state before its release added the cases D9 to D11, and a
+reading of release 1.3 before the tape-out base added T1 and T2.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,23 @@ of the derivative's signed-off state before its release added the cases D9 to D1
        slack beside sign-off's ten worst at slow, in the release record. The specification
        states the measured gap (0.231 to 0.410 ns, all of it the 1.12 capacitance scale).
      - ``make worst-paths`` on the release run make_release_1v3
+   * - T1
+     - Both levels, timing. Every stage of the flow timed both corners on nominal RC, while
+       sign-off takes max RC at slow and min RC at fast. The flow's setup slack at slow was
+       0.231 to 0.410 ns above sign-off's on the derivative, covered by an ECO margin set from
+       one path, and hold repair never saw min RC: hold at fast ended at +0.027 and +0.037 ns.
+     - S
+     - Placement, clock tree and global route estimate with sign-off's scales, the final report
+       and the ECO read sign-off's corner SPEFs, and the ECO repairs hold at fast on min RC to
+       0.1 ns. Margins are stated in the specification from the measured residual.
+     - ``make worst-paths`` on the release run make_release_1v4 (flow beside sign-off on the ten
+       worst setup endpoints at slow and hold endpoints at fast, both modes), and the locked
+       hold goal of 0.05 ns
+   * - T2
+     - Both levels, production. The released bases held no spare cell, so any fix found after the
+       base masks are made needs a full re-spin.
+     - S
+     - Spare sets of the specification's plan, placed after global placement within 200 um of
+       every register, tied and unloaded, FIRM and do-not-touch, and listed for the chip team.
+     - ``make check-spares`` and ``check-spares-fails``, and the spare list of ``make views``
+       checked by ``make check-views``, on the release run make_release_1v4

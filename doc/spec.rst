@@ -544,6 +544,231 @@ routes again only the nets that changed. It writes a flow variant of its own, wh
 sign-off, the checks on the routed layout and the hand-off views read. The RTL and the
 earlier stages are not touched, so make rebuilds the same database under it.
 
+From release 1.4 the ECO also repairs setup by cell sizing and hold by delay buffers, on
+sign-off's corner parasitics (next section), and leaves the spare cells alone.
+
+Timing in the flow as sign-off times it
+---------------------------------------
+
+Up to release 1.3 every stage of the flow timed both corners on nominal RC, while sign-off
+times the slow corner with max RC and the fast corner with min RC. The kit's extraction rules
+are nominal, and sign-off takes max and min RC as the nominal extraction with every wire
+capacitance times 1.12 and 0.88, resistance as extracted. On the derivative the flow's setup
+slack at slow was 0.231 to 0.410 ns above sign-off's on the ten worst endpoints, and hold
+repair never saw min RC, which left hold at fast at +0.027 ns (derivative) and +0.037 ns.
+
+From release 1.4 the flow times each corner as sign-off does, in every stage that repairs or
+reports timing (``flow/layer_rc.tcl``, read whenever a stage loads the design):
+
+* Estimates. Placement, clock tree and global route take the fitted layer and wire values
+  with capacitance times 1.12 at the slow corner and 0.88 at the fast corner.
+* Extraction. The final report of each variant and the ECO extract with the same rules file
+  and the technology LEF's cut resistances, copy the SPEF for each corner with its
+  capacitance unit scaled, and read each copy for its corner: sign-off's own corner SPEFs.
+  The SPEFs are read before the SDC, so that port budgets count from the mean clock arrival
+  on the extracted tree, and again after it, in sign-off's order.
+* Analysis. On-chip variation, so that clock reconvergence pessimism is removed, with
+  recovery, removal and clock-gating checks, as sign-off sets them.
+
+Detailed routing itself repairs nothing. Its result is timed by the final report, whose worst
+slack per corner goes to ``reports/.../6_corner_slack.rpt``.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Both levels take the same margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Setting, stage
+     - Value
+     - Reason
+   * - ``SETUP_SLACK_MARGIN``, placement, clock tree and global route
+     - 0.05 ns
+     - Placement and global-route estimates miss the detours that detailed routing takes round
+       the SRAM rows; the ECO takes the rest on extracted wires.
+   * - ``HOLD_SLACK_MARGIN``, clock tree and global route
+     - 0.1 ns
+     - The SRAM data inputs hold for up to 0.88 ns at slow and routed parasitics took up to
+       0.05 ns from such paths after global route (run dev1 of release 1.4: hold at fast 0.046 and
+       0.049 ns after detailed routing, against 0.1 ns at global route).
+   * - ``CAP_MARGIN``, ``SLEW_MARGIN``, placement
+     - 50%
+     - Nets between the two channels route round the lane SRAMs, on Metal5 over them, and the
+       estimate sees a straight line through the macros.
+   * - ``ECO_CAP_MARGIN``, ``ECO_SLEW_MARGIN``, ECO
+     - 15%
+     - A pin over 85% of its limit has its driver sized up. The ECO now sees sign-off's
+       capacitance, so the margin covers only the nets that are routed again after sizing; it is
+       the margin with which releases 1.2 and 1.3 passed sign-off's electrical check.
+   * - ``ECO_SETUP_MARGIN``, ECO
+     - 0.05 ns
+     - Derived from the measured residual below: ten times the largest setup residual, rounded up
+       to the placement margin.
+   * - ``ECO_HOLD_MARGIN``, ECO
+     - 0.1 ns
+     - The hold goal of 0.05 ns plus ten times the largest hold residual below, rounded up.
+
+The residual is what the ECO cannot see when it repairs: the new buffers' nets have no wire
+yet, and the nets of resized and new cells are routed again afterwards. We measured it as the
+change in worst slack at each corner between the ECO's own timing after its repair and the final
+extraction of the same variant. In run dev1 of release 1.4 (the layout that make_release_1v4
+rebuilt) it was +0.0023 ns (setup at slow) and -0.0047 ns (hold at fast) on ``frame_builder``,
+and +0.0008 ns and -0.0022 ns on the derivative. The derivative's ECO setup margin of 0.6 ns,
+which covered the nominal-to-max-RC gap of release 1.3, is replaced by the 0.05 ns above.
+
+Spare cells
+-----------
+
+Release 1.4 is a tape-out base: the next fix of the function is to be a change of the metal
+and via masks alone, made from spare cells that the base already holds.
+
+Fixes and what they take
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fix
+     - Cells
+   * - A register bit or a flag with its set and clear
+     - One register of the design's own type, and next = set | (q & ~clear): an inverter on
+       clear and an AOI21 with an inverter, or an OAI21.
+   * - An address decode of three to five bits
+     - A NAND3 and a NOR2 (or NOR3 and NAND2), inverters for the polarity of single bits.
+   * - A compare of a few bits
+     - An XOR2 or XNOR2 per bit, joined by NOR2 or NAND2.
+   * - A multiplexer into a read path
+     - A MUX2.
+   * - An inverted or gated control
+     - An inverter, a NAND2 or NOR2 with the enable, a buffer to drive a longer net.
+
+One set carries one such fix. A fix that is larger takes the next set, and every register has
+more than one set in reach in most of the core (the table below).
+
+Contents of one set
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - Register bits or a flag; the scan flop with active-low asynchronous reset that every
+       register of the function is (5,292 in ``frame_builder``, 5,395 in the derivative)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A multiplexer into a read path
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - A compare of two bits
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Decode, gating, joining compares
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - Decode of three bits
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - Set and clear logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - Polarity, inverted controls
+   * - ``sg13g2_buf_4``
+     - 1
+     - Drive for a longer net or a larger fanout
+   * - ``sg13g2_tielo``
+     - 5
+     - Ties for the 40 inputs, at most 8 on each
+
+Logic cells take drive 1, the size of most of the design's logic, so that a spare drops into a
+path without changing its load, and the buffer takes drive 4 for a net that crosses a region.
+A set is 16 cells and 5 tie cells, 79.7 um of row in three abutting rows of about 27 um.
+
+Ties, outputs and the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the registers' clock, reset, scan enable and scan input among them, is
+tied low through its own set's tie cells, and every output is left unconnected. A spare
+register is thus held in reset with its clock low, and no spare switches. Spares and their tie
+nets are placed FIRM and marked do-not-touch, so that no later stage (repair, clock tree, hold
+repair, the ECO) moves, sizes, removes or buffers through them.
+
+Spare registers stand outside the scan chains. The chains keep only function registers, so
+their lengths, the shift test and the tester's patterns stay those of release 1.3, and a tied
+spare adds no untestable cell to a chain. An ECO that uses a spare register:
+
+* connects its clock to the nearest leaf net of the register's clock domain, the output of a
+  leaf buffer of the tree with fewer than 8 loads (Liberty's fanout limit, which sign-off holds
+  on clocks too), or to the nearest leaf with room, and then repeats the clock tree check;
+* connects its reset to the reset net of the same domain's nearest function register;
+* stitches it into the nearest chain of the same clock: its scan input from a chain register's
+  output and that register's former successor's scan input from the spare's output, its scan
+  enable to the scan-enable net; the scan shift check then counts it among the chain.
+
+Spread and count
+~~~~~~~~~~~~~~~~
+
+Every register of the function has a complete set within 200 um (Manhattan, register centre to
+the centre of each cell of the set). A flow stage (``flow/spares.tcl``, after global placement
+and the scan chains) finds the registers and the rows by query, covers the registers greedily
+with set centres on a 10 um grid within 160 um of each register, and places each set on free
+legal sites in three abutting rows nearest its centre. The 40 um left of the 200 um take the
+set's own width and height and the registers' moves in legalization. The spare check
+(``make check-spares``) reads the final layout for the coverage, the contents of each set, the
+ties and the unloaded outputs, and misses on a copy with one set removed.
+
+.. list-table:: Sets in reach of each region's registers (run dev1 of release 1.4)
+   :header-rows: 1
+
+   * - Region
+     - ``frame_builder``
+     - Derivative
+   * - Lane channels (each of the eight lanes)
+     - 6 to 12
+     - 7 to 11
+   * - Mapper
+     - 34
+     - 27
+   * - Output stage
+     - 3
+     - 4
+   * - Frame arithmetic
+     - 23
+     - 25
+   * - Frame layout store
+     - 26
+     - 29
+   * - L1 builder, L1 receiver, L1 transmitter
+     - 15, 7, 6
+     - 14, 8, 7
+   * - Configuration and AXI registers
+     - 19, 8
+     - 19, 9
+
+.. list-table:: Totals (run dev1 of release 1.4)
+   :header-rows: 1
+
+   * - Level
+     - Sets
+     - Cells
+     - Area
+   * - ``frame_builder``
+     - 57
+     - 1,197
+     - 17,168 um2
+   * - Derivative
+     - 64
+     - 1,344
+     - 19,276 um2
+
 Release 1.1's function
 ----------------------
 
@@ -1011,7 +1236,8 @@ capacitances stay as in Liberty, so the gap grows where weak drivers load long w
 sign-off's parasitics, the flow's own session gives sign-off's slack to within 0.0001 ns on the
 nine register paths, and to within 0.031 ns on the one input path, whose port delays count from
 another reference register. The 0.6 ns margin therefore covers the largest gap with 0.19 ns to
-spare. On ``frame_builder`` the gap at the worst endpoint is 0.022 ns, because its worst paths
+spare. From release 1.4 the flow times the corners as sign-off does, and the ECO's
+margins are those of the section on repair margins. On ``frame_builder`` the gap at the worst endpoint is 0.022 ns, because its worst paths
 start at SRAM outputs whose access time is fixed in Liberty.
 
 The derivative's RTL was frozen at commit be81cd3, after the first full pass called for no

@@ -509,4 +509,6 @@ Known limits of these checks:
 - ``make worst-paths`` reads sign-off's own table of every endpoint (``sta.tsv``), which is
   an internal file of the tool, and cross-checks only the five paths of each group that its
   path reports hold. Every macro is classed as an SRAM, and ``set_max_delay`` paths count as
-  setup.
+  setup. The flow's session reads each mode's SDC with both corners loaded, so a port budget
+  takes one reference register for both corners where sign-off takes one per corner. On
+  release 1.3 this moved the slack of the compared port paths by up to 0.0011 ns.

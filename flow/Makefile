@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts route final eco views report-place report-cts check-floorplan check-floorplan-fails image \
     image-route check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails check-views check-views-fails FORCE
+    check-topmetal2-fails check-spares check-spares-fails check-views check-views-fails FORCE
 
 # STAGE INPUTS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
@@ -41,38 +41,44 @@ ifeq ($(LEVEL),frame_builder)
 SYNTH_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.mk $(VERILOG_FILES) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc
 FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.mk $(RESULTS)/1_synth.odb \
-    $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
+    $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl rc_scales.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
     srams.tcl macros.tcl pin_locations.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \
-    $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+    $(addprefix $(FLOW_DIR)/,post_global_place.tcl spares.tcl spare_centres.py) $(RESULTS)/2_floorplan.odb \
+    $(RESULTS)/2_floorplan.sdc
 CTS_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.mk $(addprefix $(FLOW_DIR)/,srams.tcl locations.tcl \
     clock_tree.tcl clock_fanout.tcl clock_leaves.tcl clock_sizing.tcl clock_balance.tcl post_cts.tcl route_layers.tcl) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 ROUTE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
     $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
-FINAL_INPUTS = $(FLOW_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
+FINAL_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_corners.tcl $(RESULTS)/5_route.odb \
+    $(RESULTS)/5_route.sdc
+VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/rc_scales.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
     $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
-ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
+ECO_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl \
+    $(FLOW_DIR)/final_corners.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 else
 SYNTH_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/synth.mk $(DESIGN_JSON) $(VERILOG_FILES) $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc
 FLOORPLAN_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/floorplan.mk $(RESULTS)/1_synth.odb \
-    $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
+    $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl rc_scales.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
     rows.tcl) $(addprefix $(LEVEL_DIR)/,srams.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \
-    $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+    $(addprefix $(FLOW_DIR)/,post_global_place.tcl spares.tcl spare_centres.py) $(RESULTS)/2_floorplan.odb \
+    $(RESULTS)/2_floorplan.sdc
 CTS_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/cts.mk $(addprefix $(LEVEL_DIR)/,srams.tcl clock_tree.tcl \
     clock_balance.tcl post_cts.tcl) $(addprefix $(FLOW_DIR)/,locations.tcl clock_fanout.tcl clock_leaves.tcl \
     clock_sizing.tcl route_layers.tcl) $(FLOW_SDC) $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/3_place.odb \
     $(RESULTS)/3_place.sdc
 ROUTE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl \
     $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
-FINAL_INPUTS = $(LEVEL_DIR)/config.mk $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
+FINAL_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_corners.tcl $(RESULTS)/5_route.odb \
+    $(RESULTS)/5_route.sdc
+VIEWS_INPUTS = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/rc_scales.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc /opt/signoff/sdc.tcl \
     $(addprefix $(ECO_RESULTS)/6_final.,odb spef v gds)
-ECO_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/eco.mk $(LEVEL_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_SDC) \
+ECO_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/eco.mk $(LEVEL_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl \
+    $(FLOW_DIR)/final_corners.tcl $(FLOW_SDC) \
     $(CONSTRAINTS_DIR)/func.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 endif
 
@@ -131,10 +137,10 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 	$(ORFS_ECO) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF and an SDC for
-# each mode and corner, all from the ECO variant, under build/views (frame_builder_bw10's under its own
-# build folder). The SDCs are written by flow/views.tcl with every port delay as a number, so
-# constraints/ is not copied.
+# GDS, abstract LEF, Liberty models at the slow, typical and fast corners, netlist, SPEF, an SDC for
+# each mode and corner and the list of spare cells, all from the ECO variant, under build/views
+# (frame_builder_bw10's under its own build folder). The SDCs are written by flow/views.tcl with every
+# port delay as a number, so constraints/ is not copied.
 VIEWS = $(if $(filter frame_builder,$(LEVEL)),$(PROJECT_ROOT)/build/views,$(WORK_HOME)/views)
 views: $(VIEWS)/$(DESIGN_NAME).lef
 $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
@@ -148,14 +154,15 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(STAMPS)/views.sha256
 
 # VIEWS CHECK
 # The views as the chip reads them: the LEF against the routed die and the pin edges, each Liberty
-# model and SDC in OpenSTA with the final netlist. It reads what make views last wrote.
+# model and SDC in OpenSTA with the final netlist, and the spare list against the routed layout. It reads
+# what make views last wrote.
 check-views:
 	CHECK_VIEWS=$(VIEWS) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SRAMS="$(SRAMS)" \
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_views.tcl
 
 # The same check on a copy whose LEF is 10 um wider, has cell_valid on TopMetal2 and a TopMetal1
-# obstruction over the supply pins, whose functional slow SDC sources a file and whose shift fast SDC
-# loads a port that the netlist lacks must miss each.
+# obstruction over the supply pins, whose functional slow SDC sources a file, whose shift fast SDC loads
+# a port that the netlist lacks and whose spare list lacks a cell must miss each.
 VIEWS_BROKEN = $(VIEWS)_broken
 check-views-fails:
 	bash $(PROJECT_ROOT)/scripts/break_views.sh $(VIEWS) $(VIEWS_BROKEN)
@@ -166,6 +173,7 @@ check-views-fails:
 	grep "^MISS   SDC func slow stand-alone .*source /opt/signoff/sdc.tcl" $(VIEWS_BROKEN)/check_views.log
 	grep "^MISS   SDC shift fast reads .*cell_spare" $(VIEWS_BROKEN)/check_views.log
 	grep "^MISS   supply pins free of obstructions " $(VIEWS_BROKEN)/check_views.log
+	grep "^MISS   spare list .* 1 missing" $(VIEWS_BROKEN)/check_views.log
 
 # REPORTS
 report-place: $(RESULTS)/3_place.odb
@@ -253,3 +261,17 @@ check-topmetal2-fails:
 	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/topmetal2_check.py $(WORK_HOME)/topmetal2/topmetal2_bad.gds \
 	    > $(WORK_HOME)/topmetal2/topmetal2_bad.log
 	grep "^MISS   TM2.bR" $(WORK_HOME)/topmetal2/topmetal2_bad.log
+
+# SPARE CELLS
+# Coverage, contents, ties and placement of the spare sets, with the flow's SPARE_* settings.
+check-spares: $(ECO_RESULTS)/6_final.gds
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/spare_check.tcl
+
+# A copy without the set that alone serves some registers must miss their coverage.
+check-spares-fails: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(WORK_HOME)/spares
+	BREAK_DB_IN=$(ECO_RESULTS)/6_final.odb BREAK_DB_OUT=$(WORK_HOME)/spares/6_final_set_removed.odb \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/break_spares.tcl
+	! CHECK_DB=$(WORK_HOME)/spares/6_final_set_removed.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/spare_check.tcl \
+	    > $(WORK_HOME)/spares/set_removed.log
+	grep "^MISS   register coverage" $(WORK_HOME)/spares/set_removed.log

@@ -1,6 +1,9 @@
 # ECO ON THE ROUTED DATABASE
-# Slew and capacitance are repaired once more on the routed layout's extraction (flow/eco.tcl), in a
-# variant of its own that starts from the base variant's 6_final files. The margins cover the gap
-# between the flow's extraction and sign-off's at the slow corner (up to 12% on long Metal5 nets).
+# Slew, capacitance, setup and hold are repaired once more on the routed layout's extraction
+# (flow/eco.tcl), timed as sign-off times it, in a variant of its own that starts from the base
+# variant's 6_final files. The design specification gives each margin with its reason (Repair
+# margins).
 export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 15
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1

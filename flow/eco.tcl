@@ -1,5 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs slew and capacitance against the routed layout's own extraction, then places and routes only
+# Repairs slew, capacitance, setup and hold against the routed layout's extraction, timed at each corner
+# as sign-off times it (max RC at slow, min RC at fast; flow/layer_rc.tcl), then places and routes only
 # what changed. Placement estimates cannot see a net that detailed routing takes round a row of SRAMs;
 # the extraction of 6_final does. Input: 5_eco_in.odb, .sdc and .spef, copies of the base variant's
 # 6_final files. Output: 6_1_fill.odb and 6_1_fill.sdc, from which ORFS writes this variant's 6_final
@@ -7,9 +8,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 
+# PARASITICS
+# The corner SPEFs are read before the SDC, so that its port budgets count from the mean clock arrival
+# on the extracted tree, and again after it, as sign-off reads them.
+set eco_spef $::env(RESULTS_DIR)/5_eco_in.spef
+flow_read_corner_spefs $eco_spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+flow_read_corner_spefs $eco_spef
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -49,6 +56,21 @@ proc eco_pins_over { check margin } {
   return $pins
 }
 
+# Worst setup and hold slack at each corner.
+proc eco_report_slack {} {
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1] 0]
+      if { $path eq "" } {
+        puts "ECO: $scene $side: no path"
+        continue
+      }
+      puts [format "ECO: %s %s slack %.4f at %s" $scene [expr { $side eq "max" ? "setup" : "hold" }] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # The next larger drive of the same cell (sg13g2_buf_2 -> sg13g2_buf_4), or "" if there is none.
 proc eco_larger_master { master } {
   if { ![regexp {^(.*)_([0-9]+)$} $master -> base drive] } {
@@ -77,9 +99,6 @@ proc eco_larger_master { master } {
   return $best
 }
 
-# PARASITICS
-# The routed layout's extraction, for both corners.
-read_spef $::env(RESULTS_DIR)/5_eco_in.spef
 puts "ECO: slew and capacitance on the routed layout before the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 4
 
@@ -88,8 +107,7 @@ lassign [eco_snapshot $block] before_insts before_nets
 # REPAIR
 # Fillers make way for the cells that are widened, and global routing starts to track changed nets.
 # A pin over (100 - margin)% of its slew or capacitance limit has its net's driver sized up, one drive
-# step a round, while the parasitics of the unchanged wires stand. The margin covers the gap between
-# the flow's extraction and sign-off's at the slow corner (up to 12% on long nets). OpenROAD's
+# step a round, while the parasitics of the unchanged wires stand. OpenROAD's
 # repair_design was not used here: on the extracted layout it estimates new wires from wire load
 # models, and left both SRAM data pins over their limit in a trial on the base variant.
 remove_fillers
@@ -134,19 +152,16 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "ECO: slew and capacitance after sizing, on the wires as routed"
 report_check_types -max_slew -max_capacitance -violators -digits 4
 
-# SETUP
-# A level that sets ECO_SETUP_MARGIN also has its setup repaired here, by cell sizing alone, so that the
-# routed wires stand. The margin covers the gap between the flow's extraction and sign-off's at the slow
-# corner, where sign-off takes 1.12 times the extracted capacitance.
-if { [info exists ::env(ECO_SETUP_MARGIN)] } {
-  puts "ECO: setup before the repair"
-  report_worst_slack -max -digits 3
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-  puts "ECO: setup after the repair, on the wires as routed"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-}
+# SETUP AND HOLD
+# Setup is repaired by cell sizing alone, so that the routed wires stand, and hold by delay buffers,
+# each with its margin (flow/eco.mk). Spares are do-not-touch, so neither step sizes or uses them.
+puts "ECO: worst slack before the repair"
+eco_report_slack
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+puts "ECO: worst slack after the repair, on the wires as routed and new nets without wire"
+eco_report_slack
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked {}

@@ -3,7 +3,8 @@
 # Writes the abstract LEF, then reads each corner and mode in a session of its own: with several corners
 # loaded, a model gets the slow corner's clock-to-output at the fast corner too, and OpenSTA can't take
 # back a mode's constraints to read the next one.
-# The Liberty models are written in the functional mode, from the routed layout's extraction, with ideal
+# The Liberty models are written in the functional mode, from the routed layout's extraction at the
+# corner's RC (nominal at typ, sign-off's max RC at slow and min RC at fast), with ideal
 # clock sources (the block's insertion delay is inside each arc) and without the SDC's driving cell,
 # which would otherwise be counted into every arc.
 # The SDC of each mode and corner has every port delay as a plain number, from the budget and the mean
@@ -33,7 +34,9 @@ file mkdir $::env(VIEWS_OUT)
 set design frame_builder
 
 # PARENT SESSION
-# The abstract, then one child session for each corner and mode.
+source [file join [file dirname [info script]] rc_scales.tcl]
+
+# The abstract and the spare list, then one child session for each corner and mode.
 if {![info exists ::env(VIEWS_CORNER)]} {
     read_db $::env(VIEWS_DB)
     set lef [file join $::env(VIEWS_OUT) $design.lef]
@@ -53,6 +56,38 @@ if {![info exists ::env(VIEWS_CORNER)]} {
     set handle [open $lef w]
     puts -nonewline $handle "[string range $text 0 [expr {$at - 1}]]$obstructions"
     close $handle
+
+    # SPARE LIST
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_(\d{3})_} [$inst getName] -> number]} {
+            set box [$inst getBBox]
+            lappend spares [format "%-14s %-18s %10.3f %10.3f %-6s %d" [$inst getName] [[$inst getMaster] getName] \
+                [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient] \
+                [scan $number %d]]
+        }
+    }
+    if {![llength $spares]} {
+        puts "MISS   no spare cell in $::env(VIEWS_DB)"
+        exit 1
+    }
+    set spare_list [file join $::env(VIEWS_OUT) ${design}_spares.txt]
+    set handle [open $spare_list w]
+    puts $handle "# Spare cells of $design for metal-only changes, from $::env(VIEWS_DB)"
+    puts $handle "# Their inputs are tied low and their outputs are open. Locations are lower-left corners in um."
+    puts $handle [format "%-14s %-18s %10s %10s %-6s %s" "# instance" cell x y orient set]
+    puts $handle [join [lsort $spares] "\n"]
+    close $handle
+    puts "ok     spare list $spare_list, [llength $spares] cells"
+
+    # CORNER PARASITICS
+    # Sign-off's max RC at slow and min RC at fast, handed on beside the nominal SPEF, which serves the
+    # typical corner. Each corner's model and SDC are written from its own.
+    foreach corner {slow fast} {
+        flow_write_corner_spef $::env(VIEWS_SPEF) $corner [file join $::env(VIEWS_OUT) ${design}_$corner.spef]
+        puts "ok     $corner parasitics [file join $::env(VIEWS_OUT) ${design}_$corner.spef]"
+    }
+
     foreach corner [dict keys $libraries] {
         foreach mode $modes {
             set ::env(VIEWS_CORNER) $corner
@@ -77,7 +112,8 @@ foreach sram $srams {
     read_liberty [file join $sram_libs ${sram}_$sram_suffix]
 }
 read_db $::env(VIEWS_DB)
-read_spef $::env(VIEWS_SPEF)
+set corner_spef [file join $::env(VIEWS_OUT) ${design}_$corner.spef]
+read_spef [expr {[file exists $corner_spef] ? $corner_spef : $::env(VIEWS_SPEF)}]
 
 # MODE CONSTRAINTS
 # The driving cells and port delays are held back while the SDC is read. The model is written without

@@ -8,9 +8,10 @@ design=frame_builder
 
 rm -rf "$out"
 mkdir -p "$out"
-cp "$views"/*.lef "$views"/*.lib "$views"/*.sdc "$out"/
-for view in gds v spef; do
-    ln -s "$(realpath "$views/$design.$view")" "$out/$design.$view"
+cp "$views"/*.lef "$views"/*.lib "$views"/*.sdc "$views"/*.txt "$out"/
+for view in gds v spef _slow.spef _fast.spef; do
+    [[ $view == _* ]] || view=.$view
+    ln -s "$(realpath "$views/$design$view")" "$out/$design$view"
 done
 
 # LEF outline 10 um wider than the die
@@ -32,3 +33,8 @@ echo "source /opt/signoff/sdc.tcl" >> "$out/${design}_func_slow.sdc"
 
 # shift SDC at the fast corner with a load on a port that the netlist lacks
 echo "set_load -pin_load 0.0100 [get_ports {cell_spare}]" >> "$out/${design}_shift_fast.sdc"
+
+# spare list without its first spare cell
+dropped=$(grep -m 1 '^spare_' "$out/${design}_spares.txt" | cut -d ' ' -f 1)
+[ -n "$dropped" ]
+sed -i "/^$dropped /d" "$out/${design}_spares.txt"

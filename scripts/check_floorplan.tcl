@@ -657,12 +657,19 @@ proc source_port {net} {
     return none
 }
 
+# Spare registers, whose clock, scan enable and scan input are tied low, stand outside the chains.
 set scan_flops {}
+set spare_flops {}
 set flop_domain {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict set flop_domain $inst [source_port [[$inst findITerm CLK] getNet]]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         lappend scan_flops $inst
-        dict set flop_domain $inst [source_port [[$inst findITerm CLK] getNet]]
     }
 }
 set axi_flops [llength [dict keys [dict filter $flop_domain value axi_aclk]]]
@@ -728,6 +735,14 @@ for {set index 0} {$index < $chains} {incr index} {
 set stitched [dict size $on_chain]
 check "scan flops on chains" [expr {$stitched == [llength $scan_flops]}] \
     "$stitched of [llength $scan_flops] scan flops on the $chains chains"
+set stitched_spares 0
+foreach inst $spare_flops {
+    if {[dict exists $on_chain $inst]} {
+        incr stitched_spares
+    }
+}
+check "spare registers off the chains" [expr {$stitched_spares == 0}] \
+    "$stitched_spares of [llength $spare_flops] spare registers on a chain"
 dict for {domain counts} $lengths {
     set shortest [tcl::mathfunc::min {*}$counts]
     set longest [tcl::mathfunc::max {*}$counts]

@@ -155,7 +155,8 @@ foreach name {CHECK_VIEWS CHECK_DB} {
         finish
     }
 }
-set files [list $design.gds $design.lef $design.v $design.spef]
+set files [list $design.gds $design.lef $design.v $design.spef ${design}_slow.spef ${design}_fast.spef \
+    ${design}_spares.txt]
 foreach corner $corners {
     lappend files ${design}_$corner.lib
     foreach mode $modes {
@@ -306,6 +307,53 @@ foreach obstruction [$master getObstructions] {
 check "supply pins free of obstructions" [expr {![llength $covered]}] \
     "[llength $covered] covered [join [lrange $covered 0 3] {; }]"
 check "nothing on TopMetal2" [expr {![llength $chip_shapes]}] "[llength $chip_shapes] shapes [join [lrange $chip_shapes 0 3] {; }]"
+
+# SPARE LIST
+# Every spare_* instance of the layout, with its master, lower-left corner in um, orientation and set,
+# and nothing else.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set box [$inst getBBox]
+        set number [expr {[regexp {^spare_(\d{3})_} [$inst getName] -> digits] ? [scan $digits %d] : "none"}]
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] \
+            [format %.3f [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}]] \
+            [format %.3f [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]] [$inst getOrient] $number]
+    }
+}
+set listed {}
+set unparsed {}
+set stream [open [view ${design}_spares.txt]]
+while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+    }
+    if {[regexp {^(\S+)\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(\S+)\s+(\d+)$} $line -> name cell x y orient number]} {
+        dict set listed $name [list $cell [format %.3f $x] [format %.3f $y] $orient $number]
+    } else {
+        lappend unparsed $line
+    }
+}
+close $stream
+set missing {}
+set wrong {}
+dict for {name entry} $placed {
+    if {![dict exists $listed $name]} {
+        lappend missing $name
+    } elseif {[dict get $listed $name] ne $entry} {
+        lappend wrong "$name listed as [dict get $listed $name], placed as $entry"
+    }
+}
+set extra {}
+foreach name [dict keys $listed] {
+    if {![dict exists $placed $name]} {
+        lappend extra $name
+    }
+}
+check "spare list" [expr {[dict size $placed] && ![llength $missing] && ![llength $wrong] && ![llength $extra] \
+    && ![llength $unparsed]}] "[dict size $listed] lines for [dict size $placed] spare cells of the layout,\
+    [llength $missing] missing, [llength $wrong] elsewhere, [llength $extra] not in the layout,\
+    [llength $unparsed] unparsed [join [lrange [concat $missing $wrong $extra $unparsed] 0 2] {; }]"
 
 # TIMING MODELS
 set delays {}

@@ -121,7 +121,7 @@ memory-table-fails:
 # its own checks, with the flow's settings, and the broken copies are written under CHECKS_DIR. A broken
 # run prints its MISS lines and verdict, marked.
 .PHONY: check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails scan-shift \
-    scan-shift-fails check-topmetal2 check-topmetal2-fails
+    scan-shift-fails check-topmetal2 check-topmetal2-fails check-spares check-spares-fails
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 IN_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(LEVEL) flow-env RUN=
@@ -190,4 +190,18 @@ check-topmetal2-fails:
 	    > $(CHECKS_DIR)/topmetal2/strap.log 2>&1
 	$(SHOW_MISSES) $(CHECKS_DIR)/topmetal2/strap.log | $(SHOW_CAUGHT)
 	grep -q "^MISS   no TopMetal2 shapes" $(CHECKS_DIR)/topmetal2/strap.log
+
+# SPARE CELLS
+check-spares:
+	$(IN_FLOW)"CHECK_DB=$(IHP_ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/spare_check.tcl"
+
+# A copy without the set that alone serves some registers must miss their coverage.
+check-spares-fails:
+	mkdir -p $(CHECKS_DIR)/spares
+	$(IN_FLOW)"BREAK_DB_IN=$(IHP_ECO_RESULTS)/6_final.odb BREAK_DB_OUT=$(CHECKS_DIR)/spares/set_removed.odb \
+	    $(OPENROAD) scripts/break_spares.tcl" > $(CHECKS_DIR)/spares/break.log 2>&1
+	! $(IN_FLOW)"CHECK_DB=$(CHECKS_DIR)/spares/set_removed.odb $(OPENROAD) scripts/spare_check.tcl" \
+	    > $(CHECKS_DIR)/spares/set_removed.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/spares/set_removed.log | $(SHOW_CAUGHT)
+	grep -q "^MISS   register coverage" $(CHECKS_DIR)/spares/set_removed.log
 endif

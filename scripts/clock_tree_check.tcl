@@ -105,13 +105,14 @@ set ::clock_tree_built 1
 read_sdc [file join $constraints $mode.sdc]
 
 # SINKS
-# Every register clock pin and every SRAM clock pin, by the clock that reaches it.
+# Every register clock pin and every SRAM clock pin, by the clock that reaches it. Spare registers are
+# left out, because their clock pins are tied low.
 set block [ord::get_db_block]
 set arrivals {}
 set sram_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_sdf* [$master getName]]} {
+    if {[string match sg13g2_sdf* [$master getName]] && ![string match spare_* [$inst getName]]} {
         set pins CLK
     } elseif {[$master isBlock]} {
         set pins {A_CLK B_CLK}

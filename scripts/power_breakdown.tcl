@@ -225,13 +225,14 @@ foreach inst [$block getInsts] {
 close $out
 
 # REGISTERS AND SRAMS: clock pin rate of every register; enables of every SRAM port
+# Spare registers are left out, because their clock pins are tied low and on no clock network.
 set out [open $::env(PB_OUT)/registers.tsv w]
 puts $out "register\tcell\tclock\tgate\tclk_rate"
 set srams [open $::env(PB_OUT)/srams.tsv w]
 puts $srams "sram\tcell\tport\tclk_rate\tmen_duty\twen_duty\tren_duty"
 foreach inst [$block getInsts] {
     set kind [master_kind [$inst getMaster]]
-    if {$kind eq "register"} {
+    if {$kind eq "register" && ![string match spare_* [$inst getName]]} {
         set gate [expr {[dict exists $gate_of [$inst getName]] ? [dict get $gate_of [$inst getName]] : "?"}]
         puts $out [join [list [$inst getName] [[$inst getMaster] getName] [[[$inst findITerm CLK] getNet] getName] \
             $gate [lindex [get_property [pin_of [$inst findITerm CLK]] activity] 0]] \t]

@@ -51,6 +51,11 @@ def read_netlist(path):
     return text, instances
 
 
+def spare(name):
+    """Spare registers stand outside the chains, so one met on a chain ends it."""
+    return name.lstrip("\\").startswith("spare_")
+
+
 def trace_chains(instances, assigns):
     """Returns, for each chain, its flops in shift order."""
     loads = {}
@@ -63,7 +68,7 @@ def trace_chains(instances, assigns):
         for alias in [net] + assigns.get(net, []):
             for index, pin in loads.get(alias, []):
                 cell = instances[index][0]
-                if cell.startswith("sg13g2_sdf") and pin == "SCD":
+                if cell.startswith("sg13g2_sdf") and pin == "SCD" and not spare(instances[index][1]):
                     found.append(index)
                 elif PASS_THROUGH.match(cell) and pin == "A" and depth < 32:
                     found += scan_inputs(instances[index][2].get("X", ""), depth + 1)

@@ -1,11 +1,12 @@
 # WORST PATHS
-# Sign-off's five worst setup and hold endpoints of a level by mode at the slow and fast corners, and its
-# ten worst setup endpoints at slow (func) beside the flow's slack on the ECO database, as an RST table
-# in build/worst_paths. WORST_LEVEL=frame_builder gives the released level's folders.
+# Sign-off's five worst setup and hold endpoints of a level by mode at the slow and fast corners, and in
+# each mode its ten worst setup endpoints at slow and hold endpoints at fast beside the flow's slack on
+# the ECO database, as an RST table in WORST_DIR. WORST_LEVEL=frame_builder gives the released level's
+# folders.
 WORST_LEVEL ?= frame_builder_bw10
 WORST_RUN ?= build/signoff/$(WORST_LEVEL)
 WORST_ECO ?= build/$(if $(filter frame_builder,$(WORST_LEVEL)),flow,bw10)/results/ihp-sg13g2/frame_builder/eco
-WORST_DIR = build/worst_paths
+WORST_DIR ?= build/worst_paths
 WORST_THREADS ?= 4
 WORST_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(WORST_LEVEL) flow-env RUN=
 

@@ -4,7 +4,6 @@ import itertools
 import json
 import os
 import re
-import statistics
 import subprocess
 import sys
 import time
@@ -13,6 +12,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROLES = ("slow", "fast")
 TOLERANCE_NS = 1.5e-4  # the path reports print four decimals
+GAP_LIMIT_NS = 0.05
 
 misses = []
 
@@ -33,8 +33,9 @@ def read_settings(script):
     text = script.read_text()
     found = re.search(r'^set ::so::vars \[list (.*)\]$', text, re.M)
     spef = re.search(r'^set ::so::spef "(.*)"$', text, re.M)
-    if not found or not spef:
-        miss(f"{script}: no ::so::vars or ::so::spef line")
+    sdc = re.search(r'^set ::so::sdc \[list (.*)\]$', text, re.M)
+    if not found or not spef or not sdc:
+        miss(f"{script}: no ::so::vars, ::so::spef or ::so::sdc line")
         return None
     words = re.findall(r'"([^"]*)"', found.group(1))
     settings = dict(zip(words[0::2], words[1::2]))
@@ -47,6 +48,7 @@ def read_settings(script):
     reported = re.search(r'report_checks -path_delay \$side -group_path_count (\d+)', text)
     settings["reported"] = reported.group(1) if reported else "some"
     settings["spef"] = spef.group(1)
+    settings["sdc"] = [Path(name) for name in re.findall(r'"([^"]*)"', sdc.group(1))]
     return settings
 
 
@@ -63,12 +65,12 @@ def spef_capacitance_unit(path):
     return None
 
 
-# Lines of two SPEF files that differ, the date and capacitance unit aside.
+# Lines of two SPEF files that differ, the date aside.
 def spef_difference(first, second):
     differing = 0
     with first.open() as one, second.open() as other:
         for left, right in itertools.zip_longest(one, other):
-            if left != right and not (left and right and left[:6] in ("*DATE ", "*C_UNI") and left[:6] == right[:6]):
+            if left != right and not (left and right and left.startswith("*DATE ") and right.startswith("*DATE ")):
                 differing += 1
     return differing
 
@@ -220,14 +222,25 @@ def worst_endpoints(facts, side, count):
 
 
 # FLOW SESSION
-def flow_session(tag, spef, arguments, work, endpoints, through=None):
-    out = work / f"flow_{tag}.tsv"
-    log = work / f"flow_{tag}.log"
+# One OpenROAD session per mode. The corner SPEFs that flow/layer_rc.tcl writes go beside the SPEF it is
+# given, so the session gets a link to the flow's SPEF in its own work folder.
+def flow_session(mode, sdc, arguments, work, setup, hold):
+    folder = work / mode
+    folder.mkdir(parents=True, exist_ok=True)
+    link = folder / "6_final.spef"
+    if link.is_symlink() or link.exists():
+        link.unlink()
+    link.symlink_to((arguments.eco / "6_final.spef").resolve())
+    lists = {}
+    for side, rows in (("max", setup), ("min", hold)):
+        lists[side] = folder / f"{side}_endpoints.txt"
+        lists[side].write_text("".join(row[4] + "\n" for row in rows))
+    out = folder / "flow.tsv"
+    log = folder / "flow.log"
     out.unlink(missing_ok=True)
-    environment = dict(os.environ, WORST_DB=str(arguments.eco / "6_final.odb"),
-                       WORST_SDC=str(arguments.eco / arguments.sdc), WORST_SPEF=str(spef),
-                       WORST_ENDPOINTS=str(endpoints), WORST_OUT=str(out),
-                       WORST_THROUGH=str(through) if through else "")
+    environment = dict(os.environ, WORST_DB=str(arguments.eco / "6_final.odb"), WORST_SDC=str(sdc),
+                       WORST_SPEF=str(link), WORST_SETUP=str(lists["max"]), WORST_HOLD=str(lists["min"]),
+                       WORST_OUT=str(out), WORST_WRITTEN_SDC=str(folder / "written.sdc"))
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                str(HERE / "worst_paths.tcl")]
     began = time.time()
@@ -236,41 +249,48 @@ def flow_session(tag, spef, arguments, work, endpoints, through=None):
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                     timeout=1800).returncode
     except (OSError, subprocess.TimeoutExpired) as error:
-        miss(f"OpenROAD on {spef}: {error}")
+        miss(f"OpenROAD in {mode}: {error}")
         return None
     for line in log.read_text(errors="replace").splitlines():
         if line.startswith("MISS") or line.startswith("Error"):
             print(line)
     if status:
-        miss(f"OpenROAD on {spef} ended with status {status} ({log})")
+        miss(f"OpenROAD in {mode} ended with status {status} ({log})")
         return None
-    result = {"slacks": {}, "points": [], "seconds": time.time() - began}
+    if not out.is_file():
+        miss(f"OpenROAD in {mode} wrote no {out}")
+        return None
+    result = {"slacks": {"max": {}, "min": {}}, "worst": {}, "spefs": {}, "seconds": time.time() - began,
+              "sdc": folder / "written.sdc"}
     ended = False
     for number, line in enumerate(out.read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
-            if fields[0] == "worst":
-                result["worst"] = (float(fields[1]), fields[2])
-            elif fields[0] == "slack":
-                result["slacks"][fields[1]] = (float(fields[2]), fields[3])
-            elif fields[0] == "point":
-                point = {"pin": fields[1], "arrival": float(fields[2]), "cell": fields[3]}
-                if len(fields) == 7:
-                    point.update(net=fields[4], wire=float(fields[5]), pins=float(fields[6]))
-                elif len(fields) != 4:
-                    raise ValueError
-                result["points"].append(point)
-            elif fields[0] == "path":
-                result["path"] = tuple(float(value) for value in fields[1:4])
-            elif fields[0] == "end":
+            if ended:
+                raise ValueError
+            if fields[0] == "spef" and len(fields) == 3:
+                result["spefs"][fields[1]] = Path(fields[2])
+            elif fields[0] == "worst" and len(fields) == 4 and fields[1] in ("max", "min"):
+                result["worst"][fields[1]] = (float(fields[2]), fields[3])
+            elif fields[0] == "slack" and len(fields) == 5 and fields[1] in ("max", "min"):
+                result["slacks"][fields[1]][fields[2]] = (float(fields[3]), fields[4])
+            elif fields == ["end"]:
                 ended = True
             else:
                 raise ValueError
-        except (ValueError, IndexError):
+        except ValueError:
             miss(f"{out}: line {number} cannot be parsed: {line[:100]!r}")
-    if not ended or "path" not in result or "worst" not in result:
-        miss(f"{out} is incomplete")
-        return None
+    if not ended:
+        miss(f"{out} stops before its end row")
+    for side, rows in (("max", setup), ("min", hold)):
+        if side not in result["worst"]:
+            miss(f"{out}: no worst {side} row")
+        for row in rows:
+            if row[4] not in result["slacks"][side]:
+                miss(f"{out}: no {side} slack for {row[4]}")
+    for role in ROLES:
+        if role not in result["spefs"]:
+            miss(f"{out}: no {role} corner SPEF")
     return result
 
 
@@ -296,21 +316,28 @@ def signed(value, digits=4):
     return "0." + "0" * digits if float(text) == 0 else text
 
 
+def gap_note(gap, flow_start, signoff_start):
+    notes = []
+    if abs(gap) > GAP_LIMIT_NS:
+        notes.append(f"gap over {GAP_LIMIT_NS} ns")
+    if flow_start != signoff_start:
+        notes.append(f"flow's path starts at {literal(flow_start)}")
+    return ", ".join(notes)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=Path, help="sign-off run folder")
     parser.add_argument("eco", type=Path, help="the flow's ECO results folder")
     parser.add_argument("--out", type=Path, required=True, help="RST table to write")
     parser.add_argument("--level", help="default: the run's name in report.json")
-    parser.add_argument("--sdc", default="6_1_fill.sdc", help="the flow's SDC in the ECO folder")
+    parser.add_argument("--constraints", type=Path, default=os.environ.get("CONSTRAINTS_DIR"),
+                        help="the level's constraints folder (MODE.sdc), default: CONSTRAINTS_DIR")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--compare", type=int, default=10)
-    parser.add_argument("--compare-mode", default="func")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
-    if arguments.compare_mode not in arguments.modes:
-        parser.error(f"--compare-mode {arguments.compare_mode} is not among --modes")
     began = time.time()
     work = arguments.out.with_suffix("")
     work.mkdir(parents=True, exist_ok=True)
@@ -349,6 +376,8 @@ def main():
                 miss(f"{folder} has no {role} corner")
     stop_on_misses("the sign-off run's timing folders")
 
+    # Setup is compared at slow and hold at fast, so those two lists run longer than the others.
+    longest = max(arguments.count, arguments.compare)
     tables = {}
     for (mode, role), (folder, settings) in corners.items():
         print(f"Reading {folder}")
@@ -362,47 +391,63 @@ def main():
         settings["c_unit"] = spef_capacitance_unit(spef)
         settings["derates"], settings["references"] = sdc_settings(folder / "effective.sdc")
         settings["spef_path"] = spef
-        setup = worst_endpoints(facts, "max", max(arguments.count, arguments.compare))
-        hold = worst_endpoints(facts, "min", arguments.count)
-        wanted = arguments.count
-        if (mode, role) == (arguments.compare_mode, "slow"):
-            wanted = max(arguments.count, arguments.compare)
-        if len(setup) < wanted:
-            miss(f"{folder / 'sta.tsv'}: {len(setup)} setup endpoints, {wanted} asked")
-        if len(hold) < arguments.count:
-            miss(f"{folder / 'sta.tsv'}: {len(hold)} hold endpoints, {arguments.count} asked")
-        tables[mode, role] = {
-            "setup": [row + (path_class(row, facts),) for row in setup],
-            "hold": [row + (path_class(row, facts),) for row in hold],
-        }
+        tables[mode, role] = {"worst": facts["worst"]}
+        for check, side, compared_at in (("setup", "max", "slow"), ("hold", "min", "fast")):
+            rows = worst_endpoints(facts, side, longest)
+            wanted = longest if role == compared_at else arguments.count
+            if len(rows) < wanted:
+                miss(f"{folder / 'sta.tsv'}: {len(rows)} {check} endpoints, {wanted} asked")
+            tables[mode, role][check] = [row + (path_class(row, facts),) for row in rows]
     stop_on_misses("sign-off's reports")
 
-    # FLOW AGAINST SIGN-OFF
-    # The flow's own extraction first, then sign-off's slow SPEF in the same kind of session, which
-    # separates what the parasitics account for from the rest.
-    compared = tables[arguments.compare_mode, "slow"]["setup"][:arguments.compare]
-    endpoints = work / "endpoints.txt"
-    endpoints.write_text("".join(row[4] + "\n" for row in compared))
-    for name in ("6_final.odb", "6_final.spef", arguments.sdc):
+    # FLOW INPUTS
+    for name in ("6_final.odb", "6_final.spef"):
         if not (arguments.eco / name).is_file():
             miss(f"{arguments.eco / name} is missing")
-    stop_on_misses("the flow's ECO folder")
-    print(f"Timing {arguments.eco / '6_final.odb'} on the flow's 6_final.spef")
-    flow = flow_session("own", arguments.eco / "6_final.spef", arguments, work, endpoints)
-    stop_on_misses("the flow's session")
-    through = work / "through.txt"
-    through.write_text("".join(point["pin"] + "\n" for point in flow["points"][:-1]))
-    signoff_spef = corners[arguments.compare_mode, "slow"][1]["spef_path"]
-    print(f"Timing {arguments.eco / '6_final.odb'} on sign-off's {signoff_spef.name}")
-    crossed = flow_session("signoff_spef", signoff_spef, arguments, work, endpoints, through)
-    stop_on_misses("the flow's session on sign-off's parasitics")
-    for row in compared:
-        for result, label in ((flow, "the flow's"), (crossed, "the session on sign-off's SPEF")):
-            if row[4] not in result["slacks"]:
-                miss(f"{label} timing has no slack for {row[4]}")
-    if [p["pin"] for p in flow["points"]] != [p["pin"] for p in crossed["points"]]:
-        miss("the detailed path differs between the two sessions")
-    stop_on_misses("the comparison")
+    if arguments.constraints is None:
+        miss("no constraints folder: CONSTRAINTS_DIR is not set and --constraints is not given")
+        stop_on_misses("the flow's inputs")
+    sdcs = {}
+    for mode in arguments.modes:
+        sdcs[mode] = arguments.constraints / f"{mode}.sdc"
+        if not sdcs[mode].is_file():
+            miss(f"{sdcs[mode]} is missing")
+        for role in ROLES:
+            for name in corners[mode, role][1]["sdc"]:
+                if not name.is_file():
+                    miss(f"{name}, which sign-off read in {mode} at {role}, is missing")
+    parasitics_file = os.environ.get("LAYER_PARASITICS_FILE")
+    if not parasitics_file or not Path(parasitics_file).is_file():
+        miss(f"the flow's LAYER_PARASITICS_FILE ({parasitics_file}) cannot be read")
+    stop_on_misses("the flow's inputs")
+    analysis = re.search(r'^\s*sta::set_analysis_type_cmd (\S+)$', Path(parasitics_file).read_text(), re.M)
+    flow_analysis = analysis.group(1) if analysis else "not set (OpenSTA default)"
+    other_sdc = []
+    for mode in arguments.modes:
+        for role in ROLES:
+            theirs = corners[mode, role][1]["sdc"]
+            if len(theirs) != 1 or theirs[0].read_bytes() != sdcs[mode].read_bytes():
+                other_sdc.append(f"{mode} at {corners[mode, role][1]['SIGNOFF_CORNER']}")
+
+    # FLOW SESSIONS
+    flows = {}
+    for mode in arguments.modes:
+        print(f"Timing {arguments.eco / '6_final.odb'} in {mode} with {sdcs[mode]}")
+        flows[mode] = flow_session(mode, sdcs[mode], arguments, work, tables[mode, "slow"]["setup"][:arguments.compare],
+                                   tables[mode, "fast"]["hold"][:arguments.compare])
+        stop_on_misses(f"the flow's {mode} session")
+        print(f"  {flows[mode]['seconds']:.0f} s")
+
+    # The corner SPEFs are the same in every mode, so those of the first session are compared.
+    differing = {}
+    for role in ROLES:
+        ours = flows[arguments.modes[0]]["spefs"][role]
+        theirs = corners[arguments.modes[0], role][1]["spef_path"]
+        if not ours.is_file():
+            miss(f"{ours} is missing")
+            continue
+        differing[role] = (theirs.name, spef_difference(ours, theirs))
+    stop_on_misses("the corner SPEFs")
 
     # TABLES
     text = []
@@ -425,9 +470,11 @@ def main():
     for (mode, role), (folder, settings) in sorted(corners.items()):
         rows.append([f"sign-off, {mode}", settings["SIGNOFF_CORNER"], settings["c_unit"], settings["derates"],
                      settings["analysis"], settings["references"]])
-    flow_derates, flow_references = sdc_settings(arguments.eco / arguments.sdc)
-    rows.append(["flow", "slow", spef_capacitance_unit(arguments.eco / "6_final.spef"), flow_derates,
-                 "not set (OpenSTA default)", flow_references])
+    for mode in arguments.modes:
+        derates, references = sdc_settings(flows[mode]["sdc"])
+        for role in ROLES:
+            rows.append([f"flow, {mode}", role, spef_capacitance_unit(flows[mode]["spefs"][role]), derates,
+                         flow_analysis, references])
     text += list_table(["Timing", "Corner", "SPEF capacitance unit", "Derates", "Analysis",
                         "Port delays from"], rows, [10, 12, 8, 16, 10, 44])
 
@@ -442,78 +489,68 @@ def main():
                     rows.append([f"{check} {rank}", f"{row[3]:.4f}", literal(row[5]), literal(row[4]), row[6]])
             text += list_table(["Check", "Slack", "Start point", "End point", "Class"], rows, [8, 8, 34, 34, 16])
 
-    heading = f"Flow and sign-off, {arguments.compare_mode}, slow"
+    heading = "Flow and sign-off"
     text += [heading, "-" * len(heading), ""]
+    spef_words = " and ".join(f"``{name}`` in {count} lines" for name, count in differing.values())
     text += [
-        f"The flow's slack is from OpenROAD on ``6_final.odb`` with the flow's ``6_final.spef`` and",
-        f"``{arguments.sdc}`` and the libraries of the level's flow at its corners "
-        f"({' and '.join(os.environ.get('CORNERS', '').split())}),",
-        "as the flow's final report times it, and is read at the slow corner. The gap is the flow's slack",
-        "less sign-off's. The last two columns time the flow's session again on sign-off's slow SPEF.",
-        "",
+        "The flow's slack is from OpenROAD on its ``6_final.odb`` and ``6_final.spef``, loaded as the flow's",
+        "corner timing loads them: the SPEF copied for each corner with its capacitance unit scaled and read",
+        "for that corner, the mode's SDC from the level's constraints folder",
+        f"(``{arguments.constraints}``) with the clock tree built, propagated clocks, then the corner SPEFs",
+        "again. Setup is read at the slow corner and hold at the fast corner, at sign-off's",
+        f"{arguments.compare} worst endpoints of each. The gap is the flow's slack less sign-off's, and a gap",
+        f"of more than {GAP_LIMIT_NS} ns either way is marked in the note. The corner SPEFs differ from sign-off's",
+        f"{spef_words}, the date line aside.",
     ]
-    gaps = []
-    rows = []
-    for rank, row in enumerate(compared, 1):
-        own = flow["slacks"][row[4]][0]
-        other = crossed["slacks"][row[4]][0]
-        gaps.append(own - row[3])
-        rows.append([rank, literal(row[4]), row[6], f"{row[3]:.4f}", f"{own:.4f}", signed(own - row[3]),
-                     f"{other:.4f}", signed(other - row[3])])
-    text += list_table(["", "End point", "Class", "Sign-off", "Flow", "Gap", "Flow on sign-off's SPEF",
-                        "Left over"], rows, [3, 40, 12, 8, 8, 8, 10, 8])
-    largest = max(range(len(gaps)), key=lambda index: gaps[index])
-    smallest = min(range(len(gaps)), key=lambda index: gaps[index])
-    leftover = [crossed["slacks"][row[4]][0] - row[3] for row in compared]
-    text += [
-        f"Over these {len(gaps)} endpoints the gap is {signed(statistics.mean(gaps))} ns on average,",
-        f"from {signed(gaps[smallest])} ns (``{compared[smallest][4]}``) to {signed(gaps[largest])} ns",
-        f"(``{compared[largest][4]}``). At sign-off's worst endpoint it is {signed(gaps[0])} ns. The flow's",
-        f"worst setup slack at slow is {flow['worst'][0]:.4f} ns (``{flow['worst'][1]}``), sign-off's",
-        f"{compared[0][3]:.4f} ns. On sign-off's SPEF the flow's session is within",
-        f"{signed(min(leftover))} to {signed(max(leftover))} ns of sign-off.",
-        "",
-    ]
+    if other_sdc:
+        text += ["Sign-off's constraints differ from these in " + ", ".join(other_sdc) + "."]
+    else:
+        text += ["In every mode and corner, sign-off read a constraints file identical to the one timed here."]
+    text += [""]
 
-    heading = "The worst path on both extractions"
-    text += [heading, "-" * len(heading), ""]
-    text += [
-        f"The flow's worst path to ``{compared[0][4]}``, timed on each SPEF. Loads are wire and pin",
-        "capacitance in fF, arrivals in ns at the driver's output.",
-        "",
-    ]
-    rows = []
-    for own, other in zip(flow["points"], crossed["points"]):
-        if "net" not in own:
-            continue
-        rows.append([literal(own["pin"]), own["cell"], f"{own['wire']:.2f} + {own['pins']:.2f}",
-                     f"{other['wire']:.2f} + {other['pins']:.2f}",
-                     f"{other['wire'] / own['wire']:.3f}" if own["wire"] else "-",
-                     f"{own['arrival']:.4f}", f"{other['arrival']:.4f}", signed(other["arrival"] - own["arrival"])])
-    end_own, end_other = flow["points"][-1], crossed["points"][-1]
-    rows.append([literal(end_own["pin"]), end_own["cell"], "", "", "", f"{end_own['arrival']:.4f}",
-                 f"{end_other['arrival']:.4f}", signed(end_other["arrival"] - end_own["arrival"])])
-    rows.append(["required", "", "", "", "", f"{flow['path'][2]:.4f}", f"{crossed['path'][2]:.4f}",
-                 signed(crossed["path"][2] - flow["path"][2])])
-    rows.append(["slack", "", "", "", "", f"{flow['path'][0]:.4f}", f"{crossed['path'][0]:.4f}",
-                 signed(crossed["path"][0] - flow["path"][0])])
-    text += list_table(["Driver", "Cell", "Load, flow", "Load, sign-off", "Wire ratio", "Arrival, flow",
-                        "Arrival, sign-off SPEF", "Change"], rows, [30, 16, 12, 12, 7, 8, 8, 7])
-    ratios = [other["wire"] / own["wire"] for own, other in zip(flow["points"], crossed["points"])
-              if own.get("wire")]
-    differing = spef_difference(arguments.eco / "6_final.spef", signoff_spef)
-    text += [
-        f"Wire capacitance on sign-off's SPEF is {min(ratios):.3f} to {max(ratios):.3f} times the flow's on",
-        f"the {len(ratios)} nets of this path. Apart from the date and the capacitance unit, the two SPEF",
-        f"files differ in {differing} lines.",
-        "",
-    ]
+    largest_gaps = []
+    for mode in arguments.modes:
+        for check, side, role in (("setup", "max", "slow"), ("hold", "min", "fast")):
+            flow = flows[mode]
+            corner = corners[mode, role][1]["SIGNOFF_CORNER"]
+            heading = f"{mode}, {check} at {corner}"
+            text += [heading, "~" * len(heading), ""]
+            compared = tables[mode, role][check][:arguments.compare]
+            rows = []
+            gaps = []
+            for rank, row in enumerate(compared, 1):
+                slack, start = flow["slacks"][side][row[4]]
+                gaps.append(slack - row[3])
+                rows.append([rank, literal(row[4]), row[6], f"{row[3]:.4f}", f"{slack:.4f}", signed(slack - row[3]),
+                             gap_note(slack - row[3], start, row[5])])
+            text += list_table(["", "End point", "Class", "Sign-off", "Flow", "Gap", "Note"], rows,
+                               [3, 38, 12, 8, 8, 8, 23])
+            largest = max(range(len(gaps)), key=lambda index: abs(gaps[index]))
+            over = sum(abs(gap) > GAP_LIMIT_NS for gap in gaps)
+            largest_gaps.append((f"{mode} {check} at {role}", gaps[largest], over))
+            if signed(gaps[largest]) == signed(0):
+                summary = "Every gap rounds to 0.0000 ns."
+            else:
+                summary = f"The largest gap is {signed(gaps[largest])} ns, at ``{compared[largest][4]}``."
+            if over:
+                summary += f" {over} of the {len(gaps)} gaps {'is' if over == 1 else 'are'} over {GAP_LIMIT_NS} ns."
+            else:
+                summary += f" No gap is over {GAP_LIMIT_NS} ns."
+            worst_flow, worst_end = flow["worst"][side]
+            checks = "setup and recovery" if side == "max" else "hold and removal"
+            text += [
+                summary,
+                f"Over every {checks} check at {role}, the flow's worst slack is {worst_flow:.4f} ns",
+                f"(``{worst_end}``) and sign-off's {tables[mode, role]['worst'][side]:.4f} ns.",
+                "",
+            ]
 
     stop_on_misses("the tables")
     arguments.out.write_text("\n".join(text))
     seconds = time.time() - began
-    print(f"WORST PATHS: {level}, {len(gaps)} endpoints compared, gap {statistics.mean(gaps):+.3f} ns mean "
-          f"({min(gaps):+.3f} to {max(gaps):+.3f}), {seconds:.0f} s; {arguments.out}")
+    summary = ", ".join(f"{name} {gap:+.4f} ns" + (f" ({over} over {GAP_LIMIT_NS} ns)" if over else "")
+                        for name, gap, over in largest_gaps)
+    print(f"WORST PATHS: {level}, largest gap {summary}; {seconds:.0f} s; {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -3,25 +3,18 @@ proc miss {message} {
     exit 1
 }
 
-proc ns {seconds} {
-    format %.6f [expr {$seconds * 1e9}]
-}
-
-# Properties come in the user's units (ns), the methods of a path end in seconds.
+# Properties come in the user's units (ns).
 proc slack {end} {
     format %.6f [get_property $end slack]
 }
 
-proc ff {farads} {
-    format %.4f [expr {$farads * 1e15}]
-}
-
-foreach name {WORST_DB WORST_SDC WORST_SPEF WORST_ENDPOINTS WORST_OUT CORNERS PLATFORM LAYER_PARASITICS_FILE} {
+foreach name {WORST_DB WORST_SDC WORST_SPEF WORST_SETUP WORST_HOLD WORST_OUT WORST_WRITTEN_SDC CORNERS PLATFORM
+        LAYER_PARASITICS_FILE} {
     if {![info exists env($name)] || $env($name) eq ""} {
         miss "$name is not set"
     }
 }
-foreach name {WORST_DB WORST_SDC WORST_SPEF WORST_ENDPOINTS} {
+foreach name {WORST_DB WORST_SDC WORST_SPEF WORST_SETUP WORST_HOLD LAYER_PARASITICS_FILE} {
     if {![file readable $env($name)]} {
         miss "cannot read $env($name)"
     }
@@ -29,15 +22,16 @@ foreach name {WORST_DB WORST_SDC WORST_SPEF WORST_ENDPOINTS} {
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # LIBRARIES
-# The platform's cell library and the level's SRAM views at each corner of the flow, as its final
-# report reads them. The slow corner is the one reported.
+# The platform's cell library and the level's SRAM views at each corner of the flow.
 set cell_libraries {
     slow sg13g2_stdcell_slow_1p08V_125C.lib
     typ sg13g2_stdcell_typ_1p20V_25C.lib
     fast sg13g2_stdcell_fast_1p32V_m40C.lib
 }
-if {"slow" ni $env(CORNERS)} {
-    miss "the flow has no slow corner (CORNERS is $env(CORNERS))"
+foreach corner {slow fast} {
+    if {$corner ni $env(CORNERS)} {
+        miss "the flow has no $corner corner (CORNERS is $env(CORNERS))"
+    }
 }
 define_corners {*}$env(CORNERS)
 foreach corner $env(CORNERS) {
@@ -52,14 +46,34 @@ foreach corner $env(CORNERS) {
 
 # DESIGN
 read_db $env(WORST_DB)
-read_sdc $env(WORST_SDC)
 source $env(LAYER_PARASITICS_FILE)
+
+# CORNER PARASITICS AND MODE
+# The corner SPEFs are written beside WORST_SPEF, so it is a link in the work folder. They are read before
+# the SDC, so that its port budgets count from the mean clock arrival on the extracted tree, and again
+# after it, as the flow's own corner timing does.
+if {[catch {flow_read_corner_spefs $env(WORST_SPEF)} written]} {
+    miss $written
+}
+set ::clock_tree_built 1
+read_sdc $env(WORST_SDC)
 set_propagated_clock [all_clocks]
-read_spef $env(WORST_SPEF)
+flow_read_corner_spefs $env(WORST_SPEF)
+write_sdc -no_timestamp $env(WORST_WRITTEN_SDC)
 
 set out [open $env(WORST_OUT) w]
-set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-puts $out "worst\t[slack $worst]\t[get_full_name [get_property $worst endpoint]]"
+foreach {scene spef} $written {
+    puts $out "spef\t$scene\t$spef"
+}
+
+# WORST OF EACH CORNER
+foreach {side scene} {max slow min fast} {
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+        miss "no $side path at the $scene corner"
+    }
+    puts $out "worst\t$side\t[slack $worst]\t[get_full_name [get_property $worst endpoint]]"
+}
 
 # ENDPOINTS
 proc pin_or_port {name} {
@@ -73,61 +87,27 @@ proc pin_or_port {name} {
     return $object
 }
 
-set stream [open $env(WORST_ENDPOINTS)]
-set endpoints [lsearch -all -inline -not [split [read $stream] "\n"] ""]
-close $stream
-foreach name $endpoints {
-    set ends [find_timing_paths -to [pin_or_port $name] -path_delay max -corner slow -group_path_count 1]
-    if {![llength $ends]} {
-        miss "no setup path ends at $name at the slow corner"
-    }
-    set end [lindex $ends 0]
-    foreach other $ends {
-        if {[get_property $other slack] < [get_property $end slack]} {
-            set end $other
-        }
-    }
-    puts $out "slack\t$name\t[slack $end]\t[get_full_name [get_property $end startpoint]]"
+proc read_names {path} {
+    set stream [open $path]
+    set names [lsearch -all -inline -not [split [read $stream] "\n"] ""]
+    close $stream
+    return $names
 }
 
-# WORST PATH IN DETAIL
-# The first endpoint's path, or the one through the pins in WORST_THROUGH, so that a second session on
-# other parasitics follows the same cells.
-set target [pin_or_port [lindex $endpoints 0]]
-if {[info exists env(WORST_THROUGH)] && $env(WORST_THROUGH) ne ""} {
-    set stream [open $env(WORST_THROUGH)]
-    set through {}
-    foreach name [lsearch -all -inline -not [split [read $stream] "\n"] ""] {
-        lappend through -through [pin_or_port $name]
-    }
-    close $stream
-    set ends [find_timing_paths {*}$through -to $target -path_delay max -corner slow -group_path_count 1]
-} else {
-    set ends [find_timing_paths -to $target -path_delay max -corner slow -group_path_count 1]
-}
-if {![llength $ends]} {
-    miss "no path to [lindex $endpoints 0] for the detail"
-}
-set end [lindex $ends 0]
-set scene [sta::find_scene slow]
-foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    set name [get_full_name $pin]
-    set arrival [format %.6f [get_property $point arrival]]
-    if {[$pin is_top_level_port]} {
-        set cell port
-        set driver [expr {[get_property $pin direction] eq "input"}]
-    } else {
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        set driver [expr {[get_property $pin direction] eq "output"}]
-    }
-    if {$driver} {
-        set net [get_nets -of_objects $pin]
-        puts $out "point\t$name\t$arrival\t$cell\t[get_full_name $net]\t[ff [$net wire_capacitance $scene max]]\t[ff [$net pin_capacitance $scene max]]"
-    } else {
-        puts $out "point\t$name\t$arrival\t$cell"
+foreach {side scene list} [list max slow $env(WORST_SETUP) min fast $env(WORST_HOLD)] {
+    foreach name [read_names $list] {
+        set ends [find_timing_paths -to [pin_or_port $name] -path_delay $side -scenes $scene -group_path_count 1]
+        if {![llength $ends]} {
+            miss "no $side path ends at $name at the $scene corner"
+        }
+        set end [lindex $ends 0]
+        foreach other $ends {
+            if {[get_property $other slack] < [get_property $end slack]} {
+                set end $other
+            }
+        }
+        puts $out "slack\t$side\t$name\t[slack $end]\t[get_full_name [get_property $end startpoint]]"
     }
 }
-puts $out "path\t[slack $end]\t[ns [$end data_arrival_time]]\t[ns [$end data_required_time]]"
 puts $out "end"
 close $out

@@ -100,3 +100,9 @@ corner = "typ_1p20V_25C"
 [[goal]]
 figure = "power_mw"
 max = 11.22
+
+# Release 1.4 tape-out base: at least 50 ps of hold slack beyond the hold uncertainty, in every
+# mode at every corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

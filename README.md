@@ -125,18 +125,18 @@ signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
 | `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`: the final database |
-| `make views` | Hand-off views in `build/views` (the derivative's in `build/bw10/views`) from the final database: GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| `make views` | Hand-off views in `build/views` (the derivative's in `build/bw10/views`) from the final database: GDS, LEF, Liberty at three corners, netlist, SPEF, a stand-alone SDC for each mode and corner, and the list of spare cells |
 | `make check-views` | Reads the built views as the chip will, with a `-fails` target |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
-| `make check-clock-tree`, `scan-shift`, `check-topmetal2` | The project's own checks on the routed layout, each with a `-fails` target |
+| `make check-clock-tree`, `scan-shift`, `check-topmetal2`, `check-spares` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
 | `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, each with the project's own checks and their runs on broken inputs |
 | `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `views`, `check-views`, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
 | `make proof`, `proof-fails` | The SBY proof of the derivative's two-cycle lane reads, and its three broken inputs |
 | `make mutant-equiv`, `mutant-equiv-fails` | SBY miters of the two mutants that sign-off counts as equivalent in the derivative's logic, with one listed miss (see the verification plan) and two broken inputs |
 | `make compare-levels`, `compare-levels-fails` | The two IHP levels' RTL compared at every port on five bench runs, content against `tests/level_differences.txt`, offsets reported |
-| `make worst-paths` | Sign-off's worst setup and hold endpoints of a level (`WORST_LEVEL`, default the derivative) and the flow's slack beside the ten worst, from a sign-off run |
+| `make worst-paths`, `worst-paths-fails` | Sign-off's worst setup and hold endpoints of a level (`WORST_LEVEL`, default the derivative) from a sign-off run, and in each mode the flow's slack beside the ten worst setup endpoints at slow and hold endpoints at fast |
 | `make sram-power` | The SRAMs' supply power at one access per enabled cycle, from a level's sign-off run |
 | `make power-breakdown` | The power tables of the signed-off run (`build/signoff/frame_builder`): groups, the clock network by role, clock gates, ungated registers, SRAM enables and power by unit |
 | `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks; logs `build/release_LEVEL.log` |
