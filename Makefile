@@ -104,7 +104,7 @@ OWN_CHECKS = check-reset check-latency check-l1-deadline check-ports check-reset
 OWN_CHECKS_NEED = eco sky130
 else
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails check-spares check-spares-fails
+    check-topmetal2-fails check-spares check-spares-fails image-route
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-reset-fails check-latency-fails \
     check-l1-deadline-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS) $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco

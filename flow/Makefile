@@ -222,10 +222,14 @@ $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_place.png: $(RESULTS)/3_place.odb $(
 # They read the ECO variant, which is what sign-off reads and what is handed on.
 
 # ROUTED PICTURE
+# The routing layers of the ECO variant's GDS, with the spare sets marked in yellow.
 image-route: $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png
-$(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/route_snapshot.py
+$(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_route.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/route_snapshot.py \
+    $(FLOW_DIR)/spare_boxes.tcl
+	SPARE_BOXES_DB=$(ECO_RESULTS)/6_final.odb SPARE_BOXES_OUT=$(WORK_HOME)/spare_boxes.txt \
+	    $(OPENROAD) $(FLOW_DIR)/spare_boxes.tcl
 	klayout -zz -rd gds_file=$< -rd lyp_file=$(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp -rd png_file=$@ \
-	    -r $(FLOW_DIR)/route_snapshot.py
+	    -rd spares_file=$(WORK_HOME)/spare_boxes.txt -r $(FLOW_DIR)/route_snapshot.py
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of both clocks on the routed layout, at each mode and corner.

@@ -121,7 +121,7 @@ memory-table-fails:
 # its own checks, with the flow's settings, and the broken copies are written under CHECKS_DIR. A broken
 # run prints its MISS lines and verdict, marked.
 .PHONY: check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails scan-shift \
-    scan-shift-fails check-topmetal2 check-topmetal2-fails check-spares check-spares-fails
+    scan-shift-fails check-topmetal2 check-topmetal2-fails check-spares check-spares-fails image-route
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 IN_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(LEVEL) flow-env RUN=
@@ -204,4 +204,10 @@ check-spares-fails:
 	    > $(CHECKS_DIR)/spares/set_removed.log 2>&1
 	$(SHOW_MISSES) $(CHECKS_DIR)/spares/set_removed.log | $(SHOW_CAUGHT)
 	grep -q "^MISS   register coverage" $(CHECKS_DIR)/spares/set_removed.log
+
+# ROUTED PICTURE
+# The derivative's routed layout with its spare sets marked, as flow/Makefile draws frame_builder's.
+image-route:
+	$(MAKE) --no-print-directory -f flow/Makefile LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) -o \
+	    $(IHP_ECO_RESULTS)/6_final.gds image-route
 endif
