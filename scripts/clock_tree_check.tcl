@@ -1,5 +1,6 @@
 # Usage: CHECK_DB=6_final.odb openroad -no_init -exit scripts/clock_tree_check.tcl
-# Parasitics come from CHECK_SPEF, else from the .spef beside CHECK_DB, else from OpenRCX here. Each mode
+# Parasitics come from CHECK_SPEF, else from the .spef beside CHECK_DB, else from OpenRCX here, scaled
+# for each corner as sign-off scales them (flow/rc_scales.tcl). Each mode
 # and corner is timed in a session of its own, because one session with both corners mixes their
 # latencies. The mode SDCs are read from CONSTRAINTS_DIR, as the flow exports it, else from constraints/.
 
@@ -68,12 +69,20 @@ if {![info exists env(CHECK_MODE)]} {
     }
     puts "Routed database $env(CHECK_DB), $wired wired nets, parasitics $spef"
 
+    # Each corner is timed on sign-off's parasitics for it: max RC at slow, min RC at fast.
+    source [file join [file dirname [info script]] .. flow rc_scales.tcl]
+    set corner_spefs {}
+    foreach corner $corners {
+        dict set corner_spefs $corner [file rootname $spef]_clock_$corner.spef
+        flow_write_corner_spef $spef $corner [dict get $corner_spefs $corner]
+    }
+
     set missed 0
     foreach mode $modes {
         foreach corner $corners {
             set ::env(CHECK_MODE) $mode
             set ::env(CHECK_CORNER) $corner
-            set ::env(CHECK_SPEF) $spef
+            set ::env(CHECK_SPEF) [dict get $corner_spefs $corner]
             set ::env(CHECK_SRAMS) $srams
             set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]
             set lines [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS|INFO) }]
