@@ -5,6 +5,22 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.4
+----------------------
+
+Release 1.4 re-implements both IHP levels from the same RTL as a tape-out base, and each
+is a drop-in for its release 1.3: the LEF's size and every pin's shapes are equal (run
+make_release_1v4). What a chip sees as new:
+
+* Spare cells for a later fix on the metal and via masks alone, listed in
+  ``frame_builder_spares.txt`` with the views (section Spare cells and metal-only changes).
+* Sign-off's corner parasitics beside the nominal SPEF, ``frame_builder_slow.spef`` (max RC)
+  and ``frame_builder_fast.spef`` (min RC). The Liberty models and hand-off SDCs of each corner
+  are written from that corner's SPEF, so the hand-off SDCs' mean clock arrivals equal
+  sign-off's.
+* Hold slack inside the block of at least 0.05 ns at every corner, and new mean clock
+  arrivals and power (sections Clock insertion and Power, and the derivative's).
+
 Changes at release 1.3
 ----------------------
 
@@ -53,7 +69,7 @@ Release 1.1 is a functional ECO on the layout of release 1.0. For the chip:
 Views
 -----
 
-``make views`` builds the hand-off views of release 1.2 into ``build/views/`` from the
+``make views`` builds the hand-off views of release 1.4 into ``build/views/`` from the
 final layout, and ``make check-views`` reads them back as the chip will. Earlier
 releases' views are built from their own commits.
 
@@ -72,8 +88,13 @@ releases' views are built from their own commits.
      - ``frame_builder.v``
    * - Parasitics
      - ``frame_builder.spef``
+   * - Parasitics at slow and fast
+     - ``frame_builder_slow.spef`` (max RC), ``frame_builder_fast.spef`` (min RC)
    * - Constraints
      - ``frame_builder_<mode>_<corner>.sdc`` for func and shift at each corner
+   * - Spare cells
+     - ``frame_builder_spares.txt``: instance, cell, lower-left corner and orientation in um,
+       set
 
 The abstract obstructs Metal1 to Metal5 over the whole block. It has no obstruction on
 TopMetal1, whose only shapes are the supply pins, and nothing on TopMetal2.
@@ -82,9 +103,10 @@ Each Liberty model is written in a session with only its corner loaded, in the
 functional mode, from that SPEF, with ideal clock sources: the block's own insertion
 delay is inside each arc. The SDC's driving cell is left out of the models, so that the
 chip's own drivers are timed once, at the top. VDD and VSS are primary power and ground
-pins at the corner's voltage. The kit has one set of extraction rules for the flow, so
-the one SPEF serves every corner. Sign-off extracts each corner on its own, with the
-capacitance scaled up at slow and down at fast.
+pins at the corner's voltage. The kit's extraction rules are nominal, and sign-off takes
+max RC at slow and min RC at fast as every capacitance times 1.12 and 0.88. From release 1.4
+each corner's model and SDC are written from that corner's SPEF (nominal at typical), the
+same parasitics that sign-off reads.
 
 The hand-off SDCs stand alone. Every port budget of the specification counts from the
 mean clock arrival at the block's registers, not from the clock port. Each SDC therefore
@@ -201,6 +223,33 @@ independent, though the wrappers drive them from one net. A port enabled in a sh
 the cycles is charged p squared accesses. At one access energy per enabled cycle the
 eight lane memories take about 9.6 mW on the workload, in every release, so the chip's
 supply should be sized for about 16 mW.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry sets of spare cells, so that a later fix of the function can be made on
+the metal and via masks alone. A set holds two registers of the block's own scan and reset
+type, a multiplexer, an XOR2 and an XNOR2, decode gates (two NAND2, two NOR2, a NAND3 and a
+NOR3), an AOI21 and an OAI21, two inverters and a buffer, with five tie cells
+(``sg13g2_tielo``). Every input is tied low by its set's ties and every output is open, so a
+spare register sits in reset with its clock low and no spare switches. Every register of
+the function has a whole set within 200 um. ``frame_builder`` has 57 sets and the derivative
+64 (1,197 and 1,344 cells). The design specification gives the plan (section Spare cells) and
+``frame_builder_spares.txt`` every cell with its place and set.
+
+A metal-only change rewires these cells on Metal1 to Metal5 and their vias inside the
+block, and may move pins only where the chip's wiring to them changes too. For it to stay
+possible the chip must:
+
+* keep the block's cells, filler cells and front-end layers as delivered, so that the base
+  masks serve the change;
+* keep Metal1 to Metal5 over the block free of chip wiring, as the abstract's obstruction
+  asks, so that the block's own routing can change under it, and keep the chip's metal fill
+  over the block (section Metal fill) in a step that can be run again on the changed layers;
+* keep the supply straps on TopMetal1 and the chip's TopMetal2 straps and vias that feed them
+  as they are;
+* keep ``frame_builder_spares.txt`` with the views of the base, since the spares' places and
+  names are what the change is made from.
 
 Metal fill
 ----------

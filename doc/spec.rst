@@ -571,7 +571,10 @@ reports timing (``flow/layer_rc.tcl``, read whenever a stage loads the design):
   recovery, removal and clock-gating checks, as sign-off sets them.
 
 Detailed routing itself repairs nothing. Its result is timed by the final report, whose worst
-slack per corner goes to ``reports/.../6_corner_slack.rpt``.
+slack per corner goes to ``reports/.../6_corner_slack.rpt``. Detailed placement repairs nothing
+either; ORFS reads the platform's own layer values there after every hook, so its metrics report
+is on those values and is not used. The project's clock tree check times each corner on the
+same corner SPEFs.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -760,14 +763,20 @@ ties and the unloaded outputs, and misses on a copy with one set removed.
      - Sets
      - Cells
      - Area
+     - Share of standard-cell area
    * - ``frame_builder``
      - 57
      - 1,197
      - 17,168 um2
+     - 3.23% of 532,190 um2
    * - Derivative
      - 64
      - 1,344
      - 19,276 um2
+     - 3.36% of 573,120 um2
+
+The standard-cell area is sign-off's ``cell_area_um2``, spares included. The spares add
+leakage only; the workload power of each level is given in the README with its run.
 
 Release 1.1's function
 ----------------------

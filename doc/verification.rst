@@ -424,6 +424,45 @@ workload, ``underflow_lanes`` and three random runs. The layout's own checks (cl
 tree, scan shift, TopMetal2, floorplan with every pin at release 1.1's place) run on
 the final database.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the layouts of both IHP levels and no RTL. The bench, mutants, port
+comparison and level checks run as before. What is new is checked by the project's own
+checks on the routed layout of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads, and its broken input
+   * - Spare check (``make check-spares``)
+     - The final database: every function register (``sg13g2_sdf*`` not named ``spare_*``) has a
+       set whose every cell centre lies within 200 um (Manhattan) of its centre; each set holds
+       the cells of ``SPARE_SET`` by index and its ties and nothing else; every spare input is on
+       a net driven by a tie cell of the set's type with at most 8 loads; every spare output is
+       unconnected or drives nothing; every spare is FIRM and do-not-touch. Its figures are the
+       sets, cells, area and share of the standard-cell area and the worst register's distance.
+       ``make check-spares-fails`` removes, by query, a set that alone serves some registers,
+       and the check must miss their coverage.
+   * - Spare list (``make check-views``)
+     - The list that ``make views`` writes names exactly the database's spare cells at their
+       places; the broken copy of the views lacks one line and must miss.
+   * - Floorplan check, scan shift, clock tree check
+     - Leave the spares out of the function's registers (their clock, scan enable and scan
+       input are tied by design). The floorplan check has a new item, that no spare register
+       stands on a chain, and the scan shift ends a chain at a spare, so a spare stitched into
+       a chain is caught (tried once on a copy with a spare stitched into chain 0).
+   * - Worst paths (``make worst-paths``)
+     - The flow's slack, on its final database with sign-off's corner parasitics, beside
+       sign-off's for the ten worst setup endpoints at slow and the ten worst hold endpoints at
+       fast, in both modes; a gap over 0.05 ns is flagged. ``make worst-paths-fails`` cuts a
+       timing table of the run in half and must miss.
+
+Sign-off's own checks passed on the layouts with spares with no setting changed: structure
+(no unread input or badly driven net), equivalence, crossings, the constrained check and
+LVS count the tied spares as they are (run dev1).
+
 The 10 MHz derivative
 ---------------------
 
@@ -512,3 +551,6 @@ Known limits of these checks:
   setup. The flow's session reads each mode's SDC with both corners loaded, so a port budget
   takes one reference register for both corners where sign-off takes one per corner. On
   release 1.3 this moved the slack of the compared port paths by up to 0.0011 ns.
+- The spare check measures coverage from a register's centre to each cell centre of a set,
+  and the kinds of fix in the specification's spare plan were not tried as an ECO on this
+  base: no spare was connected and signed off.
