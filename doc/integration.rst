@@ -112,8 +112,8 @@ The hand-off SDCs stand alone. Every port budget of the specification counts fro
 mean clock arrival at the block's registers, not from the clock port. Each SDC therefore
 holds the budget moved by that corner's mean, measured on the SPEF above, as a plain
 number: an input delay is the budget plus the mean, and an output delay is the budget
-less the mean. For example, the lane inputs at slow read ``-max 5.9187`` and ``-min
-1.9187``. The clocks are propagated, so the netlist's own tree brings the latency to
+less the mean. For example, the lane inputs at slow read ``-max 6.0859`` and ``-min
+2.0859`` (release 1.4). The clocks are propagated, so the netlist's own tree brings the latency to
 each register. The flow's own constraints in ``constraints/`` take the same means from
 the sign-off tool's ``sdc.tcl`` instead, and carry the written reasons for the case
 analysis and the reset exceptions, which ``write_sdc`` leaves out.
@@ -192,37 +192,38 @@ sign-off.
 Power
 -----
 
-Sign-off gives 7.725 mW on the workload (functional mode, typical corner, with the
-extracted layout and the simulated activity of every pin, run make_release_1v2):
+Sign-off gives 7.908 mW on the workload (functional mode, typical corner, with the
+extracted layout and the simulated activity of every pin, run make_release_1v4):
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Release 1.2
-     - Release 1.1
+     - Release 1.4
+     - Release 1.3 (= 1.2)
    * - Clock network
+     - 3.377 mW
      - 3.198 mW
-     - 5.980 mW
    * - Registers
+     - 2.802 mW
      - 2.800 mW
-     - 2.857 mW
    * - SRAMs
-     - 1.481 mW
      - 1.480 mW
+     - 1.481 mW
    * - Logic
-     - 0.246 mW
      - 0.248 mW
+     - 0.246 mW
    * - Total
+     - 7.908 mW
      - 7.725 mW
-     - 10.566 mW
 
-Leakage is 0.012 mW, and glitches are not counted. The SRAM figure is low: sign-off
-charges a macro access when MEN and WEN (or REN) are both high, and takes the two as
-independent, though the wrappers drive them from one net. A port enabled in a share p of
-the cycles is charged p squared accesses. At one access energy per enabled cycle the
-eight lane memories take about 9.6 mW on the workload, in every release, so the chip's
-supply should be sized for about 16 mW.
+Leakage is 0.012 mW, and glitches are not counted. The clock network rises because the tree
+is now built on max RC at slow, with more padding. The spares do not switch. The SRAM figure is
+low: sign-off charges a macro access when MEN and WEN (or REN) are both high, and takes the
+two as independent, though the wrappers drive them from one net. A port enabled in a share p
+of the cycles is charged p squared accesses. At one access energy per enabled cycle the eight
+lane memories take about 9.6 mW on the workload, in every release, so the chip's supply should
+be sized for about 16 mW (16.02 mW, ``make sram-power`` on the release run).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -274,38 +275,33 @@ Clock insertion
 ---------------
 
 The block's clock trees are balanced to their own mean insertion delay, which the
-neighbours' trees must match. Sign-off measured these means at the block's registers
-(run make_release_1v2, each corner extracted on its own), and the hand-off SDCs are built
-on the second pair (the flow's SPEF). Release 1.1's values are in brackets.
+neighbours' trees must match. Sign-off measured these means at the block's registers on the
+release run make_release_1v4, each corner on its own parasitics, and from release 1.4 the
+hand-off SDCs are written from the same corner parasitics and hold the same means. Release
+1.3's sign-off values are in brackets; its hand-off SDCs, on nominal RC, differed from them by
+up to 0.064 ns at slow.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, sign-off
-     - ``axi_aclk``, sign-off
-     - ``clk``, hand-off SDC
-     - ``axi_aclk``, hand-off SDC
-   * - slow
-     - 2.035 ns (1.969)
-     - 2.049 ns (1.954)
-     - 1.971 ns (1.919)
-     - 2.015 ns (1.931)
+     - ``clk``
+     - ``axi_aclk``
+   * - slow (max RC)
+     - 2.086 ns (2.035)
+     - 2.122 ns (2.049)
    * - typ
-     - 1.281 ns (1.259)
-     - 1.279 ns (1.244)
-     - 1.281 ns (1.259)
-     - 1.279 ns (1.244)
-   * - fast
-     - 0.855 ns (0.856)
-     - 0.849 ns (0.842)
-     - 0.885 ns (0.879)
-     - 0.863 ns (0.851)
+     - 1.315 ns (1.281)
+     - 1.326 ns (1.279)
+   * - fast (min RC)
+     - 0.881 ns (0.855)
+     - 0.882 ns (0.849)
 
 Over every register, clock gate and SRAM clock pin, the project's clock tree check on the same
-layout gives 1.836 to 2.215 ns for ``clk`` at slow (mean 2.069 ns) and 0.835 to 0.994 ns
-at fast (mean 0.929 ns), within the specification's 2.7 ns, with a skew of 0.379 ns at
-slow and 0.159 ns at fast over both clocks. The typical corner was not read by that check.
+layout and parasitics gives 1.976 to 2.332 ns for ``clk`` at slow (mean 2.190 ns) and 0.842 to
+0.989 ns at fast (mean 0.924 ns), within the specification's 2.7 ns, with a skew of 0.356 ns at
+slow and 0.147 ns at fast over both clocks. The typical corner was not read by that check. Hold
+inside the block is at least 0.095 ns at every corner.
 
 The 10 MHz derivative
 ---------------------
@@ -318,7 +314,7 @@ for ``frame_builder``. Both levels' netlist module and LEF macro are named
 ``frame_builder``, so a chip carries one of them. ``make views LEVEL=frame_builder_bw10``
 builds its views under ``build/bw10/views/`` with the same file names as above, and ``make
 check-views LEVEL=frame_builder_bw10`` reads them back. The figures below are from the
-clean-checkout release run make_release_1v3 unless another run is named.
+clean-checkout release run make_release_1v4 unless another run is named.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -377,38 +373,31 @@ Clocks and resets
 ``axi_aclk`` is ``clk`` divided by two, aligned as for ``frame_builder``. The port budgets
 outside the block are 3.2 ns for the lanes, 3.6 ns for the cell stream, 4.32 ns for the L1
 ports and 7.2 ns for AXI4-Lite, each counted from the mean clock arrival at the block's
-registers. The chip's trees must be balanced to these means:
+registers. The chip's trees must be balanced to these means (sign-off on run
+make_release_1v4, equal to the hand-off SDCs'; release 1.3's sign-off values in brackets):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, sign-off
-     - ``axi_aclk``, sign-off
-     - ``clk``, hand-off SDC
-     - ``axi_aclk``, hand-off SDC
-   * - slow
-     - 2.196 ns
-     - 2.188 ns
-     - 2.125 ns
-     - 2.154 ns
+     - ``clk``
+     - ``axi_aclk``
+   * - slow (max RC)
+     - 2.296 ns (2.196)
+     - 2.308 ns (2.188)
    * - typ
-     - 1.387 ns
-     - 1.364 ns
-     - 1.387 ns
-     - 1.364 ns
-   * - fast
-     - 0.934 ns
-     - 0.903 ns
-     - 0.968 ns
-     - 0.917 ns
+     - 1.457 ns (1.387)
+     - 1.437 ns (1.364)
+   * - fast (min RC)
+     - 0.985 ns (0.934)
+     - 0.952 ns (0.903)
 
 Over every register, clock gate and SRAM clock pin, the project's clock tree check gives
-1.917 to 2.360 ns for ``clk`` at slow and 0.875 to 1.098 ns at fast, within the 2.7 ns
-limit, with a skew of 0.443 ns at slow and 0.223 ns at fast. At fast, a lane bank's clock pin
-arrives up to 0.010 ns after the earliest of its capture registers (lane 7, bank 1), which
-the two-cycle read allows. The L1 SRAM's clock leads its capture registers by 0.047 ns. Hold at fast is +0.027 ns inside the block, so the chip should keep its own
-hold margin at the block's ports.
+2.142 to 2.619 ns for ``clk`` at slow and 0.937 to 1.126 ns at fast, within the 2.7 ns
+limit, with a skew of 0.477 ns at slow and 0.188 ns at fast. At fast, a lane bank's clock pin
+arrives up to 0.021 ns after the earliest of its capture registers (lane 1, bank 0), which
+the two-cycle read allows. The L1 SRAM's clock leads its capture registers by 0.048 ns at fast.
+Hold inside the block is at least 0.098 ns at every corner.
 
 The resets keep their lengths in cycles: ``rst_n`` low for at least 16 ``clk`` cycles
 and ``axi_aresetn`` for at least 8 ``axi_aclk`` cycles, 127.3 ns each at these clocks.
@@ -442,27 +431,33 @@ the fill notes above apply to them.
 Power
 ~~~~~
 
-Sign-off gives 10.042 mW on the workload at the typical corner in functional mode. The groups
-below are from ``make power-breakdown`` on run bw10_eco, whose layout this is.
+Sign-off gives 10.431 mW on the workload at the typical corner in functional mode (run
+make_release_1v4):
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Sign-off basis
+     - Release 1.4
+     - Release 1.3
    * - Clock network
+     - 5.596 mW
      - 5.213 mW
    * - Registers
+     - 3.695 mW
      - 3.703 mW
    * - SRAMs
      - 0.793 mW
+     - 0.793 mW
    * - Logic
+     - 0.346 mW
      - 0.333 mW
    * - Total
+     - 10.431 mW
      - 10.042 mW
 
 Sign-off counts an SRAM port enabled in a share p of the cycles as p squared accesses, and
 two banks a lane halve each macro's share. At one access per enabled cycle the SRAMs take
-8.745 mW and the block 17.99 mW (``make sram-power LEVEL=frame_builder_bw10``, run
-bw10_eco), so the chip's supply should be sized for about 18 mW. ``frame_builder``
-takes 15.84 mW on that basis.
+8.745 mW and the block 18.38 mW (``make sram-power LEVEL=frame_builder_bw10`` on the release
+run), so the chip's supply should be sized for about 19 mW. ``frame_builder`` takes 16.02 mW
+on that basis.

@@ -225,3 +225,26 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 23,934 / 26,825
      - 513,341 / 547,060
+   * - dev1 (recorded in `make_release_1v4 <make_release_1v4.rst>`_)
+     - 5f222f1 (its flow, with the ECO setup margin at 0.1 ns)
+     - Both IHP levels with spares and the flow timed on sign-off's corner RC, to GDS and a
+       full sign-off run each: SIGNOFF PASS; figures written to runs/signoff.csv
+     - +0.911 / +0.161 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.095 / +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 25,215 / 28,557
+     - 532,189 / 573,118
+   * - `make_release_1v4 <make_release_1v4.rst>`_
+     - 1abea60
+     - Release 1.4 from a clean checkout: both IHP levels with spares, SIGNOFF PASS under
+       --release with the hold goal, every own check, the spare check and the views check;
+       databases equal run dev1's
+     - +0.911 / +0.161 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.095 / +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 25,215 / 28,557
+     - 532,189 / 573,118

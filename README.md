@@ -11,16 +11,19 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`. A second IHP level, `frame_builder_bw10`, is the same block for the
 10 MHz channel at 125.714 MHz (see The 10 MHz derivative below).
 
-<img src="runs/route_release_1v2.png" width="380" alt="Routed layout of frame_builder at release 1.2"> <img src="runs/route_bw10.png" width="400" alt="Routed layout of frame_builder_bw10 at release 1.3">
+<img src="runs/route_release_1v4.png" width="380" alt="Routed layout of frame_builder at release 1.4, spare sets in yellow"> <img src="runs/route_bw10_1v4.png" width="400" alt="Routed layout of frame_builder_bw10 at release 1.4, spare sets in yellow">
 
-**Release 1.3, from commit 3acb121.** Release 1.3 adds the 10 MHz derivative
-`frame_builder_bw10` beside `frame_builder`, whose layout stays release 1.2's. `make release`
-from a clean checkout (run make_release_1v3, `runs/make_release_1v3.rst`) gave SIGNOFF PASS
-under `signoff run --release` for both IHP levels, with every own check and the views check
-passing on each. `frame_builder`'s databases, netlist and views are release 1.2's byte for
-byte (the GDS equal under `strmcmp`, the SPEF but for its date line). The derivative's
-hand-off views are in `build/bw10/views`, its outline is among the locked limits, and the
-interface specification and integration notes cover it. The sky130 reference
+**Release 1.4, from commit 1abea60.** Release 1.4 is a tape-out base. Both IHP levels are
+re-implemented from the same RTL with spare cells for a later fix on the metal and via masks
+alone (57 sets in `frame_builder`, 64 in the derivative, yellow above), and the flow now times
+every corner as sign-off does: max RC at slow and min RC at fast, in the estimates and in the
+extraction that the final report and the ECO read. The ECO repairs hold at fast on min RC, and
+hold inside each block is at least 0.095 ns, above the locked goal of 0.05 ns. Each level is a
+drop-in for its release 1.3: the LEF's size and pin shapes are equal. `make release` from a
+clean checkout (run make_release_1v4, `runs/make_release_1v4.rst`) gave SIGNOFF PASS under
+`signoff run --release` for both IHP levels, with every own check, the spare check and the
+views check passing on each. On the ten worst setup endpoints at slow and hold endpoints at
+fast, in both modes, the flow's slack is within 0.0011 ns of sign-off's. The sky130 reference
 `frame_builder_sky130` gives SIGNOFF PARTIAL by its stated scope (see Reference level).
 `signoff/pending` is empty.
 
@@ -32,40 +35,43 @@ interface specification and integration notes cover it. The sky130 reference
 | 1.1 | fcd4ade | Per-lane underflow flags and ID version 2, as a functional ECO on release 1.0's routed database (patches in `eco/eco1` of that commit) | `runs/make_release_1v1.rst` |
 | 1.2 | 633799b | Workload power 7.725 mW, a new layout with the clock tree's leaves filled and its buffers sized; release 1.1's function folded into the sources | `runs/make_release_1v2.rst` |
 | 1.3 | 3acb121 | `frame_builder_bw10`, the block for the 10 MHz channel at 125.714 MHz, with its views and integration notes; `frame_builder` unchanged | `runs/make_release_1v3.rst` |
+| 1.4 | 1abea60 | Tape-out base of both IHP levels: spare cells, the flow timed on sign-off's corner RC, hold at least 0.05 ns (locked goal), corner SPEFs and a spare list among the views; drop-in for release 1.3 | `runs/make_release_1v4.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout. Each was
 signed off under the locked limits and testbench of its time. Today's lock holds release
-1.1's testbench, the power goal of release 1.2 and the derivative's outline, so `signoff
-run` on release 1.0's commit would report its `tb/` as different from the locked one, and
-on earlier commits it would report the limits files that they lack. The commits after
-3acb121 add the level comparison, the mutant proofs, documents and run records, none of
-which the build reads.
+1.1's testbench, the power goal of release 1.2, the derivative's outline and the hold goal of
+release 1.4, so `signoff run` on an earlier commit would report its limits files as different
+from the locked ones. The commits after 1abea60 add documents and run records, none of which
+the build reads.
 
 ## frame_builder
 
-| Target | Specification | Release 1.3 (= 1.2) | Release 1.1 |
+| Target | Specification | Release 1.4 | Release 1.3 (= 1.2) |
 | --- | --- | --- | --- |
-| Workload power, func at typ | at most 8.98 mW | 7.725 mW (clock 3.198) | 10.566 mW (clock 5.980) |
-| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +1.095 ns (func), +5.284 ns (shift) | +0.532 ns, +4.784 ns |
-| Setup at the fast corner | no negative slack | +3.344 ns (func), +8.146 ns (shift) | +3.257 ns, +8.035 ns |
+| Workload power, func at typ | at most 8.98 mW | 7.908 mW (clock 3.377) | 7.725 mW (clock 3.198) |
+| Supply power, one SRAM access per enabled cycle | stated beside sign-off's | 16.02 mW (SRAMs 9.597 mW) | 15.84 mW (SRAMs 9.60 mW) |
+| Core clock, slow corner | 9.943 ns (100.571 MHz) | setup +0.911 ns (func), +5.148 ns (shift) | +1.095 ns, +5.284 ns |
+| Setup at the fast corner | no negative slack | +3.343 ns (func), +8.069 ns (shift) | +3.344 ns, +8.146 ns |
 | AXI clock | 19.886 ns (50.286 MHz) | included in the setup slack above | same |
-| Hold, every mode and corner | no negative slack | +0.037 ns worst (fast), +0.245 ns (slow) | +0.064 ns, +0.185 ns |
+| Hold, every mode and corner | at least 0.05 ns (goal of release 1.4) | +0.095 ns worst (fast), +0.218 ns (slow), +0.150 ns (typ) | +0.037 ns, +0.245 ns |
 | TNS, setup and hold | 0 | 0 | 0 |
-| Insertion delay | at most 2.7 ns | 2.215 ns worst, 2.069 ns mean (clk, slow) | 2.099 ns, 2.014 ns |
-| Skew | at most 0.6 ns | 0.379 ns (slow), 0.159 ns (fast) | 0.326 ns, 0.180 ns |
-| Outline and pins | 1.4:1, fixed at RTL freeze | unchanged, 2,669.28 x 1,905.12 um (1.4011:1); the LEF's size and pin shapes equal release 1.1's | same |
-| Size | the freeze netlist's count, corrected | 16,148 cells at synthesis, 23,934 placed, 513,341 um2 | 16,147, 24,935, 572,102 um2 |
+| Insertion delay | at most 2.7 ns | 2.332 ns worst, 2.190 ns mean (clk, slow, max RC) | 2.215 ns, 2.069 ns (nominal RC) |
+| Skew | at most 0.6 ns | 0.356 ns (slow), 0.147 ns (fast) | 0.379 ns, 0.159 ns |
+| Outline and pins | 1.4:1, fixed at RTL freeze | unchanged, 2,669.28 x 1,905.12 um (1.4011:1); the LEF's size and pin shapes equal release 1.3's | same |
+| Spare cells | a whole set within 200 um of every register | 57 sets, 1,197 cells, 17,168 um2 (3.23%); worst register 177.6 um from a set | none |
+| Size | the freeze netlist's count, corrected | 16,148 cells at synthesis, 25,215 placed, 532,189 um2 | 16,148, 23,934, 513,341 um2 |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 2% per rail | 0.074% (0.89 mV) | 0.1335% (1.60 mV) |
-| Scan | 16 chains through every flop | 16 chains of 256 to 342 flops | 256 to 355 flops |
+| Static IR drop | within 2% per rail | 0.090% (1.08 mV) | 0.074% (0.89 mV) |
+| Scan | 16 chains through every flop | 16 chains of 256 to 342 flops, spares outside | 256 to 342 flops |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports | same |
 | Decision to port | at most 5 cycles | 4 cycles | 4 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out` over 1,185,014 cycles, underflow test included | same |
 
-The release 1.3 column is from run make_release_1v3 at commit 3acb121, which rebuilt release
-1.2's layout and gave its figures again. Release 1.1's are from run make_release_1v1 at
-commit fcd4ade.
+The release 1.4 column is from run make_release_1v4 at commit 1abea60, whose databases equal
+those of run dev1 byte for byte; release 1.3's is from run make_release_1v3 at commit 3acb121.
+Release 1.3's insertion and skew were measured on nominal RC; release 1.4's own check times
+each corner on sign-off's RC.
 
 The block has fewer cells than the statement of work's estimate of about 31,000 placed
 cells. `NUM_LANES` is 8, the largest accepted, and no logic is added to reach a size.
@@ -84,31 +90,32 @@ MHz derivative at the ports). The die is larger and the sixteen banks face four 
 so the block is not a drop-in for `frame_builder`. The specification's section The 10 MHz
 derivative gives the plan, and the design review cases D1 to D11 its review.
 
-| Target | Specification | Release 1.3 |
-| --- | --- | --- |
-| Core clock, slow corner | 7.954 ns (125.714 MHz) | setup +0.249 ns (func), +3.890 ns (shift) |
-| Setup at the fast corner | no negative slack | +2.392 ns (func), +6.413 ns (shift) |
-| Hold, every mode and corner | no negative slack | +0.027 ns worst (fast), +0.086 ns (slow) |
-| Port budgets | 3.2, 3.6, 4.32 and 7.2 ns outside (lanes, cells, L1, AXI) | met, within the setup slack above |
-| Insertion delay | at most 2.7 ns | 2.360 ns worst (clk, slow, own check) |
-| Skew | at most 0.6 ns | 0.443 ns (slow), 0.223 ns (fast) |
-| Workload power, func at typ (sign-off) | at most 11.22 mW | 10.042 mW (clock 5.213) |
-| Supply power, one SRAM access per enabled cycle | stated beside sign-off's | 17.99 mW (SRAMs 8.745 mW) |
-| Outline | 1.4:1 at 52%, die area 5,630,000 to 5,744,000 um2 | 2,822.88 x 2,014.74 um (5,687,369 um2, 1.4011:1), 52.05% at the floorplan |
-| Size | at most 36,000 cells at synthesis | 16,439 at synthesis, 26,825 placed, 547,060 um2 |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean |
-| Static IR drop | within 2% per rail | 0.140% (1.69 mV) |
-| Scan | 16 chains through every flop | 16 chains of 256 to 349 flops (own scan shift) |
-| 32K data symbol | under 28,000 cycles | 27,404 cycles |
-| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst (own check) |
-| Decision to port | at most 5 cycles | 5 cycles |
+| Target | Specification | Release 1.4 | Release 1.3 |
+| --- | --- | --- | --- |
+| Core clock, slow corner | 7.954 ns (125.714 MHz) | setup +0.161 ns (func), +3.553 ns (shift) | +0.249 ns, +3.890 ns |
+| Setup at the fast corner | no negative slack | +2.380 ns (func), +6.269 ns (shift) | +2.392 ns, +6.413 ns |
+| Hold, every mode and corner | at least 0.05 ns (goal of release 1.4) | +0.098 ns worst (fast), +0.292 ns (slow), +0.178 ns (typ) | +0.027 ns, +0.086 ns |
+| Port budgets | 3.2, 3.6, 4.32 and 7.2 ns outside (lanes, cells, L1, AXI) | met, within the setup slack above | met |
+| Insertion delay | at most 2.7 ns | 2.619 ns worst (clk, slow, max RC, own check) | 2.360 ns (nominal RC) |
+| Skew | at most 0.6 ns | 0.477 ns (slow), 0.188 ns (fast) | 0.443 ns, 0.223 ns |
+| Workload power, func at typ (sign-off) | at most 11.22 mW | 10.431 mW (clock 5.596) | 10.042 mW (clock 5.213) |
+| Supply power, one SRAM access per enabled cycle | stated beside sign-off's | 18.38 mW (SRAMs 8.745 mW) | 17.99 mW |
+| Outline | 1.4:1 at 52%, die area 5,630,000 to 5,744,000 um2 | unchanged, 2,822.88 x 2,014.74 um (5,687,369 um2, 1.4011:1); the LEF's size and pin shapes equal release 1.3's | same |
+| Spare cells | a whole set within 200 um of every register | 64 sets, 1,344 cells, 19,276 um2 (3.36%); worst register 182.2 um from a set | none |
+| Size | at most 36,000 cells at synthesis | 16,439 at synthesis, 28,557 placed, 573,118 um2 | 16,439, 26,825, 547,060 um2 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | same |
+| Static IR drop | within 2% per rail | 0.147% (1.77 mV) | 0.140% (1.69 mV) |
+| Scan | 16 chains through every flop | 16 chains of 256 to 349 flops, spares outside (own scan shift) | same |
+| 32K data symbol | under 28,000 cycles | 27,404 cycles | same |
+| L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst (own check) | same |
+| Decision to port | at most 5 cycles | 5 cycles | 5 cycles |
 
-The figures are from run make_release_1v3 at commit 3acb121, whose databases equal those of
-runs bw10_eco and make_signoff_1v3a byte for byte. The power goal is met on sign-off's
-basis, which counts an SRAM port enabled in a share p of the cycles as p squared accesses.
-Two banks halve each macro's duty and so halve what sign-off counts for the same traffic,
-so the supply power at one access per enabled cycle is given beside it. `frame_builder`
-takes 15.84 mW on that basis (`make sram-power` on its sign-off run, SRAMs 9.60 mW).
+The release 1.4 figures are from run make_release_1v4 at commit 1abea60, whose databases
+equal those of run dev1 byte for byte, and release 1.3's from run make_release_1v3. The power
+goal is met on sign-off's basis, which counts an SRAM port enabled in a share p of the cycles
+as p squared accesses. Two banks halve each macro's duty and so halve what sign-off counts for
+the same traffic, so the supply power at one access per enabled cycle is given beside it
+(`make sram-power` on each level's release sign-off run).
 
 ## Using it
 
@@ -124,8 +131,8 @@ signed off.
 | `make model` | Model self-test, and the generated vectors checked against `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
-| `make eco` | Slew and capacitance repair on the routed database's extraction, in the variant `eco`: the final database |
-| `make views` | Hand-off views in `build/views` (the derivative's in `build/bw10/views`) from the final database: GDS, LEF, Liberty at three corners, netlist, SPEF, a stand-alone SDC for each mode and corner, and the list of spare cells |
+| `make eco` | Slew, capacitance, setup and hold repair on the routed database's extraction, timed at each corner on sign-off's RC, in the variant `eco`: the final database |
+| `make views` | Hand-off views in `build/views` (the derivative's in `build/bw10/views`) from the final database: GDS, LEF, Liberty at three corners, netlist, the nominal SPEF and sign-off's slow and fast SPEFs, a stand-alone SDC for each mode and corner, and the list of spare cells |
 | `make check-views` | Reads the built views as the chip will, with a `-fails` target |
 | `make check-floorplan` | Holds the placed database and flow settings to the floorplan |
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
@@ -174,29 +181,38 @@ both). These checks cannot apply to it:
 | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
 | `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
 
-## Closed at release 1.3
+## Closed at release 1.4
 
-- Both IHP levels give SIGNOFF PASS under `--release` from a clean checkout, every own
-  check and the views check pass on each, and `signoff/pending` is empty.
-- The derivative's outline is among the locked limits (die area 5,630,000 to 5,744,000 um2,
-  measured 5,687,369 um2).
-- The derivative's hand-off views stand alone and pass the views check. The integration
-  notes give its outline, pin map, clock arrivals, resets, supply, fill and power.
-- The two levels' RTL are compared at every port (`make compare-levels`), and the interface
-  specification states each difference (design review D10).
-- The two mutants that sign-off counts as equivalent in the derivative's logic have proofs
-  (`make mutant-equiv`, D9), and the worst paths and the flow's gap to sign-off are on
-  record (`make worst-paths`, D11).
+- Both IHP levels give SIGNOFF PASS under `--release` from a clean checkout with the locked
+  hold goal met (+0.095 and +0.098 ns against 0.05 ns), every own check, the spare check and
+  the views check pass on each, and `signoff/pending` is empty.
+- The flow times the slow corner on max RC and the fast corner on min RC in placement, clock
+  tree, global route, the final report and the ECO, which repairs hold at fast with its own
+  margin. On the release run the flow's slack is within 0.0011 ns of sign-off's on the ten
+  worst setup endpoints at slow and hold endpoints at fast, in both modes (`make worst-paths`,
+  design review T1). The specification states every repair margin with its reason.
+- Spare cells: 57 and 64 sets of the specification's plan, every register within 200 um of a
+  whole set, tied and unloaded, outside the scan chains (`make check-spares`, T2), listed for
+  the chip in `frame_builder_spares.txt` with the views.
+- Each level's LEF has release 1.3's size and pin shapes, so each is a drop-in.
+
+Closed at release 1.3: both levels signed off under `--release`, the derivative's outline
+locked and its views standing alone, the level comparison (D10), the mutant proofs (D9) and
+the worst paths on record (D11).
 
 ## Open items
 
-- Hold at the fast corner is thin: +0.027 ns on the derivative and +0.037 ns on
-  `frame_builder`.
-- The derivative's clock network takes 5.21 mW, against 3.20 mW in `frame_builder` at
-  100.571 MHz (4.0 mW scaled to 125.714 MHz). The four channels' longer branches and their
-  padding were not reduced.
-- At fast, a lane bank of the derivative is clocked up to 0.010 ns after the earliest of
-  its capture registers, where a single-cycle SRAM's clock must lead them. The two-cycle read
+- The derivative's clock network takes 5.60 mW, against 3.38 mW in `frame_builder` at
+  100.571 MHz (4.2 mW scaled to 125.714 MHz). The four channels' longer branches and their
+  padding were not reduced. Built on max RC, release 1.4's trees take 0.18 mW
+  (`frame_builder`) and 0.38 mW (derivative) more than release 1.3's, nearly all of each
+  level's rise in power: the derivative's holds 105 `sg13g2_dlygate4sd2_1` pad cells against
+  32, and `frame_builder`'s 31 against 20, three more `sg13g2_buf_16` and 36 more leaf
+  buffers.
+- The derivative's insertion delay at slow on max RC is 2.619 ns, 0.081 ns inside the
+  specification's 2.7 ns.
+- At fast, on min RC, a lane bank of the derivative is clocked up to 0.021 ns after the
+  earliest of its capture registers, where a single-cycle SRAM's clock must lead them. The two-cycle read
   allows it, and the own clock tree check reports it without holding it.
 - Three mutants survive each level's default draw, the same three faults in both: 6, 7
   and 14 in `frame_builder`'s (7 survives where its analysis does not finish in time to set
@@ -213,8 +229,8 @@ both). These checks cannot apply to it:
   level). The derivative has no sky130 level.
 - Sign-off's power counts an SRAM port's accesses as the square of its enable duty, because
   the timer takes MEN and WEN (or REN), one net in the wrappers, as independent. The
-  block's true supply current is higher than `power_mw` says: 15.84 mW for `frame_builder`
-  and 17.99 mW for the derivative at one access per enabled cycle.
+  block's true supply current is higher than `power_mw` says: 16.02 mW for `frame_builder`
+  and 18.38 mW for the derivative at one access per enabled cycle.
 - The 498 registers of `frame_builder` that no clock gate serves take 1.97 mW of the
   registers' 2.8 mW. Gating the lanes' pointers and fill counts would save about 0.7 mW more,
   with an RTL change (specification, power plan).
@@ -224,3 +240,6 @@ both). These checks cannot apply to it:
 - The typical corner's insertion delay and skew were not measured by the own clock tree
   check. Sign-off's mean arrival at the registers is given at every corner.
 - The design is flat, so no hierarchy timing applies.
+- No spare has yet been used: the specification's kinds of fix were not tried as an ECO on
+  this base and signed off with `[frozen]`. The spare check measures coverage from a
+  register's centre to each cell of a set.
