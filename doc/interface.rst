@@ -248,9 +248,9 @@ and ignore writes. ``WSTRB`` selects the bytes written in shadow registers.
    * - 0x000
      - ID
      - RO
-     - 0x46420208
-     - [31:16] 0x4642, [15:8] version (2 from release 1.1, 1 in release 1.0),
-       [7:0] ``NUM_LANES``
+     - 0x46420308
+     - [31:16] 0x4642, [15:8] version (3 from release 1.5, 2 in releases 1.1 to 1.4, 1 in
+       release 1.0), [7:0] ``NUM_LANES``
    * - 0x004
      - COMMIT
      - WO
@@ -275,7 +275,8 @@ and ignore writes. ``WSTRB`` selects the bytes written in shadow registers.
      - ERRORS
      - RO
      - 0
-     - [0] UNDERFLOW, [1] L1_SYNC, [15:8] UNDERFLOW_LANE (new in release 1.1)
+     - [0] UNDERFLOW, [1] L1_SYNC, [2] STALL (new in release 1.5), [15:8] UNDERFLOW_LANE
+       (new in release 1.1)
    * - 0x040
      - FRAME_P2
      - RW
@@ -374,6 +375,13 @@ wait on lane ``n``. The mapper waits for one lane at a time, so UNDERFLOW is alw
 the OR of the UNDERFLOW_LANE bits set since the last accepted commit or core reset.
 Firmware uses the bits to find the PLP whose source ran dry. Bits ``[15:8]`` are new
 in release 1.1 and read 0 in release 1.0, whose ID reads version 1.
+
+STALL is set in every ``clk`` cycle in which ``cell_valid`` is high, ``cell_ready`` is low
+and ``cell_first`` is low: the OFDM builder holds back a cell inside a symbol. A wait
+before the first cell of a symbol (``cell_first`` high) does not set it; a wait on any
+later cell of the symbol, its last cell included, does. STALL is new in release 1.5 and
+reads 0 in earlier releases, whose ID reads version 2 or 1. It follows every rule below
+for ERRORS flags.
 
 Every ERRORS flag follows the same rule when it is set in the cycle in which the
 frame arithmetic accepts a commit: the accept clears the flags set before that
