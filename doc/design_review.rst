@@ -11,7 +11,10 @@ specification, on a trial clock tree built with the plan (cases L1 to L3). The p
 10 MHz derivative ``frame_builder_bw10`` was read in the same way, with its RTL, its proof and
 its first placement (cases D1 to D8). No case there broke a requirement or a limit. A reading
 of the derivative's signed-off state before its release added the cases D9 to D11, and a
-reading of release 1.3 before the tape-out base added T1 and T2.
+reading of release 1.3 before the tape-out base added T1 and T2. The plan of release 1.5's
+metal-only change (design specification, Release 1.5 on the spares) was read by a reviewer
+who had the requirements, the specification and the plan alone, before the stage was relied
+on (cases E1 to E12; the reviewer's notes that needed no change are folded into them).
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +336,100 @@ reading of release 1.3 before the tape-out base added T1 and T2.
        every register, tied and unloaded, FIRM and do-not-touch, and listed for the chip team.
      - ``make check-spares`` and ``check-spares-fails``, and the spare list of ``make views``
        checked by ``make check-views``, on the release run make_release_1v4
+   * - E1
+     - Both ECO levels, read path. The new terms are ORed into the read-data registers' D
+       inputs. If those registers held their value while RREADY is low, a later ARADDR at
+       0x014 or 0x000 would change a pending response.
+     - S
+     - None needed: the read-data registers load only through the read clock gate, whose enable
+       is the address handshake, and their D inputs are the multiplexer's outputs. The new term
+       joins ahead of the wire buffers, next to the multiplexer.
+     - Sign-off ``equiv`` of each ECO layout against the patched RTL's netlist, and the bench's
+       AXI checks on the ECO netlists (``gatesim``), run eco2_dev1
+   * - E2
+     - Both ECO levels, core reset on the read path. ~core_reset was stated as the inverse of
+       the AXI side's synchronizer output, not taken from the gating of the other ERRORS bits.
+     - S
+     - The synchronizer's register resets to 1 and is stored inverted, so the first trial's
+       net was core_reset itself and STALL read 0 in every bench run on the ECO netlist. The
+       plan now takes ~core_reset as the read value of ERRORS bit 0 at word 5 with UNDERFLOW
+       at 1, proved by ``cec``.
+     - ``gatesim`` and ``power`` of the first trial (STALL never read back), then ``equiv`` and
+       ``gatesim`` on run eco2_dev1; bench run ``test=stall`` (reads during and after
+       CORE_RESET)
+   * - E3
+     - Read in the set cycle. A set on either of the two ``clk`` edges of the handshake's
+       ``axi_aclk`` cycle must be seen or not as the interface specification states.
+     - M
+     - None needed: STALL is read from its register, as the other flags are.
+     - Bench run ``test=stall`` (a one-cycle stall at six offsets round one read; the next read
+       sees all), sign-off ``slack`` on the STALL to ``s_axi_rdata[2]`` path
+   * - E4
+     - Accept cycle. A set in the accept cycle must stay; ~accept is taken as a cofactor of the
+       UNDERFLOW register's D input.
+     - M
+     - None needed; the whole change is proved against the patched RTL.
+     - Bench run ``test=stall`` (sweep of the hold past the COMMIT handshake, both sides of the
+       accept), mutants of the patched RTL, ``equiv``
+   * - E5
+     - Core reset alone; recovery and removal of STALL's reset.
+     - M
+     - None needed: STALL's reset is a net of the core reset's buffer tree.
+     - Bench run ``test=stall`` (reset in mid-traffic, reads during and after it), sign-off
+       ``slack`` (recovery and removal in both modes)
+   * - E6
+     - Hold on the short paths from ``cell_ready`` and the output registers into STALL, and on
+       the two new scan links, which no cell may be added to repair.
+     - S
+     - The set term is made next to the output stage and driven by a drive-4 buffer across the
+       core to the flag, so the path is long; the chain neighbour is taken with slack to give.
+     - Sign-off ``slack`` and ``constrained`` at both corners and modes, run eco2_dev1; hold
+       figures in the release record
+   * - E7
+     - Clock leaf. The nearest leaf with fewer than 8 loads, by distance alone, takes a long
+       stub; the derivative has 0.081 ns of insertion margin, and the leaf's other registers
+       see a later clock.
+     - S
+     - A leaf is taken only where the base leaves 0.3 ns of setup on the paths its registers
+       launch and 0.15 ns of hold on those they capture, and a leaf buffer below drive 4 takes
+       no stub over 100 um. A first trial on the derivative took a drive-2 leaf 210 um away:
+       187 ps of clock slew at typical (limit 150) and 45 ps of hold lost on its registers.
+     - Sign-off ``clocks`` (slew) and ``slack``; the own clock tree check on each ECO layout
+       beside release 1.4
+   * - E8
+     - Loads on the port nets, ~accept, the decodes and the read values: fanout limit, slew,
+       port budgets.
+     - M
+     - Each input reads the proved net nearest the cell, ports last; the port nets gain one
+       load next to the output stage.
+     - Sign-off ``electrical``, ``constrained`` and ``slack``, run eco2_dev1
+   * - E9
+     - Scan. The chain that takes STALL grows by one, against the specification's statement
+       that spares leave the chains as they were; a synchronizer stage could end up feeding a
+       second register.
+     - S
+     - The specification now states that an ECO that uses a spare register lengthens its
+       chain. Synchronizer stages are passed over as chain neighbours (a first trial took the
+       configuration synchronizer's first stage).
+     - Own scan shift on each ECO netlist with the new length, sign-off ``crossings``
+   * - E10
+     - Long nets and antennas with no diode allowed.
+     - S
+     - The sets stand next to the nets that they read; a first plan with one set by the
+       read-data registers left three nets over the ratio of 200 (up to 348), which jumper
+       repair on the global routes did not see. The stage stops on any violation.
+     - ``check_antennas`` in the stage, sign-off ``antenna``
+   * - E11
+     - Spares, masks and the stated differences. The spare check would miss on the used sets;
+       the mask comparison must fail on a front-end change; the level comparison's stated
+       ERRORS values change once STALL is set.
+     - M
+     - The spare check takes the used list; the mask comparison fails on any layer outside
+       Metal1 to TopVia1; the patched tree's list of stated differences is a patch of its own.
+     - ``make eco2-spares``, ``eco2-masks`` and their broken-input runs, ``make
+       eco2-compare-levels``
+   * - E12
+     - The plan counted five free cells in each set.
+     - M
+     - Corrected in the specification.
+     - Spare list of the ECO views, marked used and free

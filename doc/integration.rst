@@ -5,6 +5,61 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.5
+----------------------
+
+Release 1.5 adds ``ERRORS[2]`` STALL and ID version 3 (``0x46420308``) to both IHP levels as a
+metal-only change of each level's release 1.4 database (run eco2_dev1). The interface
+specification gives the flag (section Registers), and the design specification shows how the
+spares carry it (section Release 1.5 on the spares). For the chip:
+
+* Firmware reads the ID version to tell release 1.5 (3) from release 1.4 (2). STALL is set in
+  every ``clk`` cycle in which ``cell_valid`` is high and ``cell_ready`` low on a cell other
+  than the first of its symbol, and it is sticky and cleared as the other ERRORS flags are. The
+  reserved bits of ERRORS below UNDERFLOW_LANE are now [7:3]. Nothing else in the register map
+  changes.
+* Ports, pins, outline, SRAMs, clocks, register addresses and reset values are release 1.4's,
+  but for the reset value of ID. The LEF's size and every pin's shapes are equal to release
+  1.4's, so the LEF can stay.
+* No cell is added, removed, resized or moved (sign-off's frozen figures are all 0). The
+  front-end layers, contacts, TopVia1 and TopMetal1 are release 1.4's, and the block still
+  draws nothing on TopVia2 and TopMetal2. The nine masks that change are Metal1 to Metal5 and
+  Via1 to Via4. Sign-off counts 441 rerouted nets in ``frame_builder`` and 454 in the
+  derivative.
+* The GDS, netlist, SPEFs (nominal, slow and fast), Liberty models of the three corners, SDCs
+  of each mode and corner and ``frame_builder_spares.txt`` must be replaced together. The spare
+  list now marks each spare ``used`` or ``free`` (section Spare cells and metal-only changes).
+* STALL is a scan flop in one chain of each level, chain 10 of ``frame_builder`` (341 to 342
+  flops) and chain 9 of the derivative (349 to 350). The chip's patterns for that chain must
+  be generated again from the new netlist.
+* Timing, power and clock arrivals move as below. In the derivative the STALL register is
+  clocked from a leaf whose nearest pin is 244.7 um away.
+
+.. list-table:: Run eco2_dev1 (release 1.4 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - ``frame_builder``
+     - Derivative
+   * - Setup, func, slow
+     - +0.909 ns (+0.911)
+     - +0.109 ns (+0.161)
+   * - Hold, fast
+     - +0.095 ns (+0.095)
+     - +0.078 ns (+0.098)
+   * - Workload power (func, typical)
+     - 7.918 mW (7.908)
+     - 10.445 mW (10.431)
+   * - Static IR drop (worst rail)
+     - 0.090% (0.090%)
+     - 0.147% (0.147%)
+   * - Mean ``clk`` arrival at slow
+     - 2.086 ns (2.086)
+     - 2.295 ns (2.296)
+   * - Skew at slow
+     - 0.355 ns (0.356)
+     - 0.473 ns (0.477)
+
 Changes at release 1.4
 ----------------------
 
@@ -233,10 +288,18 @@ the metal and via masks alone. A set holds two registers of the block's own scan
 type, a multiplexer, an XOR2 and an XNOR2, decode gates (two NAND2, two NOR2, a NAND3 and a
 NOR3), an AOI21 and an OAI21, two inverters and a buffer, with five tie cells
 (``sg13g2_tielo``). Every input is tied low by its set's ties and every output is open, so a
-spare register sits in reset with its clock low and no spare switches. Every register of
-the function has a whole set within 200 um. ``frame_builder`` has 57 sets and the derivative
-64 (1,197 and 1,344 cells). The design specification gives the plan (section Spare cells) and
-``frame_builder_spares.txt`` every cell with its place and set.
+spare register sits in reset with its clock low and no spare switches. At release 1.4 every
+register of the function has a whole set within 200 um. ``frame_builder`` has 57 sets and the
+derivative 64 (1,197 and 1,344 cells). The design specification gives the plan (section Spare
+cells) and ``frame_builder_spares.txt`` every cell with its place and set.
+
+Release 1.5 takes 11 spares a level from two sets, sets 041 and 004 in ``frame_builder`` and
+sets 042 and 012 in the derivative (design specification, section Release 1.5 on the spares).
+That leaves 55 of the 57 sets and 62 of the 64 whole. The unused spares stay tied as in release
+1.4, and release 1.5's ``frame_builder_spares.txt`` marks each spare ``used`` or ``free``. The
+coverage is no longer complete: 4 of the 5,293 registers of ``frame_builder`` and 26 of the
+5,396 of the derivative have no whole unused set within 200 um, the farthest at 213.9 um and
+226.3 um.
 
 A metal-only change rewires these cells on Metal1 to Metal5 and their vias inside the
 block, and may move pins only where the chip's wiring to them changes too. For it to stay
@@ -250,7 +313,7 @@ possible the chip must:
 * keep the supply straps on TopMetal1 and the chip's TopMetal2 straps and vias that feed them
   as they are;
 * keep ``frame_builder_spares.txt`` with the views of the base, since the spares' places and
-  names are what the change is made from.
+  names, and from release 1.5 their marks, are what the change is made from.
 
 Metal fill
 ----------

@@ -705,8 +705,11 @@ nets are placed FIRM and marked do-not-touch, so that no later stage (repair, cl
 repair, the ECO) moves, sizes, removes or buffers through them.
 
 Spare registers stand outside the scan chains. The chains keep only function registers, so
-their lengths, the shift test and the tester's patterns stay those of release 1.3, and a tied
-spare adds no untestable cell to a chain. An ECO that uses a spare register:
+in release 1.4 their lengths, the shift test and the tester's patterns stay those of release
+1.3, and a tied spare adds no untestable cell to a chain. An ECO that uses a spare register
+makes it a function register: the chain that it joins grows by one, and the shift test and
+any pattern set for that chain take the new length (in release 1.5, one chain of each level).
+Such an ECO:
 
 * connects its clock to the nearest leaf net of the register's clock domain, the output of a
   leaf buffer of the tree with fewer than 8 loads (Liberty's fanout limit, which sign-off holds
@@ -777,6 +780,138 @@ ties and the unloaded outputs, and misses on a copy with one set removed.
 
 The standard-cell area is sign-off's ``cell_area_um2``, spares included. The spares add
 leakage only; the workload power of each level is given in the README with its run.
+
+Release 1.5 on the spares
+-------------------------
+
+Release 1.5 adds ``ERRORS[2]`` STALL and ID version 3 (interface specification,
+Registers) to both IHP levels as a change of the metal and via masks alone. The base is release
+1.4's final database of each level (the ``eco`` variant's ``6_final.odb``), which ``make``
+still builds byte for byte from the committed sources. The RTL, testbench and model changes
+are patches in ``eco/eco2``, applied to a copy under ``build/eco2/tree``; the ECO stage
+(``eco/eco2/eco2.tcl``, ``make eco2 ECO2_LEVEL=...``) connects spare cells of the base and
+routes again, in a flow variant of its own (``eco2``).
+
+Logic
+~~~~~
+
+In the patched RTL, STALL is bit 2 of ``fb_config``'s ``errors`` register, with the set
+``cell_valid & ~cell_ready & ~cell_first`` and the rule of the other flags, and the read
+multiplexer returns it at ERRORS and version 3 at ID. On the spares:
+
+* set = NOR3(~cell_valid, cell_ready, cell_first), with an inverter on ``cell_valid``, in a
+  set next to the output stage whose ports it reads; that set's buffer (``sg13g2_buf_4``)
+  drives the set term to the flag;
+* next = set | (STALL & ~accept) = INV(AOI21(STALL, ~accept, set)), where ~accept is the
+  net that already selects the clear of the other ERRORS flags;
+* STALL is a spare ``sg13g2_sdfrbpq_1`` on the core reset, so a core reset clears it and
+  it is 0 while CORE_RESET is high;
+* ``read_value[2]`` becomes NAND2(INV(old read_value[2]), NAND3(word 5, ~core_reset,
+  STALL)): the AXI side's own decode of address word 5 and its own view of the core reset,
+  which gate the other ERRORS bits, so the read has the timing that the interface
+  specification states for ERRORS;
+* ``read_value[8]`` becomes INV(NOR2(old read_value[8], word 0)): bit 8 of ID, 1 for
+  version 3 (bit 9 is already 1). The inverter is a second NOR2 whose other input stays on
+  its tie.
+
+The read-data registers load only through the read clock gate, whose enable is the address
+handshake, and their D inputs are the read multiplexer's outputs, so the new terms act only
+in the handshake cycle, as the old ones do. Where the read value reaches its register through
+buffers that drive a long wire (``frame_builder``'s bits 2 and 8), the new term joins it at
+the first buffer's input, next to the multiplexer, and the buffers still drive the wire.
+
+These are 11 cells in two sets. The set next to the output stage gives its inverter, NOR3 and
+buffer and keeps 13 cells free, its two registers among them. The set next to the AXI side
+gives the AOI21, two inverters, a register, the NAND3, a NAND2 and two NOR2s and keeps 8
+cells free, among them its second register. Every new net but the set term stays inside
+one region, and the set term is driven by a drive-4 buffer.
+
+Choice by query
+~~~~~~~~~~~~~~~
+
+``eco/eco2/plan.py`` reads the level's final netlist and states each function that a spare
+reads over ports and registers: ``cell_valid``, ``cell_ready`` and ``cell_first`` by their
+ports, ~accept as the D input of the UNDERFLOW register with that register at 1 and its
+source at 0, the address decodes over ``s_axi_araddr[11:2]``, ~core_reset as the inverse of
+the AXI side's core-reset synchronizer, the read values as the D inputs of
+``s_axi_rdata[2]`` and ``s_axi_rdata[8]``, the core reset and scan enable as those of the
+UNDERFLOW register. Simulation over 4,096 patterns (a quarter of them at address word 0, a
+quarter at word 5) proposes nets, and ABC's ``cec`` proves each one equal to its function;
+only proved nets are used. The stage reads the base's extraction at both corners, timed as
+sign-off times it, and then takes:
+
+* for the set term, the free set nearest the mean of the drivers of the three port nets; for
+  the flag and the read path, the free set nearest the mean of the drivers of the nets that
+  they read (~accept, the decodes, ~core_reset, the read values);
+* for each input, the proved net nearest the cell, nets on a port last;
+* for the register's clock, the nearest leaf of ``clk`` (a net of the tree reached from the
+  port through buffers alone, driving register clock pins) with fewer than 8 loads, measured
+  to its nearest pin and at most 300 um away, on which the base leaves at least 0.3 ns of
+  setup slack on the paths that the leaf's registers launch (at slow) and 0.1 ns of hold
+  slack on those that they capture (at fast), the hold goal and 0.05 ns for the delay that
+  the new load adds; a leaf buffer below drive 4 takes no stub over 100 um. A first trial on
+  the derivative took the nearest leaf, an ``sg13g2_buf_2`` 210 um away: 187 ps of clock
+  slew at typical (sign-off's limit is 150 ps) and 45 ps of hold lost on its registers;
+* for the reset and scan enable, the nearest net of their buffer trees with fewer than 8
+  loads;
+* for the chain, the nearest register on a leaf of ``clk``, other than a synchronizer stage,
+  whose output reaches exactly one scan input and whose output pin has at least 0.5 ns of
+  setup slack at slow: STALL takes that input's net as its scan input, and the register that
+  followed takes STALL. The chain, a chain that shifts on ``clk``, grows by one register; no
+  other register changes place in it, and each synchronizer stage still feeds only the next.
+
+A spare tie whose every load now carries the new logic keeps its place with its output open,
+as the spares' outputs are, and its net is removed.
+
+.. list-table:: Spares and nets of release 1.5 (``make eco2``, run eco2_dev1)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Role
+     - ``frame_builder``
+     - Derivative
+   * - Set term, flag and read path
+     - set 041 (24.0 um from its anchor), set 004 (85.1 um)
+     - set 042 (32.2 um), set 012 (94.9 um)
+   * - ``cell_valid``, ``cell_ready``, ``cell_first``
+     - ``net12149``, ``net2345``, ``net2741``
+     - ``net4778``, ``net4377``, ``net4773``
+   * - ~accept; word 5, ~core_reset, word 0
+     - ``_01409_``; ``_01784_``, ``_00448_``, ``_01590_``
+     - ``_02236_``; ``_02637_``, ``net12422``, ``_02433_``
+   * - Where bits 2 and 8 join
+     - inputs of the wire buffers ``wire9424`` and ``wire12042``, on
+       ``u_axi_regs.read_value[2]`` and ``[8]``
+     - D inputs of ``s_axi_rdata[2]`` and ``[8]`` (no wire buffer)
+   * - Clock leaf (loads before, driver), stub to its nearest pin
+     - ``clknet_5_11_0_clk_branch_east_net_1_regs`` (7, ``sg13g2_buf_8``), 180.5 um
+     - ``clknet_4_7__leaf_clk_branch_east_net_1_regs`` (3, ``sg13g2_buf_8``), 244.7 um;
+       two nearer leaves passed over (0.161 ns of setup; a drive-2 buffer)
+   * - Reset, scan enable
+     - ``net8337``, ``net10108``
+     - ``net11749``, ``net13281``
+   * - Chain position
+     - chain 10, after ``u_frame_calc.plp[0]``, before ``u_layout.next_layout[988]``
+     - chain 9, after ``u_frame_calc.group[0]``, before ``u_layout.next_layout[1001]``
+   * - Nets with new or changed pins
+     - 11 new, 21 changed (9 function nets, the clock leaf, reset, scan enable, the chain
+       net and 8 tie nets that lost loads); no tie left without a load
+     - the same counts
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The stage saves a database after each step: connection, incremental global route (the
+edits are made while global routing tracks them, and the changed nets lose their wires),
+detailed route, antenna check. A diode would be a new cell, so the stage stops on any antenna
+violation, and the plan keeps the new nets short instead: a first plan that took one set next
+to the read-data registers, 400 um from the decodes that it read, left three nets over the
+cumulative area ratio of 200 (up to 348 on Metal4), and OpenROAD's jumper repair on the global
+routes found none of them. With the sets next to the nets that they read, no net violates. No cell is added, removed, moved or resized, ties
+included; the stage compares every instance's master, place, orientation and status with the
+base and stops otherwise. The detailed router may move wires of neighbouring nets on Metal2 to
+Metal5. Cells, contacts, TopMetal1 and TopMetal2 stay as they are, and the layer-by-layer
+comparison of the GDS (``make eco2-masks``) lists the metal and via layers that change.
 
 Release 1.1's function
 ----------------------

@@ -463,6 +463,78 @@ Sign-off's own checks passed on the layouts with spares with no setting changed:
 (no unread input or badly driven net), equivalence, crossings, the constrained check and
 LVS count the tied spares as they are (run dev1).
 
+Release 1.5
+-----------
+
+Release 1.5 adds ERRORS.STALL and ID version 3 as a metal-only change of both IHP levels
+(design specification, Release 1.5 on the spares). Its bench is a patch of release 1.4's
+(``eco/eco2/tb.patch``), written from the interface specification before the RTL patch, and
+applied with the RTL patch to a copy under ``build/eco2/tree``; ``tb/`` stays release 1.4's,
+as the lock holds it. The model has no register file and is unchanged.
+
+The bench predicts STALL from a monitor of the output handshake: it records every edge that
+ends a cycle with ``cell_valid`` high and ``cell_ready`` and ``cell_first`` low, and for each
+commit the window in which its accept can fall (after the COMMIT handshake, before BUSY is
+seen low). A read of ERRORS must show STALL when a stall edge before the read's transfer edge
+lies at or after the latest possible accept, and 0 when there is none since the core reset or
+the last lies before the earliest possible accept; in between either value is taken. In the
+random runs 714 of 719 ERRORS reads were decided so, and every read in the other runs. ID is
+expected at version 3 wherever the bench reads it, and reserved ERRORS bits are [7:3].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - How ``+test=stall`` tests it
+   * - ID version 3
+     - 0x46420308 at ``NUM_LANES`` 8.
+   * - A wait on a first cell
+     - The first cell of a frame and of a data symbol held for 40 cycles each: ERRORS reads 0.
+   * - A stall inside a symbol, on the last cell
+     - A one-cycle hold on cell 40 of a data symbol, and on the last cell of a symbol: ERRORS
+       reads ``0x4``. A refused commit keeps it, an accepted commit clears it.
+   * - Core reset alone
+     - In mid-traffic: ERRORS reads 0 while CORE_RESET is seen high; with STALL set, a
+       16-cycle core reset, a read offered as ``rst_n`` rises and the reads after the restart
+       return 0.
+   * - Read in the set cycle
+     - A one-cycle stall at six offsets round one read: stalls on the two edges before its
+       transfer edge are seen, those on it or after are not, and the next read sees all.
+   * - Set in the accept cycle
+     - A sweep of how long the output is held past the COMMIT handshake finds one boundary
+       (STALL kept from offset 327, cleared at 326, on both levels), and reads round it agree.
+       Reads end only on ``axi_aclk`` edges, every other ``clk`` edge; here the accept falls on
+       an odd offset, so the sweep would see an RTL that drops a set made in the accept cycle.
+       Were it even, the bench could not tell that case apart (a listed weakness).
+
+The workload (``cell_ready`` high but for a 16-cycle pause after each symbol, whose held cell
+is always a first cell) must end its measured part with ERRORS at exactly 0, which also checks
+that a wait on a first cell leaves STALL clear; its last frame, whose ``cell_ready`` is
+random, must set STALL. The 32K symbol still takes 27,404 cycles on both levels.
+
+Each new check was seen to fail: every run of the patched bench on the unpatched RTL fails
+(ID, and STALL where it reads it), and six broken STALL RTLs, each written from the
+specification in a scratch copy (set on first cells too, no clear by core reset, set in the
+accept cycle dropped, no clear by an accepted commit, a read that sees a set on its own
+transfer edge, no gating by CORE_RESET), are each caught by ``+test=stall``. The run uses the
+last of the bench's 12 runs, sign-off's maximum.
+
+Mutants on the patched design (sign-off ``mutants``, default draw): 27 of 30 caught, the one
+mutant in the new logic (``error_stall`` inverted) among them; the survivors 6, 7 and 14 are
+release 1.4's. Draws with seeds 1 to 8 put one mutant each in the new set term (stuck,
+inverted inputs), and every one was caught, by ``+test=stall`` as well. No draw put a mutant
+in the flag register, its clear or the read path, so the broken RTLs above stand for those.
+Seed 8 misses the overall bar (25 of 30) on survivors in release 1.4 logic alone. The
+derivative's patched copy ran the bench (12 of 12) and no mutant draw.
+
+The layouts of release 1.5 are checked by the project's own checks, each with a broken input
+that must miss: the mask comparison (``make eco2-masks``: only Metal1 to Metal5 and Via1 to
+Via4 may differ; a copy with an Activ box and a TopMetal2 strap added misses), the spare
+check with the used list (a free spare input moved to a function net misses), the clock tree
+check, scan shift (the spare register left off the list misses the chain), TopMetal2 and the
+floorplan check on the ECO database, and the views check on the ECO views, whose spare list
+marks each spare used or free (a used spare marked free misses).
+
 The 10 MHz derivative
 ---------------------
 

@@ -1,6 +1,8 @@
 # Usage: CHECK_DB=placed.odb CHECK_SYNTH_DB=1_synth.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # The flow's settings are read from the environment, as flow/Makefile exports them. LEVEL, if set, is
-# frame_builder (the default) or frame_builder_bw10.
+# frame_builder (the default) or frame_builder_bw10. On a layout after a metal-only ECO, CHECK_USED (else
+# eco2_spares_used.txt beside CHECK_DB) lists the spare cells that it connected, and a used spare register
+# is counted as a scan flop of the function.
 
 # TARGETS
 set level frame_builder
@@ -543,20 +545,28 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Routed wires are read with the wire decoder, since dbWire getShape takes no dbShape from Tcl. A via
+# counts by its top layer.
 set wired_nets 0
 set high_shapes 0
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-set shape [odb::dbShape]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
     }
     incr wired_nets
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        $wire getShape $index $shape
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-        if {[$layer getRoutingLevel] > $top_level || [$layer getName] in $chip_layers} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$step == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && ([$layer getRoutingLevel] > $top_level || [$layer getName] in $chip_layers)} {
             incr high_shapes
         }
     }
@@ -657,16 +667,39 @@ proc source_port {net} {
     return none
 }
 
-# Spare registers, whose clock, scan enable and scan input are tied low, stand outside the chains.
+# Unused spare registers, whose clock, scan enable and scan input are tied low, stand outside the chains.
+set used_file [file join [file dirname $env(CHECK_DB)] eco2_spares_used.txt]
+if {[info exists env(CHECK_USED)]} {
+    set used_file $env(CHECK_USED)
+} elseif {![file exists $used_file]} {
+    set used_file ""
+}
+set used {}
+if {$used_file ne ""} {
+    if {[catch {open $used_file} stream]} {
+        check "input CHECK_USED" 0 "cannot read $used_file"
+        finish
+    }
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend used [lindex [split $line "\t"] 0]
+        }
+    }
+    close $stream
+}
 set scan_flops {}
 set spare_flops {}
+set used_flops {}
 set flop_domain {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
     dict set flop_domain $inst [source_port [[$inst findITerm CLK] getNet]]
-    if {[string match spare_* [$inst getName]]} {
+    if {[lsearch -exact $used [$inst getName]] >= 0} {
+        lappend used_flops $inst
+        lappend scan_flops $inst
+    } elseif {[string match spare_* [$inst getName]]} {
         lappend spare_flops $inst
     } else {
         lappend scan_flops $inst
@@ -743,6 +776,16 @@ foreach inst $spare_flops {
 }
 check "spare registers off the chains" [expr {$stitched_spares == 0}] \
     "$stitched_spares of [llength $spare_flops] spare registers on a chain"
+if {$used_file ne ""} {
+    set placed_used {}
+    foreach inst $used_flops {
+        set chain [expr {[dict exists $on_chain $inst] ? "chain [dict get $on_chain $inst]" : "no chain"}]
+        lappend placed_used "[$inst getName] on $chain, [dict get $flop_domain $inst]"
+    }
+    check "used spare registers on chains" \
+        [expr {[llength [lsearch -all -inline -glob $placed_used {* on no chain,*}]] == 0}] \
+        "[llength $used_flops] of [llength $used] cells in $used_file [join $placed_used {; }]"
+}
 dict for {domain counts} $lengths {
     set shortest [tcl::mathfunc::min {*}$counts]
     set longest [tcl::mathfunc::max {*}$counts]

@@ -322,14 +322,16 @@ foreach inst [$block getInsts] {
     }
 }
 set listed {}
+set uses {}
 set unparsed {}
 set stream [open [view ${design}_spares.txt]]
 while {[gets $stream line] >= 0} {
     if {[string trim $line] eq "" || [string match "#*" $line]} {
         continue
     }
-    if {[regexp {^(\S+)\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(\S+)\s+(\d+)$} $line -> name cell x y orient number]} {
+    if {[regexp {^(\S+)\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(\S+)\s+(\d+)(?:\s+(used|free))?$} $line -> name cell x y orient number use]} {
         dict set listed $name [list $cell [format %.3f $x] [format %.3f $y] $orient $number]
+        dict set uses $name $use
     } else {
         lappend unparsed $line
     }
@@ -354,6 +356,46 @@ check "spare list" [expr {[dict size $placed] && ![llength $missing] && ![llengt
     && ![llength $unparsed]}] "[dict size $listed] lines for [dict size $placed] spare cells of the layout,\
     [llength $missing] missing, [llength $wrong] elsewhere, [llength $extra] not in the layout,\
     [llength $unparsed] unparsed [join [lrange [concat $missing $wrong $extra $unparsed] 0 2] {; }]"
+
+# USED SPARES
+# After a metal-only change (CHECK_USED, the ECO stage's list of used spares), every line is marked:
+# 'used' for exactly the listed cells, 'free' for the rest, whose inputs are all on tie nets and whose
+# outputs are open in the layout.
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set used_cells {}
+    set stream [open $::env(CHECK_USED)]
+    while {[gets $stream line] >= 0} {
+        if {[string trim $line] ne ""} {
+            dict set used_cells [lindex [split $line "\t"] 0] 1
+        }
+    }
+    close $stream
+    set marks_wrong {}
+    set free_wrong {}
+    dict for {name use} $uses {
+        set expected [expr {[dict exists $used_cells $name] ? "used" : "free"}]
+        if {$use ne $expected} {
+            lappend marks_wrong "$name marked '$use'"
+            continue
+        }
+        if {$use eq "free" && [string match spare_*_* $name] && ![string match spare_*_tie* $name]} {
+            set inst [$block findInst $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_lo* [$net getName]])} {
+                    lappend free_wrong "$name/[[$iterm getMTerm] getName]"
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    lappend free_wrong "$name/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    check "spare list marks" [expr {[dict size $used_cells] && ![llength $marks_wrong]}] \
+        "[dict size $used_cells] used spares listed, [llength $marks_wrong] marked wrong\
+        [join [lrange $marks_wrong 0 2] {; }]"
+    check "free spares tied and open" [expr {![llength $free_wrong]}] \
+        "[llength $free_wrong] pins of free spares off their ties or loaded [join [lrange $free_wrong 0 2] {; }]"
+}
 
 # TIMING MODELS
 set delays {}

@@ -1,8 +1,12 @@
 # Usage: CHECK_DB=6_final.odb openroad -no_init -exit scripts/clock_tree_check.tcl
 # Parasitics come from CHECK_SPEF, else from the .spef beside CHECK_DB, else from OpenRCX here, scaled
-# for each corner as sign-off scales them (flow/rc_scales.tcl). Each mode
+# for each corner as sign-off scales them (flow/rc_scales.tcl). The flow's own corner copies beside the
+# .spef (6_final_slow.spef and 6_final_fast.spef) are read when they are as new as it. Each mode
 # and corner is timed in a session of its own, because one session with both corners mixes their
 # latencies. The mode SDCs are read from CONSTRAINTS_DIR, as the flow exports it, else from constraints/.
+# After a metal-only ECO, CHECK_USED (else eco2_spares_used.txt beside CHECK_DB) lists the spare cells
+# that it connected: their registers are sinks like any other. CHECK_BASE_DB names the layout before the
+# ECO, whose figures are then printed beside these.
 
 # TARGETS
 set insertion_limit 2.7   ;# ns, latest arrival at any sink
@@ -31,6 +35,30 @@ proc fail {message} {
 
 if {![info exists env(CHECK_DB)] || ![file readable $env(CHECK_DB)]} {
     fail "cannot read CHECK_DB [expr {[info exists env(CHECK_DB)] ? $env(CHECK_DB) : {(unset)}}]"
+}
+
+# USED SPARES
+set used_file [file join [file dirname $env(CHECK_DB)] eco2_spares_used.txt]
+if {[info exists env(CHECK_USED)]} {
+    set used_file $env(CHECK_USED)
+} elseif {![file exists $used_file]} {
+    set used_file ""
+}
+set used {}
+if {$used_file ne ""} {
+    if {[catch {open $used_file} stream]} {
+        fail "cannot read the used spares $used_file"
+    }
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend used [lindex [split $line "\t"] 0]
+        }
+    }
+    close $stream
+}
+
+proc unused_spare {name} {
+    return [expr {[string match spare_* $name] && [lsearch -exact $::used $name] < 0}]
 }
 
 # PARENT SESSION
@@ -68,29 +96,94 @@ if {![info exists env(CHECK_MODE)]} {
         fail "cannot read parasitics $spef"
     }
     puts "Routed database $env(CHECK_DB), $wired wired nets, parasitics $spef"
+    if {[llength $used]} {
+        puts "Used spare cells from $used_file: [llength $used]"
+    }
 
     # Each corner is timed on sign-off's parasitics for it: max RC at slow, min RC at fast.
     source [file join [file dirname [info script]] .. flow rc_scales.tcl]
-    set corner_spefs {}
-    foreach corner $corners {
-        dict set corner_spefs $corner [file rootname $spef]_clock_$corner.spef
-        flow_write_corner_spef $spef $corner [dict get $corner_spefs $corner]
+    proc corner_spefs {spef} {
+        set written {}
+        foreach corner $::corners {
+            set path [file rootname $spef]_$corner.spef
+            if {![file readable $path] || [file mtime $path] < [file mtime $spef]} {
+                set path [file rootname $spef]_clock_$corner.spef
+                flow_write_corner_spef $spef $corner $path
+            }
+            dict set written $corner $path
+        }
+        return $written
     }
 
+    # One child session for each mode and corner; its result lines are returned.
+    proc time_corners {db spefs used_file} {
+        set ::env(CHECK_DB) $db
+        set ::env(CHECK_USED) $used_file
+        set results {}
+        foreach mode $::modes {
+            foreach corner $::corners {
+                set ::env(CHECK_MODE) $mode
+                set ::env(CHECK_CORNER) $corner
+                set ::env(CHECK_SPEF) [dict get $spefs $corner]
+                set ::env(CHECK_SRAMS) $::srams
+                set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]
+                dict set results "$mode $corner" [list $status $output \
+                    [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS|INFO) }]]
+            }
+        }
+        return $results
+    }
+
+    set results [time_corners $env(CHECK_DB) [corner_spefs $spef] $used_file]
     set missed 0
-    foreach mode $modes {
-        foreach corner $corners {
-            set ::env(CHECK_MODE) $mode
-            set ::env(CHECK_CORNER) $corner
-            set ::env(CHECK_SPEF) [dict get $corner_spefs $corner]
-            set ::env(CHECK_SRAMS) $srams
-            set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1} output]
-            set lines [lsearch -all -inline -regexp [split $output "\n"] {^(ok|MISS|INFO) }]
-            puts [join $lines "\n"]
-            if {$status || ![llength [lsearch -all -inline -glob $lines ok*]]} {
-                incr missed
-                if {![llength [lsearch -all -inline -glob $lines MISS*]]} {
-                    puts "MISS   $mode $corner: the session ended without a result\n$output"
+    dict for {key result} $results {
+        lassign $result status output lines
+        puts [join $lines "\n"]
+        if {$status || ![llength [lsearch -all -inline -glob $lines ok*]]} {
+            incr missed
+            if {![llength [lsearch -all -inline -glob $lines MISS*]]} {
+                puts "MISS   $key: the session ended without a result\n$output"
+            }
+        }
+    }
+
+    # BEFORE THE ECO
+    # The same figures on the layout before the ECO, with its spare cells all unused, and the change.
+    if {[info exists env(CHECK_BASE_DB)] && $env(CHECK_BASE_DB) ne ""} {
+        set base_spef [file rootname $env(CHECK_BASE_DB)].spef
+        if {![file readable $env(CHECK_BASE_DB)] || ![file readable $base_spef]} {
+            puts "MISS   cannot read the layout before the ECO $env(CHECK_BASE_DB) and its parasitics $base_spef"
+            incr missed
+        } else {
+            set base [time_corners $env(CHECK_BASE_DB) [corner_spefs $base_spef] ""]
+            puts "Before the ECO: $env(CHECK_BASE_DB)"
+            set insertion {^(?:ok|MISS)\s+(\S+)\s+(\S+)\s+(\S+)\s+insertion delay \S+ to (\S+) ns, mean (\S+) ns, (\d+) sinks}
+            set skew {^(?:ok|MISS)\s+(\S+)\s+(\S+)\s+both\s+skew (\S+) ns over (\d+) sinks}
+            dict for {key result} $results {
+                set before {}
+                foreach line [lindex [dict get $base $key] 2] {
+                    if {[regexp $insertion $line -> mode corner clock latest mean sinks]} {
+                        dict set before $clock [list $latest $mean $sinks]
+                    } elseif {[regexp $skew $line -> mode corner value sinks]} {
+                        dict set before skew [list $value $sinks]
+                    }
+                }
+                foreach line [lindex $result 2] {
+                    if {[regexp $insertion $line -> mode corner clock latest mean sinks] \
+                            && [dict exists $before $clock]} {
+                        lassign [dict get $before $clock] old_latest old_mean old_sinks
+                        puts [format "INFO   %-5s %-5s %-8s insertion delay %.3f ns (before %.3f, %+.3f), mean %.3f ns (before %.3f), %d sinks (before %d)" \
+                            $mode $corner $clock $latest $old_latest [expr {$latest - $old_latest}] $mean $old_mean \
+                            $sinks $old_sinks]
+                    } elseif {[regexp $skew $line -> mode corner value sinks] && [dict exists $before skew]} {
+                        lassign [dict get $before skew] old_value old_sinks
+                        puts [format "INFO   %-5s %-5s both     skew %.3f ns (before %.3f, %+.3f)" $mode $corner \
+                            $value $old_value [expr {$value - $old_value}]]
+                    }
+                }
+                if {![dict exists $before skew]} {
+                    puts "MISS   $key before the ECO: the session ended without a result\n[lindex [dict get $base $key] 1]"
+                    incr missed
                 }
             }
         }
@@ -114,14 +207,14 @@ set ::clock_tree_built 1
 read_sdc [file join $constraints $mode.sdc]
 
 # SINKS
-# Every register clock pin and every SRAM clock pin, by the clock that reaches it. Spare registers are
-# left out, because their clock pins are tied low.
+# Every register clock pin and every SRAM clock pin, by the clock that reaches it. Unused spare registers
+# are left out, because their clock pins are tied low.
 set block [ord::get_db_block]
 set arrivals {}
 set sram_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_sdf* [$master getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* [$master getName]] && ![unused_spare [$inst getName]]} {
         set pins CLK
     } elseif {[$master isBlock]} {
         set pins {A_CLK B_CLK}
@@ -139,6 +232,9 @@ foreach inst [$block getInsts] {
         dict lappend arrivals $clock $arrival
         if {[$master isBlock]} {
             dict set sram_pins [$inst getName] $name $arrival
+        } elseif {[string match spare_* [$inst getName]]} {
+            puts [format "INFO   %-5s %-5s %-8s used spare register %s, clock arrival %.3f ns" $mode $corner $clock \
+                [$inst getName] $arrival]
         }
     }
 }

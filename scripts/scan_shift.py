@@ -51,12 +51,24 @@ def read_netlist(path):
     return text, instances
 
 
-def spare(name):
-    """Spare registers stand outside the chains, so one met on a chain ends it."""
-    return name.lstrip("\\").startswith("spare_")
+def unused_spare(name, used):
+    """Unused spare registers stand outside the chains, so one met on a chain ends it."""
+    name = name.lstrip("\\")
+    return name.startswith("spare_") and name not in used
 
 
-def trace_chains(instances, assigns):
+def read_used(path):
+    """Names of the spare cells that an ECO connected, from the first column of its list."""
+    if path is None:
+        return set()
+    try:
+        with open(path) as handle:
+            return {line.split("\t")[0].strip() for line in handle if line.strip()}
+    except OSError as error:
+        fail(f"cannot read the used spares {path}: {error}")
+
+
+def trace_chains(instances, assigns, used=frozenset()):
     """Returns, for each chain, its flops in shift order."""
     loads = {}
     for index, (cell, name, pins) in enumerate(instances):
@@ -68,7 +80,7 @@ def trace_chains(instances, assigns):
         for alias in [net] + assigns.get(net, []):
             for index, pin in loads.get(alias, []):
                 cell = instances[index][0]
-                if cell.startswith("sg13g2_sdf") and pin == "SCD" and not spare(instances[index][1]):
+                if cell.startswith("sg13g2_sdf") and pin == "SCD" and not unused_spare(instances[index][1], used):
                     found.append(index)
                 elif PASS_THROUGH.match(cell) and pin == "A" and depth < 32:
                     found += scan_inputs(instances[index][2].get("X", ""), depth + 1)
@@ -187,16 +199,53 @@ def main():
     parser.add_argument("work_dir")
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="simulate a copy in which the middle flop of CHAIN takes its scan input from a constant")
+    parser.add_argument("--used", metavar="LIST",
+                        help="spare cells that an ECO connected, by default eco2_spares_used.txt beside the netlist")
+    parser.add_argument("--base", metavar="NETLIST",
+                        help="netlist before the ECO, whose chains must be these less the used spare registers")
     arguments = parser.parse_args()
     os.makedirs(arguments.work_dir, exist_ok=True)
+    used_list = arguments.used
+    beside = os.path.join(os.path.dirname(os.path.abspath(arguments.netlist)), "eco2_spares_used.txt")
+    if used_list is None and os.path.isfile(beside):
+        used_list = beside
+    used = read_used(used_list)
 
     # CHAINS
     text, instances = read_netlist(arguments.netlist)
-    chains = trace_chains(instances, read_assigns(text))
+    chains = trace_chains(instances, read_assigns(text), used)
     lengths = [len(chain) for chain in chains]
+    before = None
+    if arguments.base:
+        base_text, base_instances = read_netlist(arguments.base)
+        before = [len(chain) for chain in trace_chains(base_instances, read_assigns(base_text))]
     for chain, length in enumerate(lengths):
-        print(f"INFO   chain {chain}: {length} flops, {instances[chains[chain][0]][1]} to "
+        change = f" (before the ECO {before[chain]})" if before else ""
+        print(f"INFO   chain {chain}: {length} flops{change}, {instances[chains[chain][0]][1]} to "
               f"{instances[chains[chain][-1]][1]}")
+
+    # USED SPARE REGISTERS
+    # Each must stand on a chain, and with --base each chain must have grown by the ones it took.
+    added = [0] * CHAINS
+    if used:
+        print(f"INFO   used spare cells from {used_list}: {len(used)}")
+        position = {flop: (chain, place) for chain, members in enumerate(chains) for place, flop in enumerate(members)}
+        for index, (cell, name, _) in enumerate(instances):
+            if cell.startswith("sg13g2_sdf") and name.lstrip("\\") in used:
+                if index not in position:
+                    fail(f"used spare register {name} is on no chain")
+                chain, place = position[index]
+                added[chain] += 1
+                print(f"INFO   used spare register {name} on chain {chain}, flop {place + 1} of {lengths[chain]}, after "
+                      f"{instances[chains[chain][place - 1]][1] if place else f'scan_in[{chain}]'}")
+    if before:
+        grown = [chain for chain in range(CHAINS) if lengths[chain] != before[chain] + added[chain]]
+        if grown:
+            fail(f"chain lengths against the netlist before the ECO: chains {grown} are "
+                 f"{[lengths[chain] for chain in grown]} flops, {[before[chain] + added[chain] for chain in grown]} "
+                 f"expected")
+        print(f"INFO   chains against the netlist before the ECO: {sum(added)} longer by the used spare registers, "
+              f"the rest as they were")
     netlist = arguments.netlist
     if arguments.cut is not None:
         netlist = os.path.join(arguments.work_dir, f"cut_chain_{arguments.cut}.v")

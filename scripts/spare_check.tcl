@@ -1,6 +1,10 @@
-# Usage: CHECK_DB=6_final.odb openroad -no_init -exit scripts/spare_check.tcl
+# Usage: CHECK_DB=6_final.odb [CHECK_USED=eco2_spares_used.txt] openroad -no_init -exit scripts/spare_check.tcl
 # SPARE_SET, SPARE_TIE, SPARE_TIE_FANOUT and SPARE_REACH are read from the environment, as flow/Makefile
 # exports them. Set NNN holds spare_NNN_KK, of master KK of SPARE_SET, and its ties spare_NNN_tieJ.
+# CHECK_USED (else eco2_spares_used.txt beside CHECK_DB) lists the spare cells that a metal-only ECO
+# connected, one a line as instance, master and role, tab-separated. Those cells are held to none of the
+# rules of an unused spare, a set that holds one is no longer whole, and the coverage that the whole sets
+# leave is stated rather than required.
 
 # RESULTS
 set checked 0
@@ -63,6 +67,33 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# USED SPARES
+set used_file [file join [file dirname $env(CHECK_DB)] eco2_spares_used.txt]
+if {[info exists env(CHECK_USED)]} {
+    set used_file $env(CHECK_USED)
+} elseif {![file exists $used_file]} {
+    set used_file ""
+}
+set used {}
+if {$used_file ne ""} {
+    if {[catch {open $used_file} stream]} {
+        check "input CHECK_USED" 0 "cannot read $used_file"
+        finish
+    }
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            lassign [split $line "\t"] name master role
+            dict set used $name [list $master $role]
+        }
+    }
+    close $stream
+    if {![dict size $used]} {
+        check "input CHECK_USED" 0 "$used_file lists no cell"
+        finish
+    }
+    puts "Used spares from $used_file"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
@@ -105,6 +136,7 @@ set registers {}
 set cells {}
 set ties {}
 set strays {}
+set used_registers 0
 set spare_insts {}
 set spare_area 0.0
 set cell_area 0.0
@@ -119,6 +151,10 @@ foreach inst [$block getInsts] {
             lappend registers $inst
         }
         continue
+    }
+    if {[dict exists $used $name] && [string match sg13g2_sdf* [$master getName]]} {
+        lappend registers $inst
+        incr used_registers
     }
     lappend spare_insts $inst
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -135,8 +171,13 @@ set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 check "spares present" [expr {[llength $sets] > 0}] [format \
     "%d sets, %d cells, %.1f um2, %.2f %% of %.0f um2 of standard cells" [llength $sets] [llength $spare_insts] \
     $spare_area $share $cell_area]
-check "registers of the function" [expr {[llength $registers] > 0}] \
-    "[llength $registers] sg13g2_sdf* outside the spares"
+if {[dict size $used]} {
+    check "registers of the function" [expr {[llength $registers] > 0}] \
+        "[llength $registers] sg13g2_sdf* other than unused spares, $used_registers of them used spares"
+} else {
+    check "registers of the function" [expr {[llength $registers] > 0}] \
+        "[llength $registers] sg13g2_sdf* outside the spares"
+}
 if {![llength $sets] || ![llength $registers]} {
     finish
 }
@@ -181,6 +222,54 @@ check "set contents" [expr {![llength $faults]}] \
 check "no stray spares" [expr {![llength $strays]}] \
     "[llength $strays] spare_* instances outside the sets [first $strays]"
 
+# USED CELLS
+# Each listed cell must be a spare of the master listed and must carry the change: an input off its set's
+# tie nets, or an output with a load. A set with a used cell is no longer whole.
+proc on_ties {inst number} {
+    foreach iterm [$inst getITerms] {
+        if {[signal_pin $iterm INPUT] && ([$iterm getNet] eq "NULL" \
+                || ![string match spare_${number}_lo* [[$iterm getNet] getName]])} {
+            return 0
+        }
+        if {[signal_pin $iterm OUTPUT] && [$iterm getNet] ne "NULL" \
+                && ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set used_sets {}
+if {[dict size $used]} {
+    set faults {}
+    dict for {name entry} $used {
+        lassign $entry master role
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_(\d{3})_\d{2}$} $name -> number]} {
+            lappend faults "$name is no spare cell"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name is [[$inst getMaster] getName], listed as $master"
+        } elseif {[on_ties $inst $number]} {
+            lappend faults "$name is still tied and unloaded"
+        }
+        dict lappend used_sets $number $name
+        puts [format "used   %-14s %-18s %s" $name [[$inst getMaster] getName] $role]
+    }
+    set sets_used [lmap number [lsort [dict keys $used_sets]] {
+        format "spare_%s (%d)" $number [llength [dict get $used_sets $number]]}]
+    check "used spares" [expr {![llength $faults]}] \
+        "[dict size $used] cells as listed, in [join $sets_used {, }] [first $faults]"
+    set whole {}
+    foreach number $complete {
+        if {![dict exists $used_sets $number]} {
+            lappend whole $number
+        }
+    }
+    set complete $whole
+}
+
 # COVERAGE
 # The farthest cell of a set from a point, in Manhattan distance, is found from the extremes of x + y and
 # x - y over the set's cells.
@@ -220,9 +309,18 @@ foreach inst $registers {
         lappend outside [format "%s %.1f um" [$inst getName] $nearest]
     }
 }
-check "register coverage" [expr {[llength $complete] && ![llength $outside]}] [format \
-    "%d registers, worst %.1f um from a whole set (%s), %d beyond %s um %s" [llength $registers] $worst \
-    $worst_register [llength $outside] $reach [first $outside]]
+if {[dict size $used]} {
+    puts [format "INFO   %-30s %s" "coverage left" [format \
+        "%d whole unused sets, %d of %d registers have none within %s um, worst %.1f um (%s)" \
+        [llength $complete] [llength $outside] [llength $registers] $reach $worst $worst_register]]
+    for {set index 0} {$index < [llength $outside]} {incr index 6} {
+        puts "INFO     [join [lrange $outside $index [expr {$index + 5}]] {, }]"
+    }
+} else {
+    check "register coverage" [expr {[llength $complete] && ![llength $outside]}] [format \
+        "%d registers, worst %.1f um from a whole set (%s), %d beyond %s um %s" [llength $registers] $worst \
+        $worst_register [llength $outside] $reach [first $outside]]
+}
 
 # TIES
 set tie_nets {}
@@ -230,6 +328,9 @@ set tied 0
 set faults {}
 dict for {number members} $cells {
     dict for {index inst} $members {
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![signal_pin $iterm INPUT]} {
                 continue
@@ -269,14 +370,18 @@ dict for {name net} $tie_nets {
         lappend faults "[$net getName] has $loads loads"
     }
 }
+set unused_label [expr {[dict size $used] ? " of unused cells" : ""}]
 check "spare inputs tied" [expr {$tied && ![llength $faults]}] \
-    "$tied inputs on [dict size $tie_nets] $tie_master_name nets, up to $heaviest loads each (limit $tie_fanout)\
-    [first $faults]"
+    "$tied inputs$unused_label on [dict size $tie_nets] $tie_master_name nets, up to $heaviest loads each (limit\
+    $tie_fanout) [first $faults]"
 
 set outputs 0
 set driving {}
 dict for {number members} $cells {
     dict for {index inst} $members {
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![signal_pin $iterm OUTPUT]} {
                 continue
@@ -290,10 +395,11 @@ dict for {number members} $cells {
     }
 }
 check "spare outputs unused" [expr {$outputs && ![llength $driving]}] \
-    "$outputs outputs, [llength $driving] drive something [first $driving]"
+    "$outputs outputs$unused_label, [llength $driving] drive something [first $driving]"
 
 # PLACEMENT AND DO-NOT-TOUCH
 set loose {}
+set open_ties {}
 foreach inst $spare_insts {
     if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
         lappend loose "[$inst getName] [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : { touchable}}]"
@@ -305,7 +411,9 @@ dict for {number members} $ties {
             if {![signal_pin $iterm OUTPUT]} {
                 continue
             }
-            if {[$iterm getNet] eq "NULL"} {
+            if {[$iterm getNet] eq "NULL" && [dict exists $used_sets $number]} {
+                lappend open_ties [$inst getName]
+            } elseif {[$iterm getNet] eq "NULL"} {
                 lappend loose "[$inst getName] without output net"
             } elseif {![[$iterm getNet] isDoNotTouch]} {
                 lappend loose "[[$iterm getNet] getName] touchable"
@@ -313,7 +421,9 @@ dict for {number members} $ties {
         }
     }
 }
+# A tie whose loads all went to the ECO is left with its output open, so it has no net to hold.
+set open_label [expr {[llength $open_ties] ? ", [llength $open_ties] ties of used sets left open [first $open_ties]" : ""}]
 check "spares FIRM and do-not-touch" [expr {![llength $loose]}] \
-    "[llength $spare_insts] instances and their tie nets, [llength $loose] not [first $loose]"
+    "[llength $spare_insts] instances and their tie nets, [llength $loose] not [first $loose]$open_label"
 
 finish
