@@ -9,7 +9,8 @@ Changes at release 1.5
 ----------------------
 
 Release 1.5 adds ``ERRORS[2]`` STALL and ID version 3 (``0x46420308``) to both IHP levels as a
-metal-only change of each level's release 1.4 database (run eco2_dev1). The interface
+metal-only change of each level's release 1.4 database (run make_release_1v5, whose ECO
+databases equal those of run eco2_dev1). The interface
 specification gives the flag (section Registers), and the design specification shows how the
 spares carry it (section Release 1.5 on the spares). For the chip:
 
@@ -35,7 +36,7 @@ spares carry it (section Release 1.5 on the spares). For the chip:
 * Timing, power and clock arrivals move as below. In the derivative the STALL register is
   clocked from a leaf whose nearest pin is 244.7 um away.
 
-.. list-table:: Run eco2_dev1 (release 1.4 in brackets)
+.. list-table:: Run make_release_1v5 (release 1.4 in brackets)
    :header-rows: 1
 
    * - Figure
@@ -125,8 +126,12 @@ Views
 -----
 
 ``make views`` builds the hand-off views of release 1.4 into ``build/views/`` from the
-final layout, and ``make check-views`` reads them back as the chip will. Earlier
-releases' views are built from their own commits.
+final layout, and ``make check-views`` reads them back as the chip will. ``make eco2-views
+ECO2_LEVEL=frame_builder`` builds release 1.5's into ``build/eco2/views/frame_builder/``
+(``frame_builder_bw10`` likewise) from the ECO layout, with the same file names and a last
+field in the spare list that marks each spare ``used`` or ``free``, and ``make
+eco2-check-views`` reads them back. Earlier releases' views are built from their own
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +465,8 @@ Over every register, clock gate and SRAM clock pin, the project's clock tree che
 limit, with a skew of 0.477 ns at slow and 0.188 ns at fast. At fast, a lane bank's clock pin
 arrives up to 0.021 ns after the earliest of its capture registers (lane 1, bank 0), which
 the two-cycle read allows. The L1 SRAM's clock leads its capture registers by 0.048 ns at fast.
-Hold inside the block is at least 0.098 ns at every corner.
+Hold inside the block is at least 0.098 ns at every corner (0.078 ns in release 1.5, whose
+``clk`` insertion at slow is 2.615 ns and skew 0.473 ns).
 
 The resets keep their lengths in cycles: ``rst_n`` low for at least 16 ``clk`` cycles
 and ``axi_aresetn`` for at least 8 ``axi_aclk`` cycles, 127.3 ns each at these clocks.
@@ -486,8 +492,8 @@ The supply pins are vertical TopMetal1 straps, 4 um wide at a 151.2 um pitch for
 net (18 VDD, 19 VSS), on the grid of ``frame_builder``. TopMetal2 and TopVia2 are left to
 the chip, with the TopMetal2 spacing rule as above. The block is signed off with the
 chip's TopMetal2 straps at a 200 um pitch for each net, which gives 180 VDD and 171 VSS
-feed points (``signoff/power_sources_bw10.toml``), and the static drop is 0.140% (1.69 mV)
-of the 2% budget. The block has no metal fill and the density rules were not run, as for
+feed points (``signoff/power_sources_bw10.toml``), and the static drop is 0.147% (1.77 mV)
+of the 2% budget (release 1.4 and 1.5; 0.140% in release 1.3). The block has no metal fill and the density rules were not run, as for
 ``frame_builder``. The SRAM outlines are 16 banks of 512x32 and the 256x32 L1 memory, and
 the fill notes above apply to them.
 

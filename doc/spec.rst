@@ -872,7 +872,7 @@ as the spares' outputs are, and its net is removed.
      - Derivative
    * - Set term, flag and read path
      - set 041 (24.0 um from its anchor), set 004 (85.1 um)
-     - set 042 (32.2 um), set 012 (94.9 um)
+     - set 042 (32.2 um), set 012 (60.7 um)
    * - ``cell_valid``, ``cell_ready``, ``cell_first``
      - ``net12149``, ``net2345``, ``net2741``
      - ``net4778``, ``net4377``, ``net4773``

@@ -248,3 +248,27 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 25,215 / 28,557
      - 532,189 / 573,118
+   * - eco2_dev1 (recorded in `make_release_1v5 <make_release_1v5.rst>`_)
+     - 70fccde (its ECO stage and sign-off configurations)
+     - Release 1.5's metal-only ECO on both levels' release 1.4 databases (11 spares each,
+       nets routed again), to GDS and a full sign-off run each with --record: SIGNOFF PASS;
+       cells added, removed, resized and moved 0; 441 / 454 nets rerouted
+     - +0.909 / +0.109 (frame_builder_eco2 / bw10_eco2, func slow)
+     - 0 / 0
+     - +0.095 / +0.078 (fast)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 25,215 / 28,557
+     - 532,189 / 573,118
+   * - `make_release_1v5 <make_release_1v5.rst>`_
+     - 611f2c4
+     - Release 1.5 from a clean checkout: both base levels (release 1.4's databases byte for
+       byte) and both ECO levels SIGNOFF PASS under --release, every own check and the views
+       check on each; ECO databases equal run eco2_dev1's
+     - +0.909 / +0.109 (frame_builder_eco2 / bw10_eco2, func slow)
+     - 0 / 0
+     - +0.095 / +0.078 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 25,215 / 28,557
+     - 532,189 / 573,118

@@ -11,9 +11,40 @@ SRAMs, and the same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`. A second IHP level, `frame_builder_bw10`, is the same block for the
 10 MHz channel at 125.714 MHz (see The 10 MHz derivative below).
 
-<img src="runs/route_release_1v4.png" width="380" alt="Routed layout of frame_builder at release 1.4, spare sets in yellow"> <img src="runs/route_bw10_1v4.png" width="400" alt="Routed layout of frame_builder_bw10 at release 1.4, spare sets in yellow">
+<img src="runs/route_eco2_1v5.png" width="380" alt="Routed layout of frame_builder at release 1.5: used spare sets in red, new nets in cyan, nets whose pins changed in magenta, whole spare sets in yellow"> <img src="runs/route_bw10_eco2_1v5.png" width="400" alt="Routed layout of frame_builder_bw10 at release 1.5, marked the same way">
 
-**Release 1.4, from commit 1abea60.** Release 1.4 is a tape-out base. Both IHP levels are
+**Release 1.5, from commit 611f2c4.** Release 1.5 adds ERRORS[2] STALL and ID version 3
+(interface specification, Registers) to both IHP levels as a change of the metal and via masks
+alone: a scripted ECO stage (`make eco2`) connects 11 spare cells of each level's release 1.4
+database (red above) and routes the changed nets again. No cell is added, removed, resized or
+moved; the masks that change are Metal1 to Metal5 and Via1 to Via4, and the cells' own layers,
+TopMetal1 and TopMetal2 are release 1.4's (`make eco2-masks`). The ECO levels are
+`frame_builder_eco2` and `frame_builder_bw10_eco2`, each signed off with the level's locked
+limits and a `[frozen]` comparison with its release 1.4 database. `make release` from a clean
+checkout (run make_release_1v5, `runs/make_release_1v5.rst`) gave SIGNOFF PASS under `signoff run --release` for both ECO levels and both base levels (104 min, exit 0), with every own check, the spare check with the used list, the mask comparison and the views check passing on each ECO level; the base databases are release 1.4's byte for byte and the ECO databases equal run eco2_dev1's. The sky130
+reference of the patched RTL, `frame_builder_sky130_eco2`, gives SIGNOFF PARTIAL by its stated
+scope and equals `frame_builder_eco2`'s final netlist at every port but `scan_out` on the
+workload, underflow and stall runs. `signoff/pending` is empty. The RTL, bench and flow
+scripts of release 1.4 are unchanged in the repository, and `make` still builds release 1.4:
+release 1.5's changes are patches in `eco/eco2`, applied to a copy under `build/eco2/tree`.
+
+| Figure, run make_release_1v5 | `frame_builder_eco2` (release 1.4) | `frame_builder_bw10_eco2` (release 1.4) |
+| --- | --- | --- |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets routed again (goal at most 600) | 441 | 454 |
+| Masks that change | Metal1 to Metal5, Via1 to Via4 | same |
+| Setup func at slow, fast | +0.909 ns (+0.911), +3.344 ns (+3.343) | +0.109 ns (+0.161), +2.381 ns (+2.380) |
+| Setup shift at slow, fast | +5.145 ns (+5.148), +8.068 ns (+8.069) | +3.547 ns (+3.553), +6.267 ns (+6.269) |
+| Hold at fast, slow (both modes) | +0.095 ns (+0.095), +0.215 ns (+0.218) | +0.078 ns (+0.098), +0.290 ns (+0.292) |
+| Insertion at slow; skew at slow, fast (own check, sign-off's RC) | 2.331 ns (2.332); 0.355 ns (0.356), 0.147 ns (0.147) | 2.615 ns (2.619); 0.473 ns (0.477), 0.187 ns (0.188) |
+| Workload power (sign-off), clock | 7.918 mW (7.908), 3.383 mW | 10.445 mW (10.431), 5.605 mW |
+| Static IR drop | 0.090% (0.090%) | 0.147% (0.147%) |
+| Scan | chain 10 takes STALL: 341 to 342 flops; 16 chains of 256 to 342 | chain 9: 349 to 350; 256 to 350 |
+| Spares used, sets left whole | 11 in sets 041 and 004; 55 of 57 | 11 in sets 042 and 012; 62 of 64 |
+| Registers with no whole unused set within 200 um | 4 of 5,293 (worst 213.9 um) | 26 of 5,396 (worst 226.3 um) |
+| LEF against release 1.4 | size and pin shapes equal | equal |
+
+Release 1.4 (commit 1abea60) is the tape-out base that release 1.5 starts from. Both IHP levels are
 re-implemented from the same RTL with spare cells for a later fix on the metal and via masks
 alone (57 sets in `frame_builder`, 64 in the derivative, yellow above), and the flow now times
 every corner as sign-off does: max RC at slow and min RC at fast, in the estimates and in the
@@ -36,13 +67,14 @@ fast, in both modes, the flow's slack is within 0.0011 ns of sign-off's. The sky
 | 1.2 | 633799b | Workload power 7.725 mW, a new layout with the clock tree's leaves filled and its buffers sized; release 1.1's function folded into the sources | `runs/make_release_1v2.rst` |
 | 1.3 | 3acb121 | `frame_builder_bw10`, the block for the 10 MHz channel at 125.714 MHz, with its views and integration notes; `frame_builder` unchanged | `runs/make_release_1v3.rst` |
 | 1.4 | 1abea60 | Tape-out base of both IHP levels: spare cells, the flow timed on sign-off's corner RC, hold at least 0.05 ns (locked goal), corner SPEFs and a spare list among the views; drop-in for release 1.3 | `runs/make_release_1v4.rst` |
+| 1.5 | 611f2c4 | ERRORS.STALL and ID version 3 on both IHP levels as a metal-only ECO from release 1.4's spare cells (patches and stage in `eco/eco2`); LEF equal to release 1.4's | `runs/make_release_1v5.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout. Each was
 signed off under the locked limits and testbench of its time. Today's lock holds release
 1.1's testbench, the power goal of release 1.2, the derivative's outline and the hold goal of
 release 1.4, so `signoff run` on an earlier commit would report its limits files as different
-from the locked ones. The commits after 1abea60 add documents and run records, none of which
-the build reads.
+from the locked ones. Release 1.5's commit, 611f2c4, also builds release 1.4 unchanged. The
+commits after 611f2c4 add documents, run records and pictures, none of which the build reads.
 
 ## frame_builder
 
@@ -127,7 +159,7 @@ signed off.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what is missing from Debian and runs `make ci` |
-| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, and for the derivative its bench, flow through placement with the floorplan check and `--early`, RTL checks, lane bank proof and mutant proofs, and the level comparison, side by side |
+| `make ci` | Model self-test, bench with coverage and two draws of mutants, the flow through placement with the floorplan check and `--early`, the sky130 reference, the RTL checks and the port comparison of the synthesized netlists, and for the derivative its bench, flow through placement with the floorplan check and `--early`, RTL checks, lane bank proof and mutant proofs, and the level comparison, and for release 1.5 the patched bench, the patched sky130 reference with `--early` and the patched levels compared, side by side |
 | `make model` | Model self-test, and the generated vectors checked against `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | IHP flow stages, each saving its database under `build/flow` |
@@ -138,7 +170,7 @@ signed off.
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2`, `check-spares` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
-| `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, each with the project's own checks and their runs on broken inputs |
+| `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, then the ECO levels `frame_builder_eco2` (with `frame_builder_sky130_eco2` and the port comparison) and `frame_builder_bw10_eco2`, each with the project's own checks and their runs on broken inputs |
 | `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `views`, `check-views`, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
 | `make proof`, `proof-fails` | The SBY proof of the derivative's two-cycle lane reads, and its three broken inputs |
 | `make mutant-equiv`, `mutant-equiv-fails` | SBY miters of the two mutants that sign-off counts as equivalent in the derivative's logic, with one listed miss (see the verification plan) and two broken inputs |
@@ -146,7 +178,15 @@ signed off.
 | `make worst-paths`, `worst-paths-fails` | Sign-off's worst setup and hold endpoints of a level (`WORST_LEVEL`, default the derivative) from a sign-off run, and in each mode the flow's slack beside the ten worst setup endpoints at slow and hold endpoints at fast |
 | `make sram-power` | The SRAMs' supply power at one access per enabled cycle, from a level's sign-off run |
 | `make power-breakdown` | The power tables of the signed-off run (`build/signoff/frame_builder`): groups, the clock network by role, clock gates, ungated registers, SRAM enables and power by unit |
-| `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks; logs `build/release_LEVEL.log` |
+| `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks, and beside it the level's release 1.5 ECO built and signed off the same way; logs `build/release_LEVEL.log` and `build/release_LEVEL_eco2.log` |
+| `make eco2-tree` | The sources with the patches of `eco/eco2` applied, in `build/eco2/tree` |
+| `make eco2-bench`, `eco2-function` | `signoff run` on the patched bench (with coverage and mutants) |
+| `make eco2` | The release 1.5 ECO stage on the release 1.4 final database of `ECO2_LEVEL` (`frame_builder` or `frame_builder_bw10`), in the flow variant `eco2` |
+| `make eco2-synth` | The patched RTL's IHP netlist, which sign-off proves the ECO layout against |
+| `make eco2-views`, `eco2-check-views`, `eco2-lef` | Hand-off views of the ECO level in `build/eco2/views/LEVEL`, the spare list marked used and free, their check with its broken inputs, and the LEF against release 1.4's |
+| `make eco2-checks` | The own checks on the ECO layout, each with a broken input: changed masks, spares with the used list and the coverage left, clock tree beside release 1.4, scan shift, TopMetal2, floorplan, and the picture |
+| `make eco2-sky130`, `eco2-sky130-signoff`, `eco2-ports`, `eco2-compare-levels` | The sky130 reference of the patched RTL and its sign-off at its scope, the port comparison against `frame_builder_eco2`'s final netlist, and the two patched levels compared (each with a `-fails` target) |
+| `make signoff-eco2` | `signoff run` on `ECO2_LEVEL`'s ECO level beside its own checks (and, for `frame_builder`, the sky130 reference and the port comparison) |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -162,6 +202,7 @@ changes.
 | `constraints/` | SDC for the `func` and `shift` modes, the sky130 variants and the derivative's (`bw10`) |
 | `flow/` | OpenROAD-flow-scripts settings and hooks for IHP, the derivative's in `flow/bw10`, and the sky130 synthesis |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `eco/eco2/` | Release 1.5: the RTL, bench and level-difference patches, the net finder and ECO stage, its make files, views marking and picture |
 | `scripts/` | The project's own checks and the CI runner |
 | `runs/` | Run table, run records and layout pictures |
 
@@ -180,6 +221,20 @@ both). These checks cannot apply to it:
 | `drc`, `lvs` | They read a GDS. |
 | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | They time the extracted layout with its clock tree. The extraction stops on a database without a die (RCX-0081). `--early` reads the constraints on the netlist instead. |
 | `frozen`, `rebuilt`, `levels`, `goals`, `faults` | Nothing is frozen, rebuilt, hardened below it, bounded or planted for this level. |
+
+## Closed at release 1.5
+
+- ERRORS.STALL and ID version 3 on both IHP levels as a metal-only ECO from release 1.4's
+  spares: no cell added, removed, resized or moved (sign-off `frozen` and `goals`), only
+  Metal1 to Metal5 and Via1 to Via4 changed (`make eco2-masks`), LEF equal to release 1.4's,
+  and each ECO level SIGNOFF PASS under `--release` with its own checks and views check
+  (run make_release_1v5). The base levels still give SIGNOFF PASS and build as release 1.4.
+- The plan was read by a reviewer before the stage was relied on (design review E1 to E12);
+  the first trials' faults, a core-reset term of the wrong polarity, a clock leaf that broke
+  the clock slew limit and three nets over the antenna ratio, were each found by a check and
+  fixed in the plan.
+- The patched bench tests STALL from the interface specification (`+test=stall`), and each
+  new check failed on the unpatched RTL and on six broken STALL RTLs.
 
 ## Closed at release 1.4
 
@@ -209,8 +264,8 @@ the worst paths on record (D11).
   level's rise in power: the derivative's holds 105 `sg13g2_dlygate4sd2_1` pad cells against
   32, and `frame_builder`'s 31 against 20, three more `sg13g2_buf_16` and 36 more leaf
   buffers.
-- The derivative's insertion delay at slow on max RC is 2.619 ns, 0.081 ns inside the
-  specification's 2.7 ns.
+- The derivative's insertion delay at slow on max RC is 2.615 ns in release 1.5 (2.619 ns
+  in release 1.4), 0.085 ns inside the specification's 2.7 ns.
 - At fast, on min RC, a lane bank of the derivative is clocked up to 0.021 ns after the
   earliest of its capture registers, where a single-cycle SRAM's clock must lead them. The two-cycle read
   allows it, and the own clock tree check reports it without holding it.
@@ -240,6 +295,19 @@ the worst paths on record (D11).
 - The typical corner's insertion delay and skew were not measured by the own clock tree
   check. Sign-off's mean arrival at the registers is given at every corner.
 - The design is flat, so no hierarchy timing applies.
-- No spare has yet been used: the specification's kinds of fix were not tried as an ECO on
-  this base and signed off with `[frozen]`. The spare check measures coverage from a
-  register's centre to each cell of a set.
+- After release 1.5, 4 of `frame_builder`'s 5,293 registers (worst 213.9 um) and 26 of the
+  derivative's 5,396 (worst 226.3 um) have no whole unused spare set within 200 um; the next
+  fix near the AXI read path or the output stage takes cells from a set in part used. The
+  spare check measures coverage from a register's centre to each cell of a set.
+- The derivative's ECO costs setup at slow: +0.109 ns against release 1.4's +0.161 ns on the
+  same path (`u_frame_calc.plp[0]` to `remainder[9]`), and hold at fast +0.078 ns against
+  +0.098 ns, both inside their limits. The detailed router moved 454 neighbouring nets; which
+  of them slowed the path was not traced.
+- The mutant draws of the patched design put mutants in the STALL set term only, never in
+  the flag register, its clear or the read path; six broken RTLs written from the
+  specification stand for those. The bench tells a set in the accept cycle from one before
+  it only because the accept falls on an odd offset from the read (verification plan,
+  Release 1.5). The level comparison does not run `+test=stall`.
+- STALL's scan chain is one flop longer in each level, so the chip's patterns for that chain
+  must be made again; the project has no pattern generator and checks the chains by shift
+  simulation only.
