@@ -907,7 +907,10 @@ detailed route, antenna check. A diode would be a new cell, so the stage stops o
 violation, and the plan keeps the new nets short instead: a first plan that took one set next
 to the read-data registers, 400 um from the decodes that it read, left three nets over the
 cumulative area ratio of 200 (up to 348 on Metal4), and OpenROAD's jumper repair on the global
-routes found none of them. With the sets next to the nets that they read, no net violates. No cell is added, removed, moved or resized, ties
+routes found none of them. Two other repairs were tried on a database that left one net over
+the ratio and not kept: lowering the routing layers of that net stops at its old guides
+(DRT-0155), and routing it again on Metal3 to Metal5 alone left seven routing violations
+after three hours. With the sets next to the nets that they read, no net violates. No cell is added, removed, moved or resized, ties
 included; the stage compares every instance's master, place, orientation and status with the
 base and stops otherwise. The detailed router may move wires of neighbouring nets on Metal2 to
 Metal5. Cells, contacts, TopMetal1 and TopMetal2 stay as they are, and the layer-by-layer
