@@ -29,7 +29,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff signoff-frame_builder \
-    signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 release-eco2 views function-seed power-breakdown sram-power proof proof-fails clean
+    signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 views function-seed power-breakdown sram-power proof proof-fails clean
 
 all: eco views sky130
 
@@ -37,7 +37,6 @@ include scripts/checks.mk
 include scripts/levels.mk
 include formal/formal.mk
 include scripts/worst_paths.mk
-include eco/eco2/eco2.mk
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -149,9 +148,6 @@ signoff:
 	rc=0; \
 	$(MAKE) --no-print-directory signoff-frame_builder LEVEL=frame_builder || rc=1; \
 	$(MAKE) --no-print-directory signoff-frame_builder_bw10 LEVEL=frame_builder_bw10 || rc=1; \
-	$(MAKE) --no-print-directory eco2-tree; \
-	$(MAKE) --no-print-directory signoff-eco2 ECO2_LEVEL=frame_builder || rc=1; \
-	$(MAKE) --no-print-directory signoff-eco2 ECO2_LEVEL=frame_builder_bw10 || rc=1; \
 	exit $$rc
 
 signoff-frame_builder: eco sky130
@@ -191,7 +187,6 @@ RELEASE_LEVELS = frame_builder frame_builder_bw10
 
 release:
 	mkdir -p build
-	$(MAKE) --no-print-directory eco2-tree
 	rc=0; pids=""; \
 	for level in $(RELEASE_LEVELS); do \
 	    $(MAKE) --no-print-directory release-$$level LEVEL=$$level > build/release_$$level.log 2>&1 & \
@@ -205,35 +200,13 @@ release:
 	done; \
 	exit $$rc
 
-# Each half signs off its base level and, beside it, builds and signs off the level's ECO of release 1.5
-# (log build/release_LEVEL_eco2.log).
 release-frame_builder: views
-	rc=0; \
-	$(MAKE) --no-print-directory release-eco2 ECO2_LEVEL=frame_builder > build/release_frame_builder_eco2.log 2>&1 & \
-	    eco=$$!; \
 	$(MAKE) --no-print-directory signoff-frame_builder LEVEL=frame_builder SIGNOFF_RELEASE=--release \
-	    LEVEL_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails" || rc=1; \
-	wait $$eco || rc=1; \
-	echo "== frame_builder_eco2 (build/release_frame_builder_eco2.log)"; \
-	grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) |^eco2 own checks|^eco2 checks|^caught on a broken input|\*\*\*" \
-	    build/release_frame_builder_eco2.log; \
-	exit $$rc
+	    LEVEL_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails"
 
 release-frame_builder_bw10: views
-	rc=0; \
-	$(MAKE) --no-print-directory release-eco2 ECO2_LEVEL=frame_builder_bw10 > build/release_frame_builder_bw10_eco2.log \
-	    2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-frame_builder_bw10 LEVEL=frame_builder_bw10 SIGNOFF_RELEASE=--release \
-	    BW10_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails" || rc=1; \
-	wait $$eco || rc=1; \
-	echo "== frame_builder_bw10_eco2 (build/release_frame_builder_bw10_eco2.log)"; \
-	grep -E "^(SIGNOFF|LOCK)|^(FAIL|ERROR) |^eco2 own checks|^eco2 checks|^caught on a broken input|\*\*\*" \
-	    build/release_frame_builder_bw10_eco2.log; \
-	exit $$rc
-
-release-eco2:
-	$(MAKE) --no-print-directory signoff-eco2 ECO2_LEVEL=$(ECO2_LEVEL) SIGNOFF_RELEASE=--release \
-	    ECO2_SIGNOFF_CORES=$(RELEASE_CORES) ECO2_VIEW_CHECKS=1
+	    BW10_CORES=$(RELEASE_CORES) VIEW_CHECKS="check-views check-views-fails"
 
 # POWER BREAKDOWN
 # The tables of scripts/power_report.py on the signed-off run's power and activity (build/signoff/frame_builder).

@@ -73,7 +73,8 @@
       "+test=reviews_a",
       "+test=reviews_b",
       "+test=registers",
-      "+test=underflow_lanes"
+      "+test=underflow_lanes",
+      "+test=stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,7 +36,7 @@ module fb_axi_regs
   input  logic [2:0]   core_cause,
   input  logic [15:0]  commit_frame,
   input  logic [15:0]  frame_count,
-  input  logic [1:0]   errors,
+  input  logic [2:0]   errors,
   input  logic [NUM_LANES-1:0] errors_lane,
   input  logic         running
 );
@@ -304,12 +304,12 @@ module fb_axi_regs
     read_value = '0;
     read_mapped = 1'b1;
     case (read_word)
-      WORD_ID: read_value = {16'h4642, 8'h02, 8'(NUM_LANES)};
+      WORD_ID: read_value = {16'h4642, 8'h03, 8'(NUM_LANES)};
       WORD_COMMIT: read_value = '0;
       WORD_STATUS: read_value = {23'd0, running && !core_reset, 1'b0, cause, result, core_reset, busy};
       WORD_COMMIT_FRAME: read_value = core_reset ? 32'd0 : {16'd0, commit_frame};
       WORD_FRAME_COUNT: read_value = core_reset ? 32'd0 : {16'd0, frame_count};
-      WORD_ERRORS: read_value = core_reset ? 32'd0 : {16'd0, 8'(errors_lane), 6'd0, errors};
+      WORD_ERRORS: read_value = core_reset ? 32'd0 : {16'd0, 8'(errors_lane), 5'd0, errors};
       default: begin
         read_mapped = |read_hit;
         read_value = shadow_read;

@@ -16,7 +16,7 @@ module fb_config
   output logic [1:0]   result,             // settled before the acknowledge falls
   output logic [2:0]   cause,
   output logic [15:0]  commit_frame,
-  output logic [1:0]   errors,
+  output logic [2:0]   errors,             // STALL, L1_SYNC, UNDERFLOW
   output logic [NUM_LANES-1:0] errors_lane,   // UNDERFLOW per lane
 
   // FRAME ARITHMETIC
@@ -34,7 +34,10 @@ module fb_config
   // MAPPER
   input  logic         error_underflow,
   input  logic [NUM_LANES-1:0] error_underflow_lane,
-  input  logic         error_l1_sync
+  input  logic         error_l1_sync,
+
+  // OUTPUT
+  input  logic         error_stall         // a cell held back inside a symbol
 );
 
   typedef enum logic [2:0] {
@@ -176,10 +179,10 @@ module fb_config
       errors <= '0;
       errors_lane <= '0;
     end else if (accept) begin
-      errors <= {error_l1_sync, error_underflow};
+      errors <= {error_stall, error_l1_sync, error_underflow};
       errors_lane <= error_underflow_lane;
     end else begin
-      errors <= errors | {error_l1_sync, error_underflow};
+      errors <= errors | {error_stall, error_l1_sync, error_underflow};
       errors_lane <= errors_lane | error_underflow_lane;
     end
   end

@@ -87,7 +87,7 @@ module frame_builder
   logic [2:0]  core_cause;
   logic [15:0] commit_frame;
   logic [15:0] frame_count;
-  logic [1:0]  errors;
+  logic [2:0]  errors;
   logic [NUM_LANES-1:0] errors_lane;
   logic        running;
 
@@ -165,7 +165,8 @@ module frame_builder
     .page_complete(page_complete),
     .error_underflow(error_underflow),
     .error_underflow_lane(error_underflow_lane),
-    .error_l1_sync(error_l1_sync)
+    .error_l1_sync(error_l1_sync),
+    .error_stall(cell_valid && !cell_ready && !cell_first)
   );
 
   fb_frame_calc #(

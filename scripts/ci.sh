@@ -69,23 +69,11 @@ job_levels() {
     make --no-print-directory compare-levels compare-levels-fails
 }
 
-# RELEASE 1.5
-# The patched sources under build/eco2/tree: the bench of frame_builder_eco2, the sky130 reference with
-# --early, and the two patched levels compared. The ECO layouts take longer than CI has, so they are not
-# built here.
-job_eco2() {
-    make --no-print-directory eco2-tree &&
-    make --no-print-directory eco2-bench SIGNOFF_CORES=2 &&
-    make --no-print-directory eco2-sky130 NUM_CORES=2 &&
-    signoff run signoff/frame_builder_sky130_eco2.toml --early build/eco2/sky130/results/sky130hd/frame_builder_sky130/base/1_2_yosys.v -j 2 &&
-    make --no-print-directory eco2-compare-levels eco2-compare-levels-fails
-}
-
 job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels eco2"
+JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

@@ -145,7 +145,7 @@ simulate() {
 
 if [ "$mode" = levels ]; then
     echo "$title: frame_builder and frame_builder_bw10 RTL, each under the bench at its own clock, port events compared"
-    runs=("+test=workload" "+test=underflow_lanes" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+    runs=("+test=workload" "+test=underflow_lanes" "+test=stall" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
 elif [ "$trace_dir" = "$work" ]; then
     echo "$title: no fresh traces to reuse, so both levels are built for workload and underflow_lanes"
     runs=("+test=workload" "+test=underflow_lanes")

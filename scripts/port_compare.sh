@@ -39,7 +39,7 @@ done
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
     fail "design.json has no clock period"
-runs=("+test=workload" "+test=underflow_lanes" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+runs=("+test=workload" "+test=underflow_lanes" "+test=stall" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
 if [ -n "${PORT_RUNS:-}" ]; then
     IFS=, read -r -a runs <<< "$PORT_RUNS"
 fi

@@ -89,15 +89,16 @@ value = "die_width_um / die_height_um"
 min = 1.386
 max = 1.414
 
-# Release 1.2 power recovery: at most 8.98 mW on the workload, 15% below release 1.1's 10.57 mW,
-# measured in functional mode at the typical corner.
+# Workload power in functional mode at the typical corner. Release 1.2 brought it to at most
+# 8.98 mW (15% below release 1.1's 10.57 mW). Release 1.6 gates the lanes' registers and must
+# reach at most 7.6 mW, 4% below release 1.5's 7.918 mW.
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
 
 [[goal]]
 figure = "power_mw"
-max = 8.98
+max = 7.6
 
 # Release 1.4 tape-out base: at least 50 ps of hold slack beyond the hold uncertainty, in every
 # mode at every corner.

@@ -92,14 +92,16 @@ value = "die_width_um / die_height_um"
 min = 1.386
 max = 1.414
 
-# Workload power at the energy per clock of the 100.571 MHz block's goal (8.98 mW x 1.25).
+# Workload power in functional mode at the typical corner. Release 1.3 held it to the energy per
+# clock of the 100.571 MHz block's goal (8.98 mW x 1.25 = 11.22 mW). Release 1.6 gates the lanes'
+# registers, rebuilds the clock tree and must reach at most 9.4 mW, 10% below release 1.5's 10.445 mW.
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
 
 [[goal]]
 figure = "power_mw"
-max = 11.22
+max = 9.4
 
 # Release 1.4 tape-out base: at least 50 ps of hold slack beyond the hold uncertainty, in every
 # mode at every corner.

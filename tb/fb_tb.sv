@@ -17,6 +17,10 @@ module fb_tb;
   localparam int L1_DEADLINE = 2000;
   localparam int L1_READ_ALLOWANCE = 24;       // status path and polling, clk cycles
   localparam logic [31:0] L1_CELL_STEP = 32'h9E3779B1;
+  localparam int STALL_HISTORY = 1024;         // clk edges
+  localparam int ACCEPT_WINDOWS = 8;
+  localparam longint ACCEPT_OPEN = 64'h7FFFFFFFFFFFFFFF;
+  localparam int RESET_MIX = 12;               // clk cycles around the assertion of rst_n
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
@@ -216,11 +220,19 @@ module fb_tb;
   logic [31:0] preload_crc;
 
   // OFDM builder
-  int          sink_mode;                      // 0 always ready, 1 random, 2 pause after each symbol
+  int          sink_mode;                      // 0 always ready, 1 random, 2 pause after each symbol, 3 set by the test
   int          sink_percent;
   int          sink_gap;
   int          sink_gap_left;
   bit          sink_hold;                      // holds cell_ready low in mode 0
+
+  // ERRORS.STALL
+  longint      stall_last;                     // edge that ended the last stall cycle, -1 for none
+  longint      stall_history [STALL_HISTORY];  // stall_last after each edge
+  int          stall_cycles;                   // stall cycles since the core reset
+  longint      accept_low [ACCEPT_WINDOWS];    // edges between which each accept since the core reset falls
+  longint      accept_high [ACCEPT_WINDOWS];
+  int          accept_count;
 
   // Scoreboard
   bit          sb_in_frame;
@@ -520,6 +532,8 @@ module fb_tb;
   always @(negedge rst_n) begin
     core_reset_assert_cycle = cycle;
     commit_since_core_reset = 0;
+    stall_last = -1;
+    accept_count = 0;
     if (checks_on) begin
       #(0.01);
       if (lane_ready !== '0 || cell_valid !== 1'b0 || l1_tx_valid !== 1'b0 || l1_rx_ready !== 1'b0)
@@ -777,6 +791,7 @@ module fb_tb;
     case (sink_mode)
       0: cell_ready <= !sink_hold;
       1: cell_ready <= chance(sink_percent);
+      3: ;
       default: begin
         if (sink_gap_left > 0) begin
           cell_ready <= 1'b0;
@@ -787,6 +802,64 @@ module fb_tb;
       end
     endcase
   end
+
+  // STALL FLAG
+  // A cell held back after the first of its symbol sets ERRORS.STALL on the edge that ends the cycle.
+  always @(posedge clk) begin
+    if (!rst_n || !checks_on) begin
+      stall_last = -1;
+      stall_cycles = 0;
+    end else if (cell_valid && !cell_ready && !cell_first) begin
+      stall_last = cycle;
+      stall_cycles = stall_cycles + 1;
+    end
+    stall_history[int'(cycle % STALL_HISTORY)] = stall_last;
+  end
+
+  // A commit whose accept may clear the flags is open from its COMMIT handshake until BUSY is
+  // seen low, and is then kept with that bound if it was accepted.
+  task automatic accept_open(input longint low);
+    if (accept_count == ACCEPT_WINDOWS) begin
+      for (int k = 1; k < ACCEPT_WINDOWS; k++) begin
+        accept_low[k-1] = accept_low[k];
+        accept_high[k-1] = accept_high[k];
+      end
+      accept_count = ACCEPT_WINDOWS - 1;
+    end
+    accept_low[accept_count] = low;
+    accept_high[accept_count] = ACCEPT_OPEN;
+    accept_count = accept_count + 1;
+  endtask
+
+  task automatic accept_close(input bit accepted, input longint high);
+    if (accept_count == 0 || accept_high[accept_count-1] != ACCEPT_OPEN) return;
+    if (accepted) accept_high[accept_count-1] = high;
+    else accept_count = accept_count - 1;
+  endtask
+
+  // STALL as a read whose address transfer ends on read_edge returns it: the flag holds a stall
+  // cycle that ended on or after the edge of the last accept and before read_edge. The result
+  // is 2 where an accept that is not pinned down, or the assertion of rst_n, leaves it open,
+  // and 3 where the read is older than the history.
+  function automatic int stall_expected(input longint read_edge);
+    longint last;
+    int possible;
+    int certain;
+    if (cycle - read_edge >= STALL_HISTORY - 1) return 3;
+    if (read_edge + RESET_MIX >= core_reset_assert_cycle && read_edge <= core_reset_assert_cycle + RESET_MIX)
+      return 2;
+    last = stall_history[int'((read_edge - 1) % STALL_HISTORY)];
+    if (last < 0) return 0;
+    possible = -1;
+    certain = -1;
+    for (int k = 0; k < accept_count; k++) begin
+      if (accept_low[k] < read_edge) possible = k;
+      if (accept_high[k] < read_edge) certain = k;
+    end
+    if (possible < 0 || last >= accept_high[possible]) return 1;
+    if (certain >= 0 && last < accept_low[certain]) return 0;
+    return 2;
+  endfunction
 
   // SCOREBOARD
   function automatic int symbol_length(input int r, input int s);
@@ -1072,6 +1145,7 @@ module fb_tb;
       shadow[n] = updated;
     end
     if ({addr[11:2], 2'b00} == ADDR_COMMIT && data[0] && strb[0] && (!done || resp == OKAY)) begin
+      accept_open(write_handshake_cycle + 1);
       commit_seen_okay = done;
       commit_response_cycle = cycle;
       commit_since_core_reset = 1;
@@ -1393,6 +1467,7 @@ module fb_tb;
       end
     end
     commit_result_read = int'(status[3:2]);
+    accept_close(commit_result_read == RESULT_ACCEPTED, cycle);
     $display("cycle %0d: commit of record %0d ended with RESULT %0d CAUSE %0d after %0d cycles", cycle, r,
              commit_result_read, status[6:4], cycle - commit_handshake_cycle);
     if (commit_result_read == RESULT_LOST || commit_result_read == RESULT_NONE) begin
@@ -1631,8 +1706,22 @@ module fb_tb;
     end
   endtask
 
-  task automatic check_errors(input logic [31:0] expected);
-    read_expect(ADDR_ERRORS, expected);
+  task automatic check_stall(input logic [31:0] value);
+    int expected;
+    expected = stall_expected(read_handshake_cycle);
+    if (expected == 3) fail($sformatf("ERRORS read on edge %0d judged too late", read_handshake_cycle));
+    if (expected < 2 && value[2] !== expected[0])
+      fail($sformatf("ERRORS %08x read on edge %0d: STALL should be %0d, the last stall cycle ended on edge %0d",
+                     value, read_handshake_cycle, expected, stall_history[int'((read_handshake_cycle - 1) % STALL_HISTORY)]));
+  endtask
+
+  // The flags other than STALL as given, and STALL as the stall cycles seen at the output decide it
+  task automatic check_errors(input logic [31:0] flags);
+    logic [31:0] value;
+    read_reg(ADDR_ERRORS, value);
+    if ({value[31:3], value[1:0]} !== {flags[31:3], flags[1:0]})
+      fail($sformatf("ERRORS reads %08x, expected %08x apart from STALL", value, flags));
+    check_stall(value);
   endtask
 
   task automatic check_frame_count();
@@ -1853,6 +1942,10 @@ module fb_tb;
     sink_gap_left = 0;
     sink_hold = 0;
     sink_gap = 0;
+    stall_last = -1;
+    stall_cycles = 0;
+    accept_count = 0;
+    for (int n = 0; n < STALL_HISTORY; n++) stall_history[n] = -1;
     sink_percent = 100;
     core_reset_assert_cycle = 0;
     commit_since_core_reset = 0;
@@ -1933,6 +2026,7 @@ module fb_tb;
       "reviews_b": test_reviews_b();
       "registers": test_registers();
       "underflow_lanes": test_underflow_lanes();
+      "stall": test_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

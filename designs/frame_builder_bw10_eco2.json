@@ -1,103 +1,0 @@
-{
-  "top": "frame_builder",
-  "files": [
-    "build/eco2/tree/rtl/fb_pkg.sv",
-    "build/eco2/tree/rtl/ihp/fb_clock_gate.sv",
-    "build/eco2/tree/rtl/ihp/fb_sram_1024x32.sv",
-    "build/eco2/tree/rtl/ihp/fb_sram_256x32.sv",
-    "build/eco2/tree/rtl/fb_sync.sv",
-    "build/eco2/tree/rtl/fb_reset_sync.sv",
-    "build/eco2/tree/rtl/fb_crc32.sv",
-    "build/eco2/tree/rtl/fb_axi_regs.sv",
-    "build/eco2/tree/rtl/fb_config.sv",
-    "build/eco2/tree/rtl/fb_frame_calc.sv",
-    "build/eco2/tree/rtl/fb_layout.sv",
-    "build/eco2/tree/rtl/fb_l1_builder.sv",
-    "build/eco2/tree/rtl/fb_l1_tx.sv",
-    "build/eco2/tree/rtl/fb_l1_rx.sv",
-    "build/eco2/tree/rtl/fb_lane.sv",
-    "build/eco2/tree/rtl/fb_dummy_gen.sv",
-    "build/eco2/tree/rtl/fb_aux_gen.sv",
-    "build/eco2/tree/rtl/fb_mapper.sv",
-    "build/eco2/tree/rtl/fb_cell_out.sv",
-    "build/eco2/tree/rtl/frame_builder.sv"
-  ],
-  "inc": [],
-  "defines": [
-    "FB_BW10"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 7.954,
-      "target_ns": 7.954
-    },
-    {
-      "port": "axi_aclk",
-      "period_ns": 15.908,
-      "target_ns": 15.908
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "axi_aresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "fb_tb",
-    "files": [
-      "build/eco2/tree/tb/fb_tb.sv"
-    ],
-    "inc": [
-      "build/eco2/tree/tb"
-    ],
-    "data": [
-      "build/eco2/tree/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=sweep_core",
-      "+test=sweep_axi",
-      "+test=reviews_a",
-      "+test=reviews_b",
-      "+test=registers",
-      "+test=underflow_lanes",
-      "+test=stall"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco2/tree/model/fb_model.py",
-  "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/bw10/config.mk",
-    "sdc": [
-      "constraints/bw10/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_symbol_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "ETSI EN 302 755, Digital Video Broadcasting (DVB); Frame structure channel coding and modulation for a second generation digital terrestrial television broadcasting system (DVB-T2)"
-    ]
-  }
-}

@@ -24,9 +24,9 @@ limits and a `[frozen]` comparison with its release 1.4 database. `make release`
 checkout (run make_release_1v5, `runs/make_release_1v5.rst`) gave SIGNOFF PASS under `signoff run --release` for both ECO levels and both base levels (104 min, exit 0), with every own check, the spare check with the used list, the mask comparison and the views check passing on each ECO level; the base databases are release 1.4's byte for byte and the ECO databases equal run eco2_dev1's. The sky130
 reference of the patched RTL, `frame_builder_sky130_eco2`, gives SIGNOFF PARTIAL by its stated
 scope and equals `frame_builder_eco2`'s final netlist at every port but `scan_out` on the
-workload, underflow and stall runs. `signoff/pending` is empty. The RTL, bench and flow
-scripts of release 1.4 are unchanged in the repository, and `make` still builds release 1.4:
-release 1.5's changes are patches in `eco/eco2`, applied to a copy under `build/eco2/tree`.
+workload, underflow and stall runs. `signoff/pending` is empty. At that commit, release
+1.5's changes were patches in `eco/eco2`, applied to a copy under `build/eco2/tree`, and
+`make` built release 1.4 beside them.
 
 | Figure, run make_release_1v5 | `frame_builder_eco2` (release 1.4) | `frame_builder_bw10_eco2` (release 1.4) |
 | --- | --- | --- |
@@ -43,6 +43,13 @@ release 1.5's changes are patches in `eco/eco2`, applied to a copy under `build/
 | Spares used, sets left whole | 11 in sets 041 and 004; 55 of 57 | 11 in sets 042 and 012; 62 of 64 |
 | Registers with no whole unused set within 200 um | 4 of 5,293 (worst 213.9 um) | 26 of 5,396 (worst 226.3 um) |
 | LEF against release 1.4 | size and pin shapes equal | equal |
+
+**Release 1.6 in development.** The sources now carry release 1.5's function: the RTL
+patch of release 1.5 is applied to `rtl/`, the bench is release 1.5's (with the stall run in
+every bench, port and level comparison), and the ECO levels, their patches and make targets
+have left the repository. Release 1.5 rebuilds from its commit, 611f2c4. The figures below are
+release 1.5's until release 1.6 is signed off. The locked power goals of release 1.6 (at
+most 7.6 mW and 9.4 mW) stand in `signoff/pending` until they are met.
 
 Release 1.4 (commit 1abea60) is the tape-out base that release 1.5 starts from. Both IHP levels are
 re-implemented from the same RTL with spare cells for a later fix on the metal and via masks
@@ -170,23 +177,15 @@ signed off.
 | `make sky130`, `sky130-check` | The sky130 reference netlist, and `signoff run` on it at its stated scope |
 | `make check-clock-tree`, `scan-shift`, `check-topmetal2`, `check-spares` | The project's own checks on the routed layout, each with a `-fails` target |
 | `make checks` | Four-state reset, latency, L1 deadline, port comparison and memory table |
-| `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, then the ECO levels `frame_builder_eco2` (with `frame_builder_sky130_eco2` and the port comparison) and `frame_builder_bw10_eco2`, each with the project's own checks and their runs on broken inputs |
+| `make signoff` | Every level from a clean checkout to GDS: `signoff run` on `frame_builder`, a second mutant draw (`--seed 3`), `frame_builder_sky130` at its stated scope and `--early`, then `frame_builder_bw10`, each with the project's own checks and their runs on broken inputs |
 | `LEVEL=frame_builder_bw10` | Given to `make bench`, `function`, the flow stages, `views`, `check-views`, `checks`, the own checks and `power-breakdown`, selects the derivative (build folder `build/bw10`) |
 | `make proof`, `proof-fails` | The SBY proof of the derivative's two-cycle lane reads, and its three broken inputs |
 | `make mutant-equiv`, `mutant-equiv-fails` | SBY miters of the two mutants that sign-off counts as equivalent in the derivative's logic, with one listed miss (see the verification plan) and two broken inputs |
-| `make compare-levels`, `compare-levels-fails` | The two IHP levels' RTL compared at every port on five bench runs, content against `tests/level_differences.txt`, offsets reported |
+| `make compare-levels`, `compare-levels-fails` | The two IHP levels' RTL compared at every port on six bench runs, content against `tests/level_differences.txt`, offsets reported |
 | `make worst-paths`, `worst-paths-fails` | Sign-off's worst setup and hold endpoints of a level (`WORST_LEVEL`, default the derivative) from a sign-off run, and in each mode the flow's slack beside the ten worst setup endpoints at slow and hold endpoints at fast |
 | `make sram-power` | The SRAMs' supply power at one access per enabled cycle, from a level's sign-off run |
 | `make power-breakdown` | The power tables of the signed-off run (`build/signoff/frame_builder`): groups, the clock network by role, clock gates, ungated registers, SRAM enables and power by unit |
-| `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks, and beside it the level's release 1.5 ECO built and signed off the same way; logs `build/release_LEVEL.log` and `build/release_LEVEL_eco2.log` |
-| `make eco2-tree` | The sources with the patches of `eco/eco2` applied, in `build/eco2/tree` |
-| `make eco2-bench`, `eco2-function` | `signoff run` on the patched bench (with coverage and mutants) |
-| `make eco2` | The release 1.5 ECO stage on the release 1.4 final database of `ECO2_LEVEL` (`frame_builder` or `frame_builder_bw10`), in the flow variant `eco2` |
-| `make eco2-synth` | The patched RTL's IHP netlist, which sign-off proves the ECO layout against |
-| `make eco2-views`, `eco2-check-views`, `eco2-lef` | Hand-off views of the ECO level in `build/eco2/views/LEVEL`, the spare list marked used and free, their check with its broken inputs, and the LEF against release 1.4's |
-| `make eco2-checks` | The own checks on the ECO layout, each with a broken input: changed masks, spares with the used list and the coverage left, clock tree beside release 1.4, scan shift, TopMetal2, floorplan, and the picture |
-| `make eco2-sky130`, `eco2-sky130-signoff`, `eco2-ports`, `eco2-compare-levels` | The sky130 reference of the patched RTL and its sign-off at its scope, the port comparison against `frame_builder_eco2`'s final netlist, and the two patched levels compared (each with a `-fails` target) |
-| `make signoff-eco2` | `signoff run` on `ECO2_LEVEL`'s ECO level beside its own checks (and, for `frame_builder`, the sky130 reference and the port comparison) |
+| `make release` | Both IHP levels side by side: `make views`, then each level's part of `make signoff` with `signoff run --release` and the views check among its own checks; logs `build/release_LEVEL.log` |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs
 changes.
@@ -202,7 +201,6 @@ changes.
 | `constraints/` | SDC for the `func` and `shift` modes, the sky130 variants and the derivative's (`bw10`) |
 | `flow/` | OpenROAD-flow-scripts settings and hooks for IHP, the derivative's in `flow/bw10`, and the sky130 synthesis |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `eco/eco2/` | Release 1.5: the RTL, bench and level-difference patches, the net finder and ECO stage, its make files, views marking and picture |
 | `scripts/` | The project's own checks and the CI runner |
 | `runs/` | Run table, run records and layout pictures |
 
