@@ -35,6 +35,7 @@ all: eco views sky130
 
 include scripts/checks.mk
 include scripts/levels.mk
+include scripts/release_compare.mk
 include formal/formal.mk
 include scripts/worst_paths.mk
 

@@ -97,6 +97,8 @@ module fb_axi_regs
   logic        acknowledge_seen;
   logic        core_reset;
   logic        outcome_clk;
+  logic        handshake_clk;
+  logic        commit_clk;
   logic        read_clk;
   logic [31:0] read_value;
   logic [31:0] shadow_read;
@@ -114,7 +116,16 @@ module fb_axi_regs
   assign s_axi_wready = write_ready;
   assign s_axi_arready = read_ready;
 
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
+  // With no valid and no ready or response up, every flag holds.
+  fb_clock_gate u_handshake_gate (
+    .clk(axi_aclk),
+    .enable(s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || write_ready || read_ready || s_axi_bvalid ||
+        s_axi_rvalid),
+    .test_enable(scan_en),
+    .gated_clk(handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
@@ -239,7 +250,15 @@ module fb_axi_regs
   assign settled = settle[1];
   assign busy_next = commit_accept || !settled || (!core_reset && (commit_request || acknowledge_seen));
 
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
+  // BUSY low in this cycle and the next, with no acknowledge and the three flags low, holds them all.
+  fb_clock_gate u_commit_gate (
+    .clk(axi_aclk),
+    .enable(busy || busy_next || acknowledge_seen || commit_request || outcome_armed || own_commit),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       commit_request <= 1'b0;
       busy <= 1'b1;

@@ -58,6 +58,7 @@ module fb_cell_out #(
   logic         store;
   logic         head_load;
   logic         head_clk;
+  logic         count_clk;
   entry_t       head_next;
 
   // CELL MUX
@@ -91,12 +92,26 @@ module fb_cell_out #(
   assign head_load = from_storage || bypass;
   assign head_next = stored != 3'd0 ? storage[read_slot] : incoming;
 
+  fb_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(store || from_storage),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= head_load || (cell_valid && !cell_ready);
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
       write_slot <= '0;
       read_slot <= '0;
-      cell_valid <= 1'b0;
     end else begin
       if (store && !from_storage) begin
         stored <= stored + 3'd1;
@@ -118,7 +133,6 @@ module fb_cell_out #(
         read_slot <= read_slot + 2'd1;
       end
 `endif
-      cell_valid <= head_load || (cell_valid && !cell_ready);
     end
   end
 

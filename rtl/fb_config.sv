@@ -57,6 +57,8 @@ module fb_config
   logic          accept;
   logic          candidate_clk;
   logic          frame_clk;
+  logic          handshake_clk;
+  logic          error_clk;
   logic          page_done;
 
   // CROSSING FROM THE AXI DOMAIN
@@ -98,8 +100,16 @@ module fb_config
   assign page_done = (state == COMMIT_PAGE) && page_complete;
 
   // The result resets to lost, so that an AXI side which sees the acknowledge fall before it learns of
-  // the core reset still records the commit as lost.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the core reset still records the commit as lost. In COMMIT_IDLE with no request and the count
+  // cleared, every register of the handshake holds.
+  fb_clock_gate u_handshake_gate (
+    .clk(clk),
+    .enable(request_seen || (state != COMMIT_IDLE) || (confirm_count != 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk(handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= COMMIT_IDLE;
       confirm_count <= '0;
@@ -174,7 +184,14 @@ module fb_config
 
   // ERROR FLAGS
   // A flag raised in the cycle of an accepted commit stays set.
-  always_ff @(posedge clk or negedge rst_n) begin
+  fb_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(accept || error_stall || error_l1_sync || error_underflow || (|error_underflow_lane)),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       errors <= '0;
       errors_lane <= '0;

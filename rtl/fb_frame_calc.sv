@@ -271,7 +271,18 @@ module fb_frame_calc
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SEQUENCE REGISTERS
+  // In CALC_IDLE with no start every step signal is low, so these registers hold.
+  logic control_clk;
+
+  fb_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(start || (state != CALC_IDLE) || done),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CALC_IDLE;
       step <= '0;

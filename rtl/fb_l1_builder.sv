@@ -50,6 +50,7 @@ module fb_l1_builder
 
   build_state_t state;
   logic         build_clk;
+  logic         control_clk;
 
   field_t       field;
   logic [2:0]   plp;
@@ -153,7 +154,14 @@ module fb_l1_builder
   end
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  fb_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(restart || (state != BUILD_IDLE)),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BUILD_IDLE;
       page_complete <= 1'b0;

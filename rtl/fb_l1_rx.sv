@@ -87,11 +87,27 @@ module fb_l1_rx (
   end
 
   // POINTERS AND COUNT
+  logic pointer_clk;
+
+  fb_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(accepted || pop_done || pop),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_done <= 1'b0;
+    end else begin
+      pop_done <= pop;
+    end
+  end
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       read_slot <= '0;
-      pop_done <= 1'b0;
       claimable <= '0;
     end else begin
       if (accepted) begin
@@ -100,7 +116,6 @@ module fb_l1_rx (
       if (pop_done) begin
         read_slot <= read_slot + 3'd1;
       end
-      pop_done <= pop;
       if (accepted && !pop) begin
         claimable <= claimable + 4'd1;
       end else if (!accepted && pop) begin

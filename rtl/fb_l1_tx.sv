@@ -42,6 +42,8 @@ module fb_l1_tx (
   logic [DEPTH-1:0]  entry_last;
   logic              output_load;
   logic              pop;
+  logic              sequence_clk;
+  logic              data_clk;
 
   // STREAM START
   assign stream_start = page_complete && !page_started && stream_allowed;
@@ -66,12 +68,19 @@ module fb_l1_tx (
   assign read_enable = reading && ((3'(count) + 3'(pending) + 3'(l1_tx_valid)) < 3'd4);
   assign read_address = {page_select, 2'b00, read_index};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The read sequence, the entry flags and the pointers all hold unless a page starts, a word is
+  // read or taken into an entry, or an entry is popped.
+  fb_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(stream_start || read_enable || pending || pop),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_index <= '0;
-      pending <= 1'b0;
-      pending_last <= 1'b0;
     end else begin
       if (stream_start) begin
         reading <= 1'b1;
@@ -80,6 +89,14 @@ module fb_l1_tx (
         reading <= !read_last;
         read_index <= read_index + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_last <= 1'b0;
+    end else begin
       pending <= read_enable;
       pending_last <= read_last;
     end
@@ -120,7 +137,7 @@ module fb_l1_tx (
   assign output_load = l1_tx_ready || !l1_tx_valid;
   assign pop = output_load && entry_valid[read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       write_pointer <= '0;
@@ -147,12 +164,27 @@ module fb_l1_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l1_tx_valid <= 1'b0;
-      l1_tx_data <= '0;
       l1_tx_last <= 1'b0;
     end else if (output_load) begin
       l1_tx_valid <= entry_valid[read_pointer];
-      l1_tx_data <= entry_data[read_pointer];
       l1_tx_last <= entry_last[read_pointer];
+    end
+  end
+
+  // With the output and the head entry both empty, the data register already holds the head entry's
+  // word, since the last load took it and a write to that entry sets its flag.
+  fb_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(output_load && (entry_valid[read_pointer] || l1_tx_valid)),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1_tx_data <= '0;
+    end else begin
+      l1_tx_data <= entry_data[read_pointer];
     end
   end
 

@@ -24,6 +24,11 @@ module fb_lane (
 `endif
   logic        capture_clk;
   logic [31:0] read_data;
+  logic        write_clk;
+  logic        read_clk;
+  logic        fill_clk;
+  logic        fill_change;   // the fill count or a flag can change
+  logic        settled;       // a clock edge has passed since reset
   logic [10:0] stored;        // written and not popped
   logic [10:0] stored_next;
 
@@ -54,18 +59,40 @@ module fb_lane (
   end
 
   // POINTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  fb_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(input_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 10'd1;
+    end
+  end
+
+  fb_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pop_done <= 1'b0;
     end else begin
-      if (input_valid) begin
-        write_pointer <= write_pointer + 10'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
       pop_done <= pop;
     end
   end
@@ -130,7 +157,27 @@ module fb_lane (
     endcase
   end
 
+  // With no accept, write or pop in a cycle, the count and flags would load the values they hold,
+  // because the previous cycle's accept is this cycle's write. The reset values of the flags are not
+  // such values, so the clock also runs in the first cycle after reset.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  assign fill_change = accept || input_valid || pop || !settled;
+
+  fb_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_change),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
       lane_ready <= 1'b0;

@@ -513,14 +513,31 @@ module fb_mapper
 
   assign waiting_in_symbol = running && space && !symbol_first && !l1_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The underflow flags are all low unless the current segment's lane has no cell, and
+  // error_underflow is high whenever one of them is.
+  logic underflow_clk;
+
+  fb_clock_gate u_underflow_gate (
+    .clk(clk),
+    .enable((|(segment_source[NUM_LANES-1:0] & ~lane_available)) || error_underflow),
+    .test_enable(scan_en),
+    .gated_clk(underflow_clk)
+  );
+
+  always_ff @(posedge underflow_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_underflow <= 1'b0;
       error_underflow_lane <= '0;
-      error_l1_sync <= 1'b0;
     end else begin
       error_underflow <= waiting_in_symbol && |(segment_source[NUM_LANES-1:0] & ~lane_available);
       error_underflow_lane <= {NUM_LANES{waiting_in_symbol}} & segment_source[NUM_LANES-1:0] & ~lane_available;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_l1_sync <= 1'b0;
+    end else begin
       error_l1_sync <= mux_select[SELECT_L1] && l1_read_last != final_l1_m;
     end
   end

@@ -69,11 +69,16 @@ job_levels() {
     make --no-print-directory compare-levels compare-levels-fails
 }
 
+# The gated RTL against release 1.5's at every port, with its broken inputs.
+job_release() {
+    make --no-print-directory compare-release compare-release-fails
+}
+
 job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels"
+JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

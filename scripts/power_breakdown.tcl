@@ -14,7 +14,8 @@
 # Roles on the clock networks, followed from the ports clk and axi_aclk through buffers, inverters, delay
 # cells and clock gates:
 #   trunk    the buffers that flow/clock_tree.tcl places from each port to its taps
-#   pad      delay cells and buffers that flow/clock_balance.tcl inserts for latency (names *_pad_N)
+#   tap_pad  delay cells that flow/clock_balance.tcl inserts in front of a tap's buffer (TAPNET_pad_N)
+#   pad      delay cells that it inserts at a branch entry (clock_branch_pad_N)
 #   gate     clock gates
 #   leaf     buffers whose output drives a register or an SRAM clock pin
 #   branch   every other buffer of the tree (tree builder's levels, fanout splits)
@@ -177,10 +178,12 @@ foreach cell $cells {
     set sinks [expr {[dict exists $net_sinks $name] ? [dict get $net_sinks $name] : 0}]
     if {$kind eq "gate"} {
         set role gate
-    } elseif {[regexp {^(clk_trunk|clk_branch|axi_aclk_root)} $name]} {
-        set role trunk
+    } elseif {[regexp {^(clk_branch|axi_aclk_root)\w*_net_\d+_pad_\d+$} $name]} {
+        set role tap_pad
     } elseif {[regexp {_pad_\d+$} $name]} {
         set role pad
+    } elseif {[regexp {^(clk_trunk|clk_pair|clk_branch|axi_aclk_root)} $name]} {
+        set role trunk
     } elseif {[string match clkload* $name]} {
         set role load
     } elseif {$sinks > 0} {
@@ -225,17 +228,22 @@ foreach inst [$block getInsts] {
 close $out
 
 # REGISTERS AND SRAMS: clock pin rate of every register; enables of every SRAM port
-# Spare registers are left out, because their clock pins are tied low and on no clock network.
+# Unused spare registers are left out, because their clock pins are tied low and on no clock network. A
+# spare that an ECO has put on a clock stays in. The output net names a register that synthesis left
+# without a name of its own.
 set out [open $::env(PB_OUT)/registers.tsv w]
-puts $out "register\tcell\tclock\tgate\tclk_rate"
+puts $out "register\tcell\tclock\tgate\tclk_rate\toutput"
 set srams [open $::env(PB_OUT)/srams.tsv w]
 puts $srams "sram\tcell\tport\tclk_rate\tmen_duty\twen_duty\tren_duty"
 foreach inst [$block getInsts] {
     set kind [master_kind [$inst getMaster]]
-    if {$kind eq "register" && ![string match spare_* [$inst getName]]} {
+    set spare [expr {[string match spare_* [$inst getName]] && ![dict exists $gate_of [$inst getName]]}]
+    if {$kind eq "register" && !$spare} {
         set gate [expr {[dict exists $gate_of [$inst getName]] ? [dict get $gate_of [$inst getName]] : "?"}]
+        set q [$inst findITerm Q]
+        set output [expr {[$q getNet] eq "NULL" ? "" : [[$q getNet] getName]}]
         puts $out [join [list [$inst getName] [[$inst getMaster] getName] [[[$inst findITerm CLK] getNet] getName] \
-            $gate [lindex [get_property [pin_of [$inst findITerm CLK]] activity] 0]] \t]
+            $gate [lindex [get_property [pin_of [$inst findITerm CLK]] activity] 0] $output] \t]
     } elseif {$kind eq "sram"} {
         foreach port {A B} {
             set values {}

@@ -6,10 +6,13 @@ usage: power_report.py FOLDER [--rst] [--report REPORT_JSON]
 Prints the groups (clock, sequential, combinational, macro; internal, switching, leakage), the clock
 network by role, the clock gates with their registers and enable duty, the registers that no gate serves,
 the SRAM ports' accesses per cycle and the power by unit. With --report, sign-off's figures of the same
-run are printed beside the groups. Fails when a table is missing or a line does not parse.
+run are printed beside the groups. When scripts/clock_branches.tcl has written its tables into the same
+folder, the clock taps, their branches and the delay cells of the balance follow. Fails when a table is
+missing or a line does not parse.
 """
 import csv
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -125,8 +128,8 @@ def main():
         else:
             entry[2] += switching
         entry[3] += total
-    order = ["trunk", "branch", "pad", "leaf", "gate", "load"]
-    labels = {"trunk": "root and trunk", "branch": "branches", "pad": "latency padding",
+    order = ["trunk", "tap_pad", "branch", "pad", "leaf", "gate", "load"]
+    labels = {"trunk": "root and trunk", "tap_pad": "tap padding", "branch": "branches", "pad": "branch padding",
               "leaf": "leaf buffers", "gate": "clock gates", "load": "dummy loads"}
     rows = []
     for role in order:
@@ -174,10 +177,13 @@ def main():
         if row["gate"]:
             continue
         name = row["register"]
-        entry = ungated[unit_of(name) or "top"]
+        label = name
+        if re.match(r"(_\d+_|spare_\d+_\d+)$", name) and row.get("output"):
+            label = row["output"]
+        entry = ungated[unit_of(label) or "top"]
         entry[0] += 1
         entry[1] += power[name][3]
-        base = re.sub(r"(\[\d+\])?\$_\w+$", "", name.split(".")[-1])
+        base = re.sub(r"(\[\d+\])?(\$_\w+)?$", "", label.split(".")[-1])
         entry[2][base] += 1
     rows = []
     for unit, (count, watts, names) in sorted(ungated.items(), key=lambda x: -x[1][1]):
@@ -217,6 +223,72 @@ def main():
     rows = [[u, mw(v[0]), mw(v[1]), mw(v[0] + v[1])] for u, v in sorted(units.items(), key=lambda x: -sum(x[1]))]
     print("Power by unit (mW; clock = clock cells named after a unit's gated net or registers)")
     table(rows, ["unit", "logic, registers, SRAM", "clock", "total"], rst)
+
+    if os.path.exists(f"{folder}/taps.tsv"):
+        branch_tables(folder, rst)
+
+
+def cell_counts(cells):
+    counts = defaultdict(int)
+    for cell in cells.split():
+        counts[cell.split(":")[1].replace("sg13g2_", "")] += 1
+    return ", ".join(f"{n} {c}" for c, n in sorted(counts.items()))
+
+
+def branch_tables(folder, rst):
+    taps = read(folder, "taps.tsv")
+    branches = read(folder, "branches.tsv")
+    pads = read(folder, "pads.tsv")
+
+    # TAPS
+    # Unpadded: less the delays of the tap's own cells and of each branch's cells, summed from their
+    # input-to-output arrival steps.
+    rows = [[t["tap"], t["branches"], t["sram_pins"], t["registers"], t["tap_pads"], t["tap_pad_ns"],
+             t["net_unpadded_ns"], t["net_ns"], t["mean_unpadded_ns"], t["mean_ns"], t["branch_min_ns"],
+             t["branch_mean_ns"], t["branch_max_ns"], t["branch_pads"], t["latest_ns"]] for t in taps]
+    print("Clock taps at the slow corner (ns; branch latency unpadded, over the branches of registers and gates)")
+    table(rows, ["tap", "branches", "SRAM pins", "registers", "tap pads", "tap pad delay", "tap unpadded",
+                 "tap padded", "registers unpadded", "registers padded", "branch min", "branch mean", "branch max",
+                 "branch pads", "latest sink"], rst)
+    rows = [[t["tap"], cell_counts(t["tap_cells"]) or "none"] for t in taps]
+    print("Delay cells of each tap")
+    table(rows, ["tap", "cells"], rst)
+    rows = []
+    for t in taps:
+        for sink in t["latest_sinks"].split("; "):
+            name, x, y, arrival = re.match(r"(\S+) \((\S+), (\S+)\) (\S+)$", sink).groups()
+            rows.append([t["tap"], name, x, y, arrival])
+    print("Latest sinks of each tap (um, ns)")
+    table(rows, ["tap", "sink", "x", "y", "arrival"], rst)
+
+    # DELAY CELLS
+    counts = defaultdict(lambda: defaultdict(lambda: [0, 0.0]))
+    for pad in pads:
+        entry = counts[pad["tap"]][pad["kind"]]
+        entry[0] += 1
+        entry[1] += float(pad["delay_ns"])
+    kinds = ["tap", "gate", "sram", "registers"]
+    rows = []
+    for tap in [t["tap"] for t in taps]:
+        cells = [f"{counts[tap][k][0]} ({counts[tap][k][1]:.2f})" for k in kinds]
+        total = sum(counts[tap][k][0] for k in kinds)
+        rows.append([tap, *cells, total])
+    rows.append(["all", *[f"{sum(counts[t][k][0] for t in counts)} ({sum(counts[t][k][1] for t in counts):.2f})"
+                          for k in kinds], len(pads)])
+    print("Delay cells by tap and branch kind (count, summed delay in ns)")
+    table(rows, ["tap", *kinds, "cells"], rst)
+
+    # BRANCHES
+    ranked = sorted(branches, key=lambda b: -float(b["pad_ns"]))
+    rows = [[b["tap"], b["kind"], b["entry"], b["registers"], b["pads"], b["pad_ns"], b["before_branch_pads_ns"],
+             b["mean_ns"], cell_counts(b["pad_cells"])] for b in ranked[:15]]
+    print("Branches with the most padding (ns)")
+    table(rows, ["tap", "kind", "entry", "registers", "pads", "pad delay", "before branch pads", "padded", "cells"], rst)
+    rows = [[b["tap"], b["kind"], b["entry"], b["registers"], b["mean_ns"], b["pads"], b["pad_ns"],
+             b["before_branch_pads_ns"], b["unpadded_ns"], b["pad_cells"] or "none"] for b in branches]
+    print("Every branch (ns; before branch pads: less its own cells; unpadded: less the tap's cells too)")
+    table(rows, ["tap", "kind", "entry", "registers", "mean arrival", "pads", "pad delay", "before branch pads",
+                 "unpadded", "cells"], rst)
 
 
 if __name__ == "__main__":
