@@ -14,7 +14,9 @@ of the derivative's signed-off state before its release added the cases D9 to D1
 reading of release 1.3 before the tape-out base added T1 and T2. The plan of release 1.5's
 metal-only change (design specification, Release 1.5 on the spares) was read by a reviewer
 who had the requirements, the specification and the plan alone, before the stage was relied
-on (cases E1 to E12; the reviewer's notes that needed no change are folded into them).
+on (cases E1 to E12; the reviewer's notes that needed no change are folded into them). The
+power plan of release 1.6 (design specification, Power plan of release 1.6) was read in the
+same way before its first run (cases G1 to G9).
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +435,66 @@ on (cases E1 to E12; the reviewer's notes that needed no change are folded into 
      - M
      - Corrected in the specification.
      - Spare list of the ECO views, marked used and free
+   * - G1
+     - Gates of at most 64 registers in the derivative. The latest branch before padding is the
+       east tap's 2.37 ns, but channel 2's follows at 2.30 ns, so the latest moves by 0.07 ns at
+       most, not 0.15 ns; the insertion estimate of 2.46 ns does not follow.
+     - M
+     - The saving is counted at 0.13 mW and the insertion estimate is 2.49 to 2.56 ns; the
+       clock tree stage decides.
+     - Clock balance lines of the first clock tree stage; own clock tree check on the routed
+       layout
+   * - G2
+     - The same lever in ``frame_builder``: its latest branch is channel 2's (2.31 ns), whose
+       gates are all below 64 registers, so the lever saves nothing there and its clones cost.
+     - M
+     - Counted at 0 in the plan.
+     - Power at the clock tree stage (``make power-cts``), branch padding against release 1.5
+   * - G3
+     - Pair points. With the channel taps at one x every route is about 1,285 um; the tap pass
+       still pads a tap whose trees below are shallower (they differ by 0.14 ns), so tap cells
+       remain, and the inner runs cost wire.
+     - M
+     - The plan states that the tap pass still acts and counts the wire at -0.05 mW.
+     - Tap delay cells and tap latencies at slow in the record (``scripts/clock_branches.tcl``)
+   * - G4
+     - The new gates' padding. Release 1.5's gates take 1.4 (``frame_builder``) and 1.7
+       (derivative) delay cells each, not half a cell.
+     - M
+     - The cost is counted at 0.20 and 0.30 mW.
+     - Branch padding of the new gates in the power breakdown of each level
+   * - G5
+     - Counts. The table lists 141 (derivative 143) bits and 35 gates, not 175 and 37.
+     - M
+     - Corrected.
+     - Gate and register counts of the power breakdown
+   * - G6
+     - Enables from ports and from far away (``lane_valid``, ``cell_ready``, the AXI valids, the
+       mapper's pop) are checked at a gate clock pin that is earlier than the registers that the
+       port budgets count from.
+     - M
+     - Stated in the plan; they are timed as every path, with sign-off's clock-gating checks.
+     - Sign-off ``slack`` at both corners and modes; ``make worst-paths``
+   * - G7
+     - The derivative's worst setup paths (+0.109 ns) start at ``plp``, ``step`` and ``state``,
+       which now sit behind a gate whose branch is padded in steps of 0.16 to 0.31 ns.
+     - M
+     - Watched in the first run; leaving the 32 bits ungated (about 0.16 mW) is the fallback.
+     - ``make worst-paths`` and sign-off setup at slow
+   * - G8
+     - ``l1_tx_data``. The argument needs the head to move only on a pop and the register and
+       entries to reset alike; a head reset at a stream start would make the port differ while
+       ``l1_tx_valid`` is low.
+     - M
+     - Both hold in the RTL (the read pointer moves only on a pop) and are now stated. The
+       assertion ``data_holds_head`` checks the register in every bench run; it fails in every
+       run on a copy whose enable is the pop alone.
+     - Every bench run; ``make compare-release``
+   * - G9
+     - The release comparison ran six bench runs, none with an AXI reset during a commit or a
+       reset of minimum length with an access in the first cycle after it.
+     - M
+     - ``make compare-release`` now runs every bench run on both levels, the resets from a
+       random start and the reset sweeps among them. ``make proof`` and ``proof-fails`` run on
+       the gated lane in CI.
+     - ``make compare-release`` (24 runs), CI

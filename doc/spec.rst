@@ -533,6 +533,357 @@ The other levers were judged and left out:
   gated and enabled for under 0.3% of the cycles, and all logic takes 0.24 mW.
 * Hold repair without needless buffers. The 1,378 hold buffers take 0.03 mW.
 
+Power plan of release 1.6
+-------------------------
+
+Release 1.6 is the next full mask set of both IHP levels. It carries release 1.5's
+function in the sources and must reach at most 7.6 mW (``frame_builder``) and 9.4 mW
+(``frame_builder_bw10``) on the workload (``func``, typical corner), against 7.918 mW and
+10.445 mW at release 1.5 (run make_release_1v5). Outline, pins, function and ID version 3
+stay, and the LEF's size and pin shapes must equal release 1.5's.
+
+Breakdown of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown comes from release 1.5's sign-off runs of both ECO levels (``make
+power-breakdown``), with ``scripts/clock_branches.tcl`` for the taps and branches at the
+slow corner and ``scripts/register_duty.py`` for the enable duty of every register group
+that no clock gate serves. The duty is the share of the 322,086 clock edges of the RTL's
+workload run after which a group holds a new value.
+
+.. list-table:: Power by group and the clock network by role, release 1.5 (mW)
+   :header-rows: 1
+
+   * - Group or role
+     - ``frame_builder``
+     - ``frame_builder_bw10``
+   * - Registers (sequential)
+     - 2.805
+     - 3.699
+   * - of which registers that no gate serves
+     - 1.935 (499 bits)
+     - 2.605 (532 bits)
+   * - SRAMs, logic, leakage
+     - 1.730
+     - 1.141
+   * - Clock network
+     - 3.383 (1,433 cells)
+     - 5.605 (1,633 cells)
+   * - Trunk
+     - 0.271 (12)
+     - 0.515 (16)
+   * - Tap padding
+     - 0.005 (3)
+     - 0.033 (8)
+   * - Branch buffers below the taps
+     - 1.332 (292)
+     - 2.000 (341)
+   * - Branch padding
+     - 0.712 (253)
+     - 1.299 (362)
+   * - Leaf buffers
+     - 0.236 (730)
+     - 0.410 (761)
+   * - Clock gates
+     - 0.215 (143)
+     - 0.273 (145)
+   * - Leaf nets, wire and sink pins
+     - 0.612
+     - 1.074
+
+The ungated registers are mostly the lanes': the write and read pointers (160 bits)
+change in 11.3% and 11.0% of the cycles (1.3% to 23% by lane), and the fill counts and
+flags (112 bits) in 1.4%, though the FIFO events that move them (accept, write, pop) come in
+11.9%. The frame arithmetic, configuration handshake, L1 transmitter and builder and AXI
+registers change in under 0.3% of the cycles, the L1 receiver's pointers in 1.7% and the
+output FIFO's count and slots in 9% to 17%. The mapper's select pipeline changes in 9.4%
+of the cycles, but each stage holds a cell in 98.7%.
+
+Branch padding, not tap padding, is where the clock network's delay cells go. The tap
+pass pads each tap until its latest branch reaches the latest branch of the block, and
+each branch is then padded up to that latest one. Below one tap the branches span 0.4 to
+0.5 ns before padding, and the span does not come from distance: under the east tap of
+``frame_builder_bw10`` the latency of a branch follows its gate's register count
+(correlation 0.50) and not its distance from the tap (-0.26). Gates cloned to 114 to 126
+registers have two buffer levels below the gate and are the latest branches (up to
+2.37 ns before padding), gates of 28 to 62 registers have one and arrive 0.2 to 0.4 ns
+earlier, and 212 of the derivative's 251 gate-branch delay cells sit under the east tap.
+The SRAM clock pins take the rest (52 and 98 cells), because they hang on the tap's tree
+and must lead their capture registers by 0.15 ns.
+
+.. list-table:: Clock taps at the slow corner, release 1.5 (ns; branches of registers and gates, before padding)
+   :header-rows: 1
+
+   * - Tap
+     - Tap latency, unpadded (padded)
+     - Branch min, mean, max
+     - Delay cells at the tap, below it
+     - Latest sink
+   * - ``frame_builder`` channel 1
+     - 0.882 (0.882)
+     - 1.532, 1.908, 2.093
+     - 0, 40
+     - 2.297
+   * - ``frame_builder`` channel 2
+     - 1.001 (1.001)
+     - 1.672, 2.035, 2.306
+     - 0, 36
+     - 2.320
+   * - ``frame_builder`` east
+     - 0.721 (0.721)
+     - 1.707, 1.893, 2.157
+     - 0, 147
+     - 2.331
+   * - ``frame_builder`` axi_aclk
+     - 0.437 (1.128)
+     - 0.936, 1.376, 1.475
+     - 3, 30
+     - 2.294
+   * - derivative channel 0
+     - 1.156 (1.327)
+     - 1.810, 2.092, 2.262
+     - 1, 29
+     - 2.615
+   * - derivative channel 1
+     - 0.985 (1.282)
+     - 1.659, 1.895, 2.061
+     - 1, 26
+     - 2.530
+   * - derivative channel 2
+     - 0.973 (1.278)
+     - 1.636, 1.932, 2.184
+     - 1, 29
+     - 2.540
+   * - derivative channel 3
+     - 1.091 (1.250)
+     - 1.766, 2.040, 2.274
+     - 1, 28
+     - 2.472
+   * - derivative east
+     - 0.773 (0.773)
+     - 1.844, 1.975, 2.368
+     - 0, 220
+     - 2.559
+   * - derivative axi_aclk
+     - 0.332 (1.237)
+     - 0.841, 1.271, 1.331
+     - 4, 30
+     - 2.499
+
+Levers
+~~~~~~
+
+Each saving is estimated from release 1.5's breakdown: a register's own power scaled by the
+share of cycles its gate stays closed, and a delay cell at its level's mean (2.8 and 3.6 uW).
+The first run's clock tree stage then gives the figures with the new netlist's workload
+activity (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Change
+     - Estimated saving, ``frame_builder`` / derivative (mW)
+   * - Lanes gated
+     - Each lane's write pointer behind a gate enabled by the write, its read pointer by the
+       pop, and its fill count and three flags by an accept, write or pop or the first cycle
+       after reset (272 bits in all)
+     - 0.91 / 1.15
+   * - Other groups gated
+     - One gate each for the frame arithmetic's sequence registers, the commit handshake, the
+       error flags, the mapper's underflow flags, the L1 transmitter's read sequence and its
+       output data, the L1 receiver's pointers, the output FIFO's count and slots, the L1
+       builder's control and the AXI handshake and commit registers (141 bits, derivative 143)
+     - 0.56 / 0.71
+   * - New gates' cost
+     - 35 gates, and 1.4 to 1.7 delay cells for each, as release 1.5's gates take
+     - -0.20 / -0.30
+   * - Gates of at most 64 registers
+     - ``CLOCK_GATE_MAX_SINKS`` from 128 to 64, so that no gate's tree has more than one level
+       above its leaves. In the derivative the latest branch (2.37 ns, east tap) comes up to
+       0.15 ns earlier, but channel 2's latest branch follows at 2.30 ns, so the latest moves by
+       0.07 ns at most. In ``frame_builder`` the latest branch is channel 2's (2.31 ns), whose
+       gates are all below 64 registers, so nothing moves there.
+     - 0 / 0.13
+   * - Derivative's channel taps by geometry
+     - Pair points on the strip (next section) in place of the channel taps' delay cells
+     - -0.05 (four delay cells against about 1,000 um of clock wire and two trunk buffers)
+   * - Sum
+     - 
+     - 1.27 / 1.64, giving about 6.65 mW and 8.8 mW against 7.6 and 9.4
+
+Every new gate is an ``fb_clock_gate`` with ``scan_en`` as its test enable, like the block's
+other gates, so the gated clocks run in shift and follow their enables in capture. Each
+enable is high in every cycle in which a register of its group would load a new value,
+which the table below argues for each gate, so the gated RTL equals release 1.5's at every
+port in every cycle. ``make compare-release`` runs release 1.5's RTL (commit 611f2c4 with its
+RTL patch) in lockstep with the current RTL on every run of the bench on both levels, the
+resets from a random start and the reset sweeps among them.
+
+.. list-table:: New clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Why the registers hold while it is low
+   * - ``fb_lane`` ``u_write_gate``, ``u_read_gate``
+     - Write pointer, read pointer (10 bits each)
+     - Write (``input_valid``), pop
+     - They only count those events.
+   * - ``fb_lane`` ``u_fill_gate``
+     - Fill count, ``lane_ready``, ``holds_cell``, ``holds_two`` (14)
+     - Accept, write or pop, or the first cycle after reset (``settled`` low)
+     - With none of the three the count holds, and the flags were formed in the previous
+       cycle from the same count with no accept, since that cycle's accept is this cycle's
+       write. Their reset values are not such values, hence the first cycle.
+   * - ``fb_frame_calc`` ``u_control_gate``
+     - State, step, group, PLP, counts, error, done (32)
+     - Start, a state other than idle, or ``done``
+     - In idle with no start every step signal is low.
+   * - ``fb_config`` ``u_handshake_gate``
+     - Commit state, count, acknowledge, result, cause (14)
+     - Request seen, a state other than idle, or the count not zero
+     - Idle with no request only clears the count.
+   * - ``fb_config`` ``u_error_gate``
+     - ERRORS and the lanes' UNDERFLOW bits (11)
+     - Accept or any error input
+     - The flags only collect their inputs.
+   * - ``fb_mapper`` ``u_underflow_gate``
+     - Underflow flags (9)
+     - A segment lane without a cell, or the flag set
+     - Otherwise each flag's next value is 0, and all are 0 once the flag is.
+   * - ``fb_l1_tx`` ``u_sequence_gate``
+     - Read sequence, entry flags, pointers (13)
+     - Stream start, a read, a word taken in, a pop
+     - Each register moves only on one of these.
+   * - ``fb_l1_tx`` ``u_data_gate``
+     - ``l1_tx_data`` (32)
+     - A load with the head entry or the output valid
+     - With both empty the register already holds the head entry's word, because the last
+       load took it, a write to that entry sets its flag, the head moves only on a pop, and
+       the entries and the register reset alike. The assertion ``data_holds_head`` checks it
+       in every run. ``l1_tx_valid`` and ``l1_tx_last`` keep the one multiplexer from
+       ``l1_tx_ready``.
+   * - ``fb_l1_rx`` ``u_pointer_gate``
+     - Slots and claim count (10)
+     - Accept, pop or the pop a cycle ago
+     - Each moves only on one of these.
+   * - ``fb_cell_out`` ``u_count_gate``
+     - Count and slots (7, derivative 9)
+     - Store or a take from storage
+     - Each moves only on one of these.
+   * - ``fb_l1_builder`` ``u_control_gate``
+     - State, page complete (4)
+     - Restart or a state other than idle
+     - Idle holds without a restart.
+   * - ``fb_axi_regs`` ``u_handshake_gate``
+     - Ready, BVALID, BRESP, RVALID (5)
+     - Any valid, ready or response high
+     - With all low every next value is low.
+   * - ``fb_axi_regs`` ``u_commit_gate``
+     - BUSY, request, outcome armed, own commit (4)
+     - BUSY, its next value, the acknowledge or any of the three flags
+     - With all low every next value is low.
+
+The registers that stay without a gate, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits, ``frame_builder`` / derivative
+     - Change duty on the workload
+     - Reason
+   * - Mapper select pipeline and its first, last, frame and final-L1 flags
+     - 45 / 60
+     - 9.4% (a stage holds a cell in 98.7%)
+     - An enable would be open in 98.7% of the cycles. One on a change of source would
+       compare the decision loop's result, the block's critical path.
+   * - Mapper ``outstanding``
+     - 3 / 3
+     - 9.4%
+     - Its enable would be the decision loop's issue against the output's take.
+   * - Lane ``input_valid`` and ``settled``, the derivative's bank bits and second pop flag
+     - 9 to 16 / 33 to 40
+     - 1.1% and 11%
+     - One or two bits a lane. A gate and its delay cell take about 4 uW, more than the
+       register saves.
+   * - Mapper state, ``stream_allowed``, ``error_l1_sync``
+     - 6 / 6
+     - under 0.01%
+     - The state machine has no enable of its own, and the three groups are one to four bits.
+   * - L1 transmitter ``l1_tx_valid``, ``l1_tx_last``, page flags, pending read
+     - 7 / 7
+     - under 0.01%
+     - ``l1_tx_ready`` must reach the output flags through one multiplexer, and the others
+       are single flags that follow a pulse.
+   * - Output ``cell_valid``; L1 receiver ``offered``, ``ready_seen``, ``l1_rx_ready``, pop flag
+     - 5 / 5
+     - 0.07% to 1.7%
+     - Single flags at the ports or following a pulse.
+   * - AXI reset settle count
+     - 2 / 2
+     - 0.001%
+     - Two bits that must count after reset.
+   * - Synchronizers (core and AXI resets, commit crossings)
+     - 12 / 12
+     - under 0.01%
+     - A synchronizer must sample every edge.
+
+Clock structure of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep the trunk from the south pin to mid-height and the east tap. In the
+derivative the channel taps are balanced by geometry: from mid-height the trunk also
+branches to two pair points on the strip, at the mean height of channels 0 and 1 and of
+channels 2 and 3, and each pair point feeds its two channel taps over runs of equal length.
+The four channel taps share one x, the mean of their sinks' centres. The outer channels keep
+the route they had, so the latest tap is not delayed, and the inner ones get about 500 um
+of wire and one trunk buffer more in place of their delay cells. This is no saving in power
+(the four delay cells take 0.017 mW, the added wire about 0.05 mW), but the taps then agree
+at every corner without delay cells of their own. The tap pass still pads a tap whose latest
+branch is earlier than the block's latest, since the trees below the taps differ by up to
+0.14 ns. A branch point moved east, or the east logic moved to even out the taps, would not
+touch the branch padding either, so we keep the east region's placement, and with it the
+frame arithmetic's paths (next subsection).
+
+In both levels a clock gate takes at most 64 registers (``CLOCK_GATE_MAX_SINKS``), so every
+gate's tree below the gate is one level of leaf buffers, with the fanout limit of 8, or one
+branch buffer and its leaves. That removes the deepest branches, which every other branch is
+padded to. It adds about 15 clones a level, each taking the original's enable, at about
+1.9 uW each. The tap and branch padding of ``flow/clock_balance.tcl`` stays as it is.
+
+Timing and insertion
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's ten worst setup paths at slow end in the frame arithmetic's remainder
+(+0.16 to +0.32 ns at release 1.4, +0.109 ns worst at release 1.5). The east logic does not
+move, and the frame arithmetic's sequence registers (``plp``, ``step``, ``state``) start
+these paths from a gated clock that is padded to the same latency as the free one, so the
+paths should not lengthen. ``make worst-paths`` on the release 1.6 layouts goes into the
+record.
+
+The derivative's worst insertion at slow must be at most 2.5 ns, 0.2 ns inside the
+specification's 2.7 ns, as the own clock tree check measures it on sign-off's RC. At release
+1.5 it is 2.615 ns, in channel 0, with the latest branch before padding at 2.37 ns under the
+east tap. With gates of at most 64 registers the latest branch should come about 0.15 ns
+earlier, but channel 2's latest branch follows at 2.30 ns and the channel taps' own delay cells
+set the worst sinks (channel 0's one cell gave 0.171 ns where 0.106 ns was needed), so the
+estimate is 2.49 to 2.56 ns, and the clock tree stage decides. ``frame_builder`` stays within
+2.7 ns and 0.6 ns, and the record gives its change.
+
+Most new enables start at registers near their gates. Some come from ports or from far away:
+``lane_valid`` into each fill gate, ``cell_ready`` into the error and count gates, the AXI
+valids into the AXI handshake gate, and the mapper's pop into every lane's read gate, up to
+2 mm. They are timed like every path (sign-off's setup, hold and clock-gating checks at both
+corners), at a gate clock pin that is earlier than the registers that the port budgets count
+from, and hold at fast is repaired on them to the locked 0.05 ns. ``make worst-paths`` on the
+layouts lists the worst of them.
+
+The spare sets are placed anew on both layouts with release 1.4's plan, so that every
+register has a whole set within 200 um.
+
 ECO on the routed database
 --------------------------
 

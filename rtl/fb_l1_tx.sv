@@ -188,4 +188,21 @@ module fb_l1_tx (
     end
   end
 
+  // The head moves only on a pop, and the entries and the register reset alike, so the word held
+  // must be the head entry's whenever a load finds both empty.
+  // A random start can hold the reset low with no edge on it, which clears nothing in simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && output_load && !entry_valid[read_pointer] && !l1_tx_valid) begin
+      data_holds_head: assert (l1_tx_data == entry_data[read_pointer]);
+    end
+  end
+
 endmodule

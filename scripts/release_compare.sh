@@ -43,7 +43,7 @@ read_design() {
 }
 
 run_name() {
-    echo "$1" | tr -d '+' | sed -E 's/test=//; s/ seed=/_/'
+    echo "$1" | tr -d '+' | sed -E 's/test=//; s/ seed=/_/; s/ /_/g'
 }
 
 rm -rf "$work"
@@ -302,7 +302,10 @@ grep -q '^MISS' "$work"/build_*.txt && built=0
 [ "$built" -eq 1 ] || fail "a level could not be built"
 echo "  built in $((SECONDS - start)) s"
 
-runs=("+test=workload" "+test=underflow_lanes" "+test=stall" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+# Every run of the bench, the resets from a random start among them.
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') ||
+    fail "design.json lists no bench runs"
+[ "${#runs[@]}" -gt 0 ] || fail "design.json lists no bench runs"
 start=$SECONDS
 for arguments in "${runs[@]}"; do
     name=$(run_name "$arguments")
