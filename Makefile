@@ -29,7 +29,7 @@ SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 .PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff signoff-frame_builder \
-    signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 views function-seed power-breakdown sram-power proof proof-fails clean
+    signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 views function-seed power-breakdown power-cts sram-power proof proof-fails clean
 
 all: eco views sky130
 
@@ -220,6 +220,25 @@ power-breakdown:
 	PB_ACTIVITY=$(POWER_RUN)/activity/activity.tcl PB_ALL_PINS=1 PB_PARASITICS= PB_OUT=$(POWER_OUT) \
 	    openroad -no_init -no_splash -exit scripts/power_breakdown.tcl > $(POWER_OUT)/power_breakdown.log 2>&1
 	python3 scripts/power_report.py $(POWER_OUT) --report $(POWER_RUN)/report.json | tee $(POWER_OUT)/report.txt
+
+# POWER AT THE CLOCK TREE STAGE
+# The same tables on the level's clock tree database, with global-route parasitics and the workload
+# activity of an RTL run on its registers, clock gates and SRAMs (scripts/rtl_activity.py). Only the clock
+# and register groups compare with sign-off's, since the logic's activity is propagated from them.
+POWER_CTS_OUT = build/$(RUN_PREFIX)power_cts
+POWER_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(LEVEL) flow-env RUN=
+power-cts: cts
+	mkdir -p $(POWER_CTS_OUT)
+	echo 'read_db $(IHP_RESULTS)/4_cts.odb; write_verilog $(CURDIR)/$(POWER_CTS_OUT)/4_cts.v' > $(POWER_CTS_OUT)/netlist.tcl
+	openroad -no_init -no_splash -exit $(POWER_CTS_OUT)/netlist.tcl > $(POWER_CTS_OUT)/netlist.log 2>&1
+	python3 scripts/rtl_activity.py $(LEVEL) $(POWER_CTS_OUT)/4_cts.v . $(POWER_CTS_OUT)/work \
+	    $(POWER_CTS_OUT)/activity.tcl > $(POWER_CTS_OUT)/activity.log 2>&1
+	$(POWER_FLOW)"PB_ODB=$(CURDIR)/$(IHP_RESULTS)/4_cts.odb PB_SPEF= PB_PARASITICS=global_routing \
+	    PB_LIBS='$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIBS)' \
+	    PB_ACTIVITY=$(CURDIR)/$(POWER_CTS_OUT)/activity.tcl PB_ALL_PINS=0 PB_OUT=$(CURDIR)/$(POWER_CTS_OUT) \
+	    openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/scripts/power_breakdown.tcl \
+	    > $(CURDIR)/$(POWER_CTS_OUT)/power_breakdown.log 2>&1"
+	python3 scripts/power_report.py $(POWER_CTS_OUT) | tee $(POWER_CTS_OUT)/report.txt
 
 # SRAM SUPPLY POWER
 # The SRAMs at one access per enabled cycle, from the same run's enables, beside sign-off's power_mw.

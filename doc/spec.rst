@@ -698,7 +698,7 @@ activity (below).
    * - New gates' cost
      - 35 gates, and 1.4 to 1.7 delay cells for each, as release 1.5's gates take
      - -0.20 / -0.30
-   * - Gates of at most 64 registers
+   * - Gates of at most 64 registers (48 after the clock tree stage)
      - ``CLOCK_GATE_MAX_SINKS`` from 128 to 64, so that no gate's tree has more than one level
        above its leaves. In the derivative the latest branch (2.37 ns, east tap) comes up to
        0.15 ns earlier, but channel 2's latest branch follows at 2.30 ns, so the latest moves by
@@ -711,6 +711,49 @@ activity (below).
    * - Sum
      - 
      - 1.27 / 1.64, giving about 6.65 mW and 8.8 mW against 7.6 and 9.4
+
+The first run's clock tree stage judged the levers with the new netlist's workload activity
+(``make power-cts``: the breakdown on the clock tree database with global-route parasitics,
+the registers', gates' and SRAMs' activity from an RTL run of the workload by
+``scripts/rtl_activity.py``). On release 1.5's sign-off runs that activity gives sign-off's
+clock and register power within 1% (0.4% and 0.8% on ``frame_builder``). The logic's power
+is propagated there and overstated, so the sums below take release 1.5's logic figure.
+
+.. list-table:: Power at the clock tree stage of release 1.6 (mW; run dev16)
+   :header-rows: 1
+
+   * - Group
+     - ``frame_builder`` (release 1.5)
+     - Derivative (release 1.5)
+   * - Clock network
+     - 2.947 (3.383)
+     - 4.546 (5.605)
+   * - of which branch padding, cells
+     - 0.547, 198 (0.712, 253)
+     - 0.884, 257 (1.299, 362)
+   * - Registers
+     - 1.345 (2.805)
+     - 1.892 (3.699)
+   * - SRAMs
+     - 1.479 (1.480)
+     - 0.791 (0.793)
+   * - Logic, release 1.5's
+     - 0.25
+     - 0.35
+   * - Sum, against the goal
+     - 6.02, against 7.6
+     - 7.58, against 9.4
+
+The clock tree stage also showed two faults of the flow, fixed before routing. The tree builder
+hangs SRAM clock pins on the same buffers as clock gates, and the sizing step took such a
+buffer for a leaf and gave it drive 2. Once the balance step put delay cells in front of the
+SRAM pins and the net was routed again, the buffer drove 0.18 pF across 660 um of channel with
+0.58 ns of slew, and its gates became the latest branches by 0.44 ns. A buffer that drives an
+SRAM clock pin now takes the branch sizes. Gates of 49 to 64 registers were then still the
+latest branches of both levels, 0.05 to 0.2 ns after gates of 48 or fewer (which have one
+buffer level fewer below the gate), so the gate limit is 48. With both, the latest branch
+before padding is 2.230 ns (``frame_builder``) and 2.263 ns (derivative), against 2.242 and
+2.481 ns in release 1.5's runs.
 
 Every new gate is an ``fb_clock_gate`` with ``scan_en`` as its test enable, like the block's
 other gates, so the gated clocks run in shift and follow their enables in capture. Each
@@ -848,11 +891,10 @@ branch is earlier than the block's latest, since the trees below the taps differ
 touch the branch padding either, so we keep the east region's placement, and with it the
 frame arithmetic's paths (next subsection).
 
-In both levels a clock gate takes at most 64 registers (``CLOCK_GATE_MAX_SINKS``), so every
-gate's tree below the gate is one level of leaf buffers, with the fanout limit of 8, or one
-branch buffer and its leaves. That removes the deepest branches, which every other branch is
-padded to. It adds about 15 clones a level, each taking the original's enable, at about
-1.9 uW each. The tap and branch padding of ``flow/clock_balance.tcl`` stays as it is.
+In both levels a clock gate takes at most 48 registers (``CLOCK_GATE_MAX_SINKS``; 64 in the
+plan as reviewed, 48 after its clock tree stage, above). That removes the deepest branches,
+which every other branch is padded to. It adds about 40 clones a level, each taking the
+original's enable, at about 1.9 uW each. The tap and branch padding of ``flow/clock_balance.tcl`` stays as it is.
 
 Timing and insertion
 ~~~~~~~~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ foreach net $clock_nets {
     foreach iterm [leaves_loads $net] {
         set inst [$iterm getInst]
         if {[leaves_kind $inst] ne "buffer" || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || \
-            [regexp {^(clk_trunk|clk_branch|axi_aclk_root)|_pad_\d+$} [$inst getName]]} continue
+            [regexp {^(clk_trunk|clk_pair|clk_branch|axi_aclk_root)|_pad_\d+$} [$inst getName]]} continue
         set output [leaves_output $inst]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         set loads [leaves_loads [$output getNet]]

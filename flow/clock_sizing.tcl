@@ -2,7 +2,7 @@
 # The tree builder gives every buffer the largest size, whatever it drives. Each buffer below the taps
 # (the tree builder's levels and the fanout splits, not the placed trunk, the clock gates or delay cells)
 # takes here the smallest size whose slew at every load pin stays within CLOCK_LEAF_SLEW ns for a leaf
-# (a buffer that drives a register or an SRAM clock pin, sizes CLOCK_LEAF_SIZES) or CLOCK_BRANCH_SLEW ns
+# (a buffer that drives a register and no SRAM, sizes CLOCK_LEAF_SIZES) or CLOCK_BRANCH_SLEW ns
 # for any other (CLOCK_BRANCH_SIZES), at the slow corner on the trial global route. Levels are sized from
 # the deepest up, so that each sees the input capacitance of the sizes below it. A buffer that no size
 # serves keeps the largest.
@@ -47,7 +47,7 @@ while {[llength $pending]} {
         set output [sizing_output $inst]
         if {$output eq "NULL"} continue
         if {$kind eq "buffer" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && \
-            ![regexp {^(clk_trunk|clk_branch|axi_aclk_root)|_pad_\d+$} [$inst getName]]} {
+            ![regexp {^(clk_trunk|clk_pair|clk_branch|axi_aclk_root)|_pad_\d+$} [$inst getName]]} {
             lappend buffers [list $inst [expr {$depth + 1}]]
         }
         lappend pending [list [$output getNet] [expr {$depth + 1}]]
@@ -64,11 +64,18 @@ proc load_slew {output} {
     return $worst
 }
 
+# A buffer that drives an SRAM clock pin takes the branch sizes, because the balance step later puts delay
+# cells in front of those pins and the net is routed again. A drive-2 buffer sized for six gates and an
+# SRAM's two clock pins across a channel came out with 0.58 ns of slew after that.
 proc drives_sink {output} {
+    set registers 0
     foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [sizing_kind [[$iterm getInst] getMaster]] eq "sink"} { return 1 }
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} { return 0 }
+        if {[sizing_kind $master] eq "sink"} { incr registers }
     }
-    return 0
+    return [expr {$registers > 0}]
 }
 
 # A new size drops the estimated wires of the nets on its pins until the next estimate, so each level is
@@ -94,7 +101,9 @@ foreach item $buffers {
 set all_sizes [lsort -unique -command {apply {{a b} {
     expr {[$a getWidth] - [$b getWidth]}}}} [concat $leaf_sizes $branch_sizes]]
 
-foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+# After the balance step only the growth rounds below run, on the padded and routed tree.
+set grow_only [expr {[info exists ::env(CLOCK_SIZING_GROW_ONLY)] && $::env(CLOCK_SIZING_GROW_ONLY)}]
+foreach depth [expr {$grow_only ? {} : [lsort -integer -decreasing [dict keys $levels]]}] {
     set open [dict get $levels $depth]
     foreach master $all_sizes {
         set trying {}

@@ -29,6 +29,11 @@ job_seed() {
     signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 3 --out build/signoff/ci_seed -j 2
 }
 
+# Draws with mutants in ERRORS.STALL: seed 310 in its clear and read path.
+job_stall_seeds() {
+    signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 310 --out build/signoff/ci_seed310 -j 2
+}
+
 job_flow() {
     make --no-print-directory place NUM_CORES=8 &&
     make --no-print-directory check-floorplan NUM_CORES=8 &&
@@ -78,7 +83,7 @@ job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
+JOBS="model function seed stall_seeds flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

@@ -1,9 +1,18 @@
-# Usage: CB_ODB=... CB_LIBS=... CB_SPEF=... CB_SDC=... CB_OUT=DIR openroad -no_init -exit scripts/clock_branches.tcl
+# Usage: CB_ODB=... CB_LIBS=... CB_SPEF=[...] CB_SDC=... CB_OUT=DIR openroad -no_init -exit scripts/clock_branches.tcl
 foreach lib $::env(CB_LIBS) { read_liberty $lib }
 read_db $::env(CB_ODB)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CB_SPEF)] 1]
-read_spef $::env(CB_SPEF)
-sta::set_path_divider /
+if {$::env(CB_SPEF) ne ""} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CB_SPEF)] 1]
+    read_spef $::env(CB_SPEF)
+    sta::set_path_divider /
+} else {
+    # A clock tree database: parasitics from a global route, as the flow balances the tree.
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
+    source $::env(FLOW_DIR)/route_layers.tcl
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
 read_sdc $::env(CB_SDC)
 # Arrivals are read as pin properties, which need the timing graph built first.
 sta::find_timing 1

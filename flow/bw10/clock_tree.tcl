@@ -1,6 +1,8 @@
 # The top of each clock tree is built here from placed buffers, and the tree builder then works below
 # every tap and below every clock gate. clk rises on a trunk from its south pin along the east region's
-# west strip to mid-height and branches there to taps in channels 0 to 3 and the east region.
+# west strip to mid-height and branches there to the east region's tap and to two pair points on the
+# strip, midway in height between channels 0 and 1 and between channels 2 and 3. Each pair point feeds
+# its two channel taps over runs of equal length.
 # axi_aclk gets one tap in the south-east. Each sink of a clock port (flop, clock gate or SRAM clock pin)
 # moves to the tap of its region.
 source $::env(LEVEL_DIR)/srams.tcl
@@ -138,14 +140,21 @@ foreach port {clk axi_aclk} {
     dict set clock_pin $port [centre [lindex [[$block findBTerm $port] getBPins] 0]]
 }
 
-# Each tap stands at the centre of its sinks.
+# Each tap stands at the centre of its sinks. The channel taps share the mean of their x, so that the
+# four runs from the strip are equally long.
 set taps {}
 dict for {region iterms} $sinks {
     dict set taps $region [mean_centre $iterms]
 }
+set channel_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap channel {0 1 2 3} {
+    lindex [dict get $taps channel_$channel] 0}]]] / 4)}]
+foreach channel {0 1 2 3} {
+    dict set taps channel_$channel [list $channel_x [lindex [dict get $taps channel_$channel] 1]]
+}
 
 # CLK TRUNK AND BRANCHES
-# The trunk rises at the pin's x to mid-height, where the five branches start.
+# The trunk rises at the pin's x to mid-height, where the branches to the east tap and the pair points
+# start.
 lassign [dict get $clock_pin clk] pin_x pin_y
 set root [list $pin_x [expr {[$core yMin] + [ord::microns_to_dbu 5]}]]
 set branch_point [list $pin_x $mid_height]
@@ -153,10 +162,19 @@ set trunk [buffer_path clk_trunk $tree_buffer [[$block findBTerm clk] getNet] \
     [concat [list $root] [path_points $root $branch_point $segment]]]
 
 set tap_nets {}
-foreach region {channel_0 channel_1 channel_2 channel_3 east} {
-    set net [buffer_path clk_branch_$region $tree_buffer $trunk \
-        [path_points $branch_point [dict get $taps $region] $segment]]
-    dict set tap_nets $region $net
+dict set tap_nets east [buffer_path clk_branch_east $tree_buffer $trunk \
+    [path_points $branch_point [dict get $taps east] $segment]]
+
+foreach {pair low high} {south channel_0 channel_1 north channel_2 channel_3} {
+    set pair_y [expr {([lindex [dict get $taps $low] 1] + [lindex [dict get $taps $high] 1]) / 2}]
+    set pair_point [list $pin_x $pair_y]
+    set pair_net [buffer_path clk_pair_$pair $tree_buffer $trunk [path_points $branch_point $pair_point $segment]]
+    foreach region [list $low $high] {
+        dict set tap_nets $region [buffer_path clk_branch_$region $tree_buffer $pair_net \
+            [path_points $pair_point [dict get $taps $region] $segment]]
+    }
+    utl::report [format "Clock pair point %-5s at (%.1f, %.1f) um" $pair [ord::dbu_to_microns $pin_x] \
+        [ord::dbu_to_microns $pair_y]]
 }
 
 # AXI_ACLK ROOT

@@ -3,7 +3,9 @@
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SEGMENT = 600
-export CLOCK_GATE_MAX_SINKS = 128
+# Gates of 49 to 64 registers were the latest branches of both levels at the clock tree stage, 0.05 to
+# 0.2 ns after those of 48 or fewer, and every other branch was padded up to them.
+export CLOCK_GATE_MAX_SINKS = 48
 export CLOCK_GATE_MAX_SPAN = 600
 
 # BALANCE
