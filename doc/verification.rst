@@ -535,6 +535,43 @@ check, scan shift (the spare register left off the list misses the chain), TopMe
 floorplan check on the ECO database, and the views check on the ECO views, whose spare list
 marks each spare used or free (a used spare marked free misses).
 
+Release 1.6
+-----------
+
+Release 1.6 carries release 1.5's function in ``rtl/``, and its bench is release 1.5's as
+the lock holds it, with ``+test=stall`` among the runs of both levels, of the port comparison
+and of the level comparison. The locked bench passed on the folded RTL before anything else
+changed (both levels, 27,404 and 984 cycles), and the level comparison with the stall run
+added still finds only the seven stated differences.
+
+The clock gates of release 1.6 must not change what the ports show in any cycle. ``make
+compare-release`` takes release 1.5's RTL from its commit (611f2c4 with its RTL patch), renames
+its modules and binds it beside the bench's design on the same input wires, and compares every
+output port in every cycle from the first reset on. It runs every run of the bench on both
+levels (24 runs, the resets from a random start and the reset sweeps among them): 3,365,136
+cycles and 2,621,050 cells equal. Two broken copies of release 1.5 must be caught (``make
+compare-release-fails``): one bit of ``cell_data`` inverted on a first cell of a frame, and
+lane 5's write pointer that skips one increment; both are. Scan and ``test_mode`` stay low in
+every run, and the copies are compared once per cycle, so a glitch inside a cycle is not seen.
+
+The gate of the L1 transmitter's output data rests on a condition that no port shows while
+``l1_tx_valid`` is low: with the output and the head entry both empty, the register holds the
+head entry's word. The assertion ``data_holds_head`` checks it in every bench run, and it fails
+in every run on a copy whose enable is the pop alone.
+
+Mutants on the gated RTL, default draw: 27 of 30 caught and 20 of 20 in control logic, the
+survivors 5, 7 and 14 being release 1.4's three faults; none lies in a new enable. STALL's
+logic is reached by no single draw: among seeds 1 to 1,000 on release 1.5's RTL, the best draws
+put mutants in two of its three parts, because sign-off takes each module's best-ranked cell
+first, so the flag register and its clear compete for the configuration unit's one early place.
+The draw of seed 310 (CI; 28 of 30 and 18 of 20 on the gated RTL) puts one in the clear
+(``error_stall`` stuck at 1 on the accept branch), one in the read path (the ERRORS word's case
+match inverted) and one in the set term, and all three are caught. Its survivors lie in logic
+of release 1.4 and are listed misses: 1 (a frame arithmetic sequence entry's gate enable with
+``seq_append`` stuck at 1), 27 (``!error_set`` stuck at 1 in the sub-slice placing step), 91
+(a bit of the mapper's next sub-slice index stuck at 0) and 97 (the divide fault stuck at 0 in
+the divide load). No test was added for them in this release.
+
 The 10 MHz derivative
 ---------------------
 
