@@ -570,7 +570,19 @@ match inverted) and one in the set term, and all three are caught. Its survivors
 of release 1.4 and are listed misses: 1 (a frame arithmetic sequence entry's gate enable with
 ``seq_append`` stuck at 1), 27 (``!error_set`` stuck at 1 in the sub-slice placing step), 91
 (a bit of the mapper's next sub-slice index stuck at 0) and 97 (the divide fault stuck at 0 in
-the divide load). No test was added for them in this release.
+the divide load). No test was added for them in this release. On the gated RTL no seed from 1
+to 1,000 puts a mutant in STALL's register together with one in its clear or read path. The
+draw of seed 683 (CI; 28 of 30 and 18 of 20) puts one in the register (``errors[2]`` inverted
+at the flop) and two in the set term, and all three are caught; its survivors (the sequence
+entry's lane register never reset, a candidate bit stuck at 0) are release 1.4's and listed.
+The register mutant judged most likely to survive, ``errors[2]`` stuck at 0 at the OR input
+(seed 610), was not run.
+
+The latency check's monitor first counted one cell twice in the stall run (one monitor error on
+``frame_builder``, 40 on the derivative): the bench lowered ``cell_ready`` on a falling edge,
+where the monitor sampled it. The monitor now judges whether the port's cell left by
+``cell_ready`` at the rising edge, and gives 0 errors, worst 4 and 5 cycles, and still misses the
+broken input with 6.
 
 The 10 MHz derivative
 ---------------------

@@ -29,9 +29,13 @@ job_seed() {
     signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 3 --out build/signoff/ci_seed -j 2
 }
 
-# Draws with mutants in ERRORS.STALL: seed 310 in its clear and read path.
-job_stall_seeds() {
+# Draws with mutants in ERRORS.STALL: seed 310 in its clear and read path, seed 683 in its register.
+job_stall_clear() {
     signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 310 --out build/signoff/ci_seed310 -j 2
+}
+
+job_stall_flag() {
+    signoff run signoff/frame_builder.toml --only lock,design,bench,mutants --seed 683 --out build/signoff/ci_seed683 -j 2
 }
 
 job_flow() {
@@ -83,7 +87,7 @@ job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed stall_seeds flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
+JOBS="model function seed stall_clear stall_flag flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

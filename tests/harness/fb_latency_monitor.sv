@@ -25,6 +25,8 @@ module fb_latency_monitor #(
   int     count = 0;
 
   logic   head_shown = 1'b0;                   // the cell on the port was already counted
+  logic   shown_valid = 1'b0;                  // a cell was on the port half a cycle before the edge
+  logic   ready_at_edge = 1'b1;                // cell_ready as the block took it at the last edge
   longint ready_low_last = -1;                 // last cycle with cell_ready low
   longint stall_last = -1000;                  // last cycle with cell_valid high and cell_ready low
 
@@ -49,13 +51,21 @@ module fb_latency_monitor #(
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The bench can move cell_ready on a falling edge, so whether the port's cell left is judged by
+  // cell_ready at the rising edge, as the block sees it.
+  always @(posedge clk) ready_at_edge <= cell_ready;
+
   // Sampled half a cycle after each edge, so every signal holds its value for this cycle.
   always @(negedge clk) begin
     if (!rst_n) begin
       armed = 1'b1;
       count = 0;
       head_shown = 1'b0;
+      shown_valid = 1'b0;
     end else if (armed) begin
+      head_shown = shown_valid && !ready_at_edge;
+      if (!ready_at_edge && ready_low_last < cycle - 1) ready_low_last = cycle - 1;
+      if (head_shown && stall_last < cycle - 1) stall_last = cycle - 1;
 
       // A cell reaches the port
       if (cell_valid && !head_shown) begin
@@ -91,7 +101,7 @@ module fb_latency_monitor #(
           count--;
         end
       end
-      head_shown = cell_valid && !cell_ready;
+      shown_valid = cell_valid;
 
       if (cell_valid && !cell_ready) stall_last = cycle;
       if (!cell_ready) ready_low_last = cycle;
