@@ -125,13 +125,10 @@ Release 1.1 is a functional ECO on the layout of release 1.0. For the chip:
 Views
 -----
 
-``make views`` builds the hand-off views of release 1.4 into ``build/views/`` from the
-final layout, and ``make check-views`` reads them back as the chip will. ``make eco2-views
-ECO2_LEVEL=frame_builder`` builds release 1.5's into ``build/eco2/views/frame_builder/``
-(``frame_builder_bw10`` likewise) from the ECO layout, with the same file names and a last
-field in the spare list that marks each spare ``used`` or ``free``, and ``make
-eco2-check-views`` reads them back. Earlier releases' views are built from their own
-commits.
+``make views`` builds the hand-off views of release 1.6 into ``build/views/`` from the
+final layout, and ``make check-views`` reads them back as the chip will. Earlier releases'
+views are built from their own commits; release 1.5's with ``make eco2-views`` at commit
+611f2c4.
 
 .. list-table::
    :header-rows: 1

@@ -1308,6 +1308,9 @@ included; the stage compares every instance's master, place, orientation and sta
 base and stops otherwise. The detailed router may move wires of neighbouring nets on Metal2 to
 Metal5. Cells, contacts, TopMetal1 and TopMetal2 stay as they are, and the layer-by-layer
 comparison of the GDS (``make eco2-masks``) lists the metal and via layers that change.
+The ECO levels' ceiling of 600 nets routed again was set from run eco2_dev1's own counts (441
+and 454), after that run, so it bounds that run rather than the plan. A ceiling meant to hold a
+plan is derived from the plan before the run that it judges.
 
 Release 1.1's function
 ----------------------
