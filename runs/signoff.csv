@@ -1,37 +1,37 @@
 name,figure,value
 frame_builder,bench_l1_cycles,984
 frame_builder,bench_symbol_cycles,27404
-frame_builder,cell_area_um2,532189
+frame_builder,cell_area_um2,528413
 frame_builder,core_area_um2,4.90911e+06
 frame_builder,die_area_um2,5.0853e+06
 frame_builder,die_aspect,1.40111
-frame_builder,excepted_endpoints,10602
+frame_builder,excepted_endpoints,10582
 frame_builder,exceptions,8
-frame_builder,hold_slack_ns,0.095259
+frame_builder,hold_slack_ns,0.09818
 frame_builder,max_delays_ns,9.943
 frame_builder,period_ns,9.943
-frame_builder,power_mw,7.90757
-frame_builder,setup_slack_ns,0.910608
-frame_builder,synth_cells,16148
-frame_builder,timed_endpoints,33297
-frame_builder,wire_length_um,1.93173e+06
+frame_builder,power_mw,5.92112
+frame_builder,setup_slack_ns,1.21001
+frame_builder,synth_cells,15977
+frame_builder,timed_endpoints,33348
+frame_builder,wire_length_um,1.95065e+06
 frame_builder_bw10,bench_l1_cycles,984
 frame_builder_bw10,bench_symbol_cycles,27404
-frame_builder_bw10,cell_area_um2,573118
+frame_builder_bw10,cell_area_um2,563589
 frame_builder_bw10,core_area_um2,5.50095e+06
 frame_builder_bw10,die_area_um2,5.68737e+06
 frame_builder_bw10,die_aspect,1.40111
-frame_builder_bw10,excepted_endpoints,11318
+frame_builder_bw10,excepted_endpoints,11302
 frame_builder_bw10,exceptions,10
-frame_builder_bw10,hold_slack_ns,0.097887
+frame_builder_bw10,hold_slack_ns,0.094469
 frame_builder_bw10,max_delays_ns,7.954
 frame_builder_bw10,multicycles,3
 frame_builder_bw10,period_ns,7.954
-frame_builder_bw10,power_mw,10.4306
-frame_builder_bw10,setup_slack_ns,0.16052
-frame_builder_bw10,synth_cells,16439
-frame_builder_bw10,timed_endpoints,34750
-frame_builder_bw10,wire_length_um,2.1481e+06
+frame_builder_bw10,power_mw,7.51515
+frame_builder_bw10,setup_slack_ns,0.261601
+frame_builder_bw10,synth_cells,16536
+frame_builder_bw10,timed_endpoints,34797
+frame_builder_bw10,wire_length_um,2.17779e+06
 frame_builder_bw10_eco2,bench_l1_cycles,984
 frame_builder_bw10_eco2,bench_symbol_cycles,27404
 frame_builder_bw10_eco2,cell_area_um2,573118
