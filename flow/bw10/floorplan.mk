@@ -14,11 +14,11 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 
 # MACROS AND PINS
-# Pin regions follow the channels, so they are set once the macros are placed, and the flow's pin
-# placer puts each pin inside its region.
+# Each signal pin is placed where release 1.5 has it, at the floorplan, and the flow's pin placer does not
+# run (ORFS skips it when FOOTPRINT_TCL is set). Release 1.3's pin placer put them in regions beside the
+# channels, the output multiplexer, west of the L1 SRAM and along the south edge.
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
-export CONTROL_PIN_STRIP = 120
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pin_locations.tcl
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
