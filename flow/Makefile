@@ -63,7 +63,7 @@ SYNTH_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/synth.mk $(DESIGN_JSON) $(VER
     $(CONSTRAINTS_DIR)/func.sdc
 FLOORPLAN_INPUTS = $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/floorplan.mk $(RESULTS)/1_synth.odb \
     $(RESULTS)/1_synth.sdc $(addprefix $(FLOW_DIR)/,layer_rc.tcl rc_scales.tcl outline.tcl tracks.tcl fastroute.tcl scan.tcl \
-    rows.tcl) $(addprefix $(LEVEL_DIR)/,srams.tcl macros.tcl pins.tcl pdn.tcl)
+    rows.tcl) $(addprefix $(LEVEL_DIR)/,srams.tcl macros.tcl pin_locations.tcl pdn.tcl)
 PLACE_INPUTS = $(LEVEL_DIR)/config.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/scan_chains.tcl \
     $(addprefix $(FLOW_DIR)/,post_global_place.tcl spares.tcl spare_centres.py) $(RESULTS)/2_floorplan.odb \
     $(RESULTS)/2_floorplan.sdc
