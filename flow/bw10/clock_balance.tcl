@@ -205,11 +205,12 @@ proc targets {branches} {
 }
 
 # With a global route in place, the delay cells' nets are routed incrementally and the parasitics come
-# from the routes, otherwise from placement.
+# from the routes, otherwise from placement. The trial route may keep some congestion, which the global
+# route stage clears: with release 1.5's pins a round stopped on GRT-0116.
 set routed [grt::have_routes]
 proc update_parasitics {routed} {
     if {$routed} {
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         global_route -start_incremental
     } else {
@@ -283,7 +284,7 @@ foreach level {tap branch} {
 }
 
 if {$routed} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 }
 
 set earliest 1e9
