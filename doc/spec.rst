@@ -829,7 +829,8 @@ resets from a random start and the reset sweeps among them.
      - BUSY, its next value, the acknowledge or any of the three flags
      - With all low every next value is low.
 
-The registers that stay without a gate, and why:
+The registers that stay without a gate, and why (87 bits and 0.343 mW in ``frame_builder``,
+118 bits in the derivative, from the power breakdown of run make_release_1v6a):
 
 .. list-table::
    :header-rows: 1
@@ -847,8 +848,9 @@ The registers that stay without a gate, and why:
      - 3 / 3
      - 9.4%
      - Its enable would be the decision loop's issue against the output's take.
-   * - Lane ``input_valid`` and ``settled``, the derivative's bank bits and second pop flag
-     - 9 to 16 / 33 to 40
+   * - Lane ``input_valid`` and ``settled`` (synthesis keeps one ``settled``), the derivative's
+       bank bits
+     - 9 / 25
      - 1.1% and 11%
      - One or two bits a lane. A gate and its delay cell take about 4 uW, more than the
        register saves.
@@ -857,12 +859,12 @@ The registers that stay without a gate, and why:
      - under 0.01%
      - The state machine has no enable of its own, and the three groups are one to four bits.
    * - L1 transmitter ``l1_tx_valid``, ``l1_tx_last``, page flags, pending read
-     - 7 / 7
+     - 6 / 6
      - under 0.01%
      - ``l1_tx_ready`` must reach the output flags through one multiplexer, and the others
        are single flags that follow a pulse.
-   * - Output ``cell_valid``; L1 receiver ``offered``, ``ready_seen``, ``l1_rx_ready``, pop flag
-     - 5 / 5
+   * - Output ``cell_valid``; L1 receiver ``offered``, ``ready_seen``, ``l1_rx_ready``
+     - 4 / 4
      - 0.07% to 1.7%
      - Single flags at the ports or following a pulse.
    * - AXI reset settle count

@@ -272,3 +272,37 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 25,215 / 28,557
      - 532,189 / 573,118
+   * - dev16
+     - 773e688
+     - Clock tree stage of both levels with the gated RTL, five trials of the tree settings;
+       power at this stage 6.02 / 7.58 mW (``make power-cts``)
+     - latest branch 2.230 / 2.263 ns before padding
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - 
+   * - `make_release_1v6a <make_release_1v6a.rst>`_
+     - 788cdd7
+     - Release 1.6 attempt from a clean checkout: both IHP levels routed and signed off under
+       --release, every check but ``record`` passing, every own check passing; the
+       derivative's pins had moved
+     - +1.210 / +0.262 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.098 / +0.094 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 24,839 / 28,058
+     - 528,413 / 563,589
+   * - `make_release_1v6b <make_release_1v6a.rst>`_
+     - f6d9aff
+     - Release 1.6 attempt with the derivative's pins at release 1.5's place: the derivative
+       stopped in its clock tree stage (GRT-0116 in a balance round's trial route)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
