@@ -113,5 +113,9 @@ inside the limit: the new gates hang on long channel leaves of the tree builder.
 comparison of the GDS against release 1.5 (``scripts/mask_xor.py``) did not finish in 25
 minutes and was stopped; every cell was placed anew, so every mask changes.
 
+``make worst-paths`` on both layouts of the run: ``runs/worst_paths_1v6a.rst`` and
+``runs/worst_paths_bw10_1v6a.rst``. On the ten worst setup endpoints at slow and hold endpoints
+at fast the flow's slack is within 0.0012 ns of sign-off's.
+
 Not run: the release 1.6 layout of the derivative with release 1.5's pins, the layer comparison
 to its end, and the port comparison of the derivative (it has no sky130 level).

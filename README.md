@@ -11,7 +11,7 @@ SRAMs. The same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`, and built as a second IHP level, `frame_builder_bw10`, for the 10 MHz
 channel at 125.714 MHz, whose lanes each hold two 512x32 banks read over two cycles.
 
-<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder at release 1.6, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 at release 1.6, spare sets in yellow">
+<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6a, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v6a, with the pins it moved, spare sets in yellow">
 
 **Release 1.5 (commit 611f2c4) is the current release; release 1.6 is being made.** Release
 1.6 is a full mask set of both IHP levels with release 1.5's function (ERRORS.STALL, ID
