@@ -34,15 +34,31 @@ was stopped for that reason. The derivative now places every pin where release 1
 Run make_release_1v6b, on a clean clone of f6d9aff, stopped in the derivative's clock tree
 stage: with the fixed pins a balance round's incremental trial route ended on GRT-0116
 (congestion). Its ``frame_builder`` half continued. The trial route may now keep congestion
-(commit 3163e3d), and the global route stage still has to clear it. Release 1.6 is therefore
-not made yet: ``frame_builder``'s layout is final, the derivative's layout with release 1.5's
-pins is being built and signed off.
+(commit 3163e3d), and the global route stage still has to clear it. The ``frame_builder``
+half of run make_release_1v6b ran to its end:
+
+::
+
+    SIGNOFF PASS frame_builder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks: pass
+    FLOORPLAN CHECK: 97 checked, 0 missed
+    CLOCK TREE CHECK: 4 modes and corners, all within 2.7 ns and 0.6 ns
+    SCAN SHIFT: 16 chains of 256 to 341 flops, all passed
+    TOPMETAL2 CHECK: .../frame_builder/eco/6_final.gds, 0 missed
+    SPARE CHECK: 8 checked, 0 missed
+    VIEWS CHECK: 38 checked, 0 missed
+
+Its final database equals run make_release_1v6a's byte for byte (6_final.odb SHA-1
+18de6353193a), so the figures below are ``frame_builder``'s release 1.6 figures, signed off
+under ``--release`` with the renewed record. Release 1.6 is still not made: the derivative's
+layout with release 1.5's pins is being built and signed off, and ``make release`` must then
+pass from a clean checkout.
 
 Figures of run make_release_1v6a
 --------------------------------
 
-``frame_builder``'s databases are final for release 1.6 (6_final.odb SHA-1 18de6353193a, the
-same flow as at f6d9aff). The derivative's column is its layout with moved pins, so it is an
+``frame_builder``'s databases are final for release 1.6 (6_final.odb SHA-1 18de6353193a, equal
+in run make_release_1v6b). The derivative's column is its layout with moved pins, so it is an
 estimate of release 1.6's derivative, not its figure.
 
 .. list-table:: Run make_release_1v6a against release 1.5 (run make_release_1v5)

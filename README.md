@@ -20,8 +20,9 @@ and 13 other register groups, and a rebuilt clock tree; each level is to be a dr
 release 1.5, with the LEF's size and pin shapes equal. In run make_release_1v6a, `make
 release` from a clean checkout, every check of `signoff run --release` passed on both IHP
 levels except `record`, whose file still held release 1.4's figures, and every own check
-passed (`runs/make_release_1v6a.rst`). The figures are recorded since. `frame_builder`'s
-layout of that run is final for release 1.6. The derivative's pins had moved there, so its
+passed (`runs/make_release_1v6a.rst`). The figures are recorded since, and in run make_release_1v6b
+`frame_builder` gave SIGNOFF PASS under `--release` with every own check and the views check,
+on a database equal to make_release_1v6a's byte for byte. The derivative's pins had moved there, so its
 layout is being built again with release 1.5's pins, and release 1.6 will be made from a clean
 checkout once it is signed off. `signoff/pending` is empty.
 
