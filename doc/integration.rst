@@ -17,42 +17,42 @@ level's LEF keeps release 1.5's size and pin shapes. For the chip:
   generated from the new netlist (16 chains of 256 to 341 flops in ``frame_builder``, 256 to
   349 in the derivative).
 * Workload power (func, typical) falls to 5.921 mW in ``frame_builder`` (7.918 mW at release
-  1.5) and about 7.5 mW in the derivative (10.445 mW), which the chip's supply and IR budgets
+  1.5) and about 7.7 mW in the derivative (10.445 mW, run dev16b), which the chip's supply and IR budgets
   can follow.
 * The mean clock arrivals at the registers move, and the chip's trees must be balanced to
   them:
 
-  .. list-table:: Mean clock arrival at the registers (ns), run make_release_1v6a
+  .. list-table:: Mean clock arrival at the registers (ns), runs make_release_1v6a and dev16b
      :header-rows: 1
 
      * - Clock, corner
        - ``frame_builder`` (release 1.5)
-       - Derivative, estimate (release 1.5)
+       - Derivative (release 1.5)
      * - ``clk``, slow
        - 1.992 (2.086)
-       - 2.033 (2.295)
+       - 2.118 (2.295)
      * - ``clk``, typical
        - 1.246
-       - 1.274
+       - 1.326
      * - ``clk``, fast
        - 0.827
-       - 0.848
+       - 0.882
      * - ``axi_aclk``, slow
        - 2.067
-       - 2.097
+       - 2.145
      * - ``axi_aclk``, typical
        - 1.290
-       - 1.306
+       - 1.335
      * - ``axi_aclk``, fast
        - 0.861
-       - 0.864
+       - 0.889
 
 * The spare list, ``frame_builder_spares.txt``, is new: 55 sets in ``frame_builder`` (57 at
   release 1.5) and 64 in the derivative, every register within 200 um of a whole set
   (section Spare cells and metal-only changes).
 
-The derivative's figures above come from its layout with moved pins; its release figures will
-replace them.
+The derivative's figures above come from run dev16b, its layout with release 1.5's pins signed
+off without ``--release``; the release run's figures will replace them.
 
 Changes at release 1.5
 ----------------------

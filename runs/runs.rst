@@ -306,3 +306,14 @@ reached.
      - 
      - 
      - 
+   * - `dev16b <bw10_pins_1v6.rst>`_
+     - 3163e3d
+     - The derivative with release 1.5's pins, routed and signed off without --release: every
+       check but the record passing, every own check passing, LEF equal to release 1.5's
+     - +0.126 (func slow)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 28,084
+     - 563,892

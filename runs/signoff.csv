@@ -17,21 +17,21 @@ frame_builder,timed_endpoints,33348
 frame_builder,wire_length_um,1.95065e+06
 frame_builder_bw10,bench_l1_cycles,984
 frame_builder_bw10,bench_symbol_cycles,27404
-frame_builder_bw10,cell_area_um2,563589
+frame_builder_bw10,cell_area_um2,563892
 frame_builder_bw10,core_area_um2,5.50095e+06
 frame_builder_bw10,die_area_um2,5.68737e+06
 frame_builder_bw10,die_aspect,1.40111
-frame_builder_bw10,excepted_endpoints,11302
+frame_builder_bw10,excepted_endpoints,11300
 frame_builder_bw10,exceptions,10
-frame_builder_bw10,hold_slack_ns,0.094469
+frame_builder_bw10,hold_slack_ns,0.098464
 frame_builder_bw10,max_delays_ns,7.954
 frame_builder_bw10,multicycles,3
 frame_builder_bw10,period_ns,7.954
-frame_builder_bw10,power_mw,7.51515
-frame_builder_bw10,setup_slack_ns,0.261601
+frame_builder_bw10,power_mw,7.69684
+frame_builder_bw10,setup_slack_ns,0.125834
 frame_builder_bw10,synth_cells,16536
-frame_builder_bw10,timed_endpoints,34797
-frame_builder_bw10,wire_length_um,2.17779e+06
+frame_builder_bw10,timed_endpoints,34798
+frame_builder_bw10,wire_length_um,2.18489e+06
 frame_builder_bw10_eco2,bench_l1_cycles,984
 frame_builder_bw10_eco2,bench_symbol_cycles,27404
 frame_builder_bw10_eco2,cell_area_um2,573118

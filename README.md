@@ -11,7 +11,7 @@ SRAMs. The same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`, and built as a second IHP level, `frame_builder_bw10`, for the 10 MHz
 channel at 125.714 MHz, whose lanes each hold two 512x32 banks read over two cycles.
 
-<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6a, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v6a, with the pins it moved, spare sets in yellow">
+<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6a, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run dev16b, spare sets in yellow">
 
 **Release 1.5 (commit 611f2c4) is the current release; release 1.6 is being made.** Release
 1.6 is a full mask set of both IHP levels with release 1.5's function (ERRORS.STALL, ID
@@ -23,32 +23,35 @@ levels except `record`, whose file still held release 1.4's figures, and every o
 passed (`runs/make_release_1v6a.rst`). The figures are recorded since, and in run make_release_1v6b
 `frame_builder` gave SIGNOFF PASS under `--release` with every own check and the views check,
 on a database equal to make_release_1v6a's byte for byte. The derivative's pins had moved there, so its
-layout is being built again with release 1.5's pins, and release 1.6 will be made from a clean
-checkout once it is signed off. `signoff/pending` is empty.
+layout was built again with release 1.5's pins (run dev16b): every sign-off check but the
+renewed record passed, and every own check, and its LEF equals release 1.5's. Release 1.6 is
+made once `make release` passes from a clean checkout. `signoff/pending` is empty.
 
 ## Targets and results
 
-| Target | Specification | `frame_builder`, release 1.6 layout | `frame_builder_bw10`, layout with moved pins |
+| Target | Specification | `frame_builder`, release 1.6 layout | `frame_builder_bw10`, run dev16b |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +1.210 ns, +5.429 ns | +0.262 ns, +4.062 ns |
-| Setup at fast (func, shift) | no negative slack | +3.398 ns, +8.240 ns | +2.489 ns, +6.442 ns |
-| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.098 ns (fast), +0.266 ns (slow), +0.165 ns (typ) | +0.094 ns (fast), +0.294 ns (slow), +0.173 ns (typ) |
-| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.921 mW, clock 2.841 mW | 7.515 mW, clock 4.438 mW |
-| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.271 ns | 2.341 ns |
-| Skew at slow, fast (own check) | at most 0.6 ns | 0.420 ns, 0.192 ns | 0.506 ns, 0.218 ns |
-| Static IR drop | within 2% per rail | 0.094% | 0.147% |
+| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +1.210 ns, +5.429 ns | +0.126 ns, +3.555 ns |
+| Setup at fast (func, shift) | no negative slack | +3.398 ns, +8.240 ns | +2.510 ns, +6.190 ns |
+| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.098 ns (fast), +0.266 ns (slow), +0.165 ns (typ) | +0.098 ns (fast), +0.293 ns (slow), +0.173 ns (typ) |
+| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.921 mW, clock 2.841 mW | 7.697 mW, clock 4.626 mW |
+| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.271 ns | 2.448 ns |
+| Skew at slow, fast (own check) | at most 0.6 ns | 0.420 ns, 0.192 ns | 0.549 ns, 0.233 ns |
+| Static IR drop | within 2% per rail | 0.094% | 0.157% |
 | DRC, LVS | clean, no waiver | 0, clean | 0, clean |
 | Scan | 16 chains through every flop | 16 chains of 256 to 341 flops | 16 chains of 256 to 349 flops |
-| Spare cells | a whole set within 200 um of every register | 55 sets, worst register 178.2 um | 64 sets, worst register 182.3 um |
-| Outline, LEF | drop-in for release 1.5 | 2,669.28 x 1,905.12 um; LEF size and pin shapes equal | 2,822.88 x 2,014.74 um; 444 pins moved (now placed as in release 1.5) |
+| Spare cells | a whole set within 200 um of every register | 55 sets, worst register 178.2 um | 64 sets, worst register 182.0 um |
+| Outline, LEF | drop-in for release 1.5 | 2,669.28 x 1,905.12 um; LEF size and pin shapes equal | 2,822.88 x 2,014.74 um; LEF size and pin shapes equal |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst | same |
 | Decision to port | at most 5 cycles | 4 cycles | 5 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out`, 1,330,888 cycles over 12 runs | no sky130 level |
-| Size | the freeze netlist's count | 15,977 cells at synthesis, 24,839 placed | 16,536 cells at synthesis, 28,058 placed |
+| Size | the freeze netlist's count | 15,977 cells at synthesis, 24,839 placed | 16,536 cells at synthesis, 28,084 placed |
 
-The figures are from run make_release_1v6a at commit 788cdd7 (record renewed in 91e7eef). The
-derivative's column is from its layout with moved pins and stands as an estimate. The block has fewer cells than
+`frame_builder`'s figures are from run make_release_1v6a at commit 788cdd7, whose database run
+make_release_1v6b signed off under `--release`. The derivative's are from run dev16b at commit
+3163e3d, its layout with release 1.5's pins, signed off without `--release`
+(`runs/bw10_pins_1v6.rst`). The block has fewer cells than
 the statement of work's estimate of about 31,000 placed cells; `NUM_LANES` is 8, the largest
 accepted, and no logic is added to reach a size. Sign-off's power counts an SRAM port
 enabled in a share p of the cycles as p squared accesses; `make sram-power` gives the supply
@@ -105,12 +108,14 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
 
 ## Open items
 
-- Release 1.6 is not made: the derivative's layout with release 1.5's pins has not been signed
-  off, and `make release` has not passed from a clean checkout (runs make_release_1v6a and
-  make_release_1v6b).
+- Release 1.6 is not made: `make release` has not passed from a clean checkout with the
+  derivative's pins at release 1.5's place (runs make_release_1v6a and make_release_1v6b;
+  run dev16b signed the derivative off without `--release`).
+- The derivative's skew at slow is 0.549 ns against 0.6 ns and its insertion 2.448 ns against
+  the plan's 2.5 ns (run dev16b).
 
-- Skew at slow rose to 0.420 ns (`frame_builder`, 0.355 ns at release 1.5) and 0.506 ns
-  (derivative, 0.473 ns), inside 0.6 ns: the new clock gates hang on long channel leaves.
+- Skew at slow rose to 0.420 ns in `frame_builder` (0.355 ns at release 1.5), inside 0.6 ns:
+  the new clock gates hang on long channel leaves.
 - Mutants 5, 7 and 14 survive the default draw (release 1.4's three faults); the seed-310 and
   seed-683 draws leave 1, 27, 91, 97 and two more in release 1.4's logic, listed in the
   verification plan. No draw puts a mutant in STALL's register together with its clear or read
