@@ -50,9 +50,11 @@ half of run make_release_1v6b ran to its end:
 
 Its final database equals run make_release_1v6a's byte for byte (6_final.odb SHA-1
 18de6353193a), so the figures below are ``frame_builder``'s release 1.6 figures, signed off
-under ``--release`` with the renewed record. Release 1.6 is still not made: the derivative's
-layout with release 1.5's pins is being built and signed off, and ``make release`` must then
-pass from a clean checkout.
+under ``--release`` with the renewed record. The derivative's layout with release 1.5's pins was
+then built and signed off without ``--release`` in run dev16b (``runs/bw10_pins_1v6.rst``):
+every check but the record, which was renewed from it, and every own check passed, and its LEF
+equals release 1.5's. Release 1.6 is still not made: ``make release`` must pass from a clean
+checkout.
 
 Figures of run make_release_1v6a
 --------------------------------
