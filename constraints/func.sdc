@@ -8,6 +8,13 @@ create_clock -name axi_aclk -period 19.886 -waveform {0 9.943} [get_ports axi_ac
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip may bring either clock to its pin up to 0.6 ns, the skew limit, before the other. Paths
+# between the two clocks take that offset on top of the uncertainty, in both directions.
+set_clock_uncertainty -setup 0.9 -from clk -to axi_aclk
+set_clock_uncertainty -setup 0.9 -from axi_aclk -to clk
+set_clock_uncertainty -hold 0.65 -from clk -to axi_aclk
+set_clock_uncertainty -hold 0.65 -from axi_aclk -to clk
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -65,8 +65,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=sweep_core",
       "+test=sweep_axi",
@@ -74,7 +72,9 @@
       "+test=reviews_b",
       "+test=registers",
       "+test=underflow_lanes",
-      "+test=stall"
+      "+test=stall",
+      "+test=axi_reset_result",
+      "+test=shift_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,6 +30,7 @@ module fb_axi_regs
   // CORE DOMAIN
   output fb_config_t   shadow,
   output logic         commit_request,
+  output logic         settled,            // out of reset for two edges
   input  logic         commit_acknowledge,
   input  logic         core_rst_n,
   input  logic [1:0]   core_result,
@@ -226,7 +227,6 @@ module fb_axi_regs
   // until it has settled, because a core that is finishing a confirmed commit would otherwise read
   // as idle for two cycles after an AXI reset and a new COMMIT could merge with the old one.
   logic [1:0] settle;     // edges since the AXI reset, while the synchronizer fills
-  logic       settled;
   logic       outcome_armed;
 
   fb_sync #(

@@ -11,7 +11,7 @@ module fb_config
   // AXI DOMAIN
   input  fb_config_t   shadow,
   input  logic         commit_request,
-  input  logic         axi_rst_n,
+  input  logic         axi_settled,        // out of reset for two axi_aclk edges
   output logic         commit_acknowledge,
   output logic [1:0]   result,             // settled before the acknowledge falls
   output logic [2:0]   cause,
@@ -62,14 +62,14 @@ module fb_config
   logic          page_done;
 
   // CROSSING FROM THE AXI DOMAIN
-  // The AXI reset clears the request and the shadow asynchronously, so both it and the request are
-  // synchronized. The shadow itself is a timed path, held by BUSY.
+  // The AXI reset clears the request, the shadow and the settled flag asynchronously, so the request
+  // and the flag are synchronized. The shadow itself is a timed path, held by BUSY.
   fb_sync #(
     .WIDTH(2)
   ) u_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .data_in({commit_request, !axi_rst_n}),
+    .data_in({commit_request, !axi_settled}),
     .data_out({request_seen, axi_reset_seen})
   );
 
@@ -156,8 +156,10 @@ module fb_config
             cause <= '0;
           end
         end
+        // The acknowledge stays high until the AXI side has settled after a reset, so that it sees the
+        // acknowledge before the fall and takes the result of a commit that ended during its reset.
         default: begin
-          if (!request_seen) begin
+          if (!request_seen && !axi_reset_seen) begin
             state <= COMMIT_IDLE;
             commit_acknowledge <= 1'b0;
           end

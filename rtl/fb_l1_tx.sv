@@ -191,16 +191,24 @@ module fb_l1_tx (
   // The head moves only on a pop, and the entries and the register reset alike, so the word held
   // must be the head entry's whenever a load finds both empty.
   // A random start can hold the reset low with no edge on it, which clears nothing in simulation.
-  logic reset_seen;
+  // Shift mode opens every clock gate, so the entries load while the register holds. The check stops
+  // at a clock edge in shift mode out of reset and starts again at the next reset.
+  int resets_seen;
+  int resets_before_shift;      // resets seen at the last edge in shift mode
 
-  initial reset_seen = 1'b0;
+  initial resets_seen = 0;
+  initial resets_before_shift = 0;
 
   always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
+    resets_seen <= resets_seen + 1;
   end
 
   always @(posedge clk) begin
-    if (reset_seen && rst_n && output_load && !entry_valid[read_pointer] && !l1_tx_valid) begin
+    if (scan_en && rst_n) begin
+      resets_before_shift <= resets_seen;
+    end
+    if (resets_seen != resets_before_shift && !scan_en && rst_n && output_load && !entry_valid[read_pointer]
+        && !l1_tx_valid) begin
       data_holds_head: assert (l1_tx_data == entry_data[read_pointer]);
     end
   end

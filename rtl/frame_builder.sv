@@ -83,6 +83,7 @@ module frame_builder
   fb_config_t  shadow;
   logic        commit_request;
   logic        commit_acknowledge;
+  logic        axi_settled;
   logic [1:0]  core_result;
   logic [2:0]  core_cause;
   logic [15:0] commit_frame;
@@ -116,6 +117,7 @@ module frame_builder
     .s_axi_rready(s_axi_rready),
     .shadow(shadow),
     .commit_request(commit_request),
+    .settled(axi_settled),
     .commit_acknowledge(commit_acknowledge),
     .core_rst_n(core_rst_n),
     .core_result(core_result),
@@ -148,7 +150,7 @@ module frame_builder
     .scan_en(scan_en),
     .shadow(shadow),
     .commit_request(commit_request),
-    .axi_rst_n(axi_rst_n),
+    .axi_settled(axi_settled),
     .commit_acknowledge(commit_acknowledge),
     .result(core_result),
     .cause(core_cause),

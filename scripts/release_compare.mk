@@ -1,7 +1,8 @@
 # RELEASE COMPARISON
 # The current RTL against release 1.5's (611f2c4 with eco/eco2/rtl.patch) in lockstep under the bench,
-# every output port in every cycle, on both IHP levels. The runs on broken copies of release 1.5 print
-# their lines behind "caught on a broken input:".
+# every output port in every cycle, on both IHP levels. The AXI reset run is compared up to its stated
+# difference, the STATUS read that gives RESULT after an AXI reset. The runs on broken copies of
+# release 1.5 print their lines behind "caught on a broken input:".
 .PHONY: compare-release compare-release-fails
 
 RELEASE_DIR = build/release_compare

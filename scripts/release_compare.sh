@@ -170,6 +170,39 @@ simulate() {
     test_name=$(echo "$arguments" | sed -E 's/(^|.* )\+test=([a-z0-9_]+).*/\2/')
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
     summary=$(grep '^RELEASE LOCKSTEP: ' "$log" | tail -n 1 || true)
+
+    # STATED DIFFERENCE
+    # Release 1.5 can lose the result of a commit that an AXI reset meets, so in that run the copies part
+    # at a STATUS read after an AXI reset alone, in BUSY, CORE_RESET or RESULT (bits 3 to 0 of the word).
+    # The run is compared up to that read, where the harness ends it.
+    if [ "$test_name" = axi_reset_result ] && [ "$mode" = release ]; then
+        local first values now before resets
+        first=$(grep -m 1 '^RELEASE MISS ' "$log" || true)
+        values=$(echo "$first" | sed -n -E \
+            's/^RELEASE MISS cycle [0-9]+, port s_axi_rdata: current RTL ([0-9a-f]+), release 1.5 ([0-9a-f]+)$/\1 \2/p')
+        resets=$(sed -n -E 's/^RELEASE AXI RESETS: ([0-9]+) alone .*/\1/p' "$log" | tail -n 1)
+        if [ "$(grep -c '^RELEASE MISS ' "$log" || true)" -ne 1 ] || [ -z "$values" ]; then
+            echo "MISS $level, $arguments: not one difference on s_axi_rdata but '${first:-none}' (see $log)"
+            return 1
+        fi
+        read -r now before <<< "$values"
+        if [ $(( (0x$now ^ 0x$before) & ~0xf )) -ne 0 ]; then
+            echo "MISS $level, $arguments: s_axi_rdata differs outside bits 3 to 0 (see $log)"
+            return 1
+        fi
+        if [ "${resets:-0}" -lt 1 ]; then
+            echo "MISS $level, $arguments: the difference comes before any AXI reset alone (see $log)"
+            return 1
+        fi
+        if ! echo "$summary" | grep -q -E '^RELEASE LOCKSTEP: [1-9][0-9]* cycles compared from cycle [0-9]+, [0-9]+ cells taken, 1 port differences$'; then
+            echo "MISS $level, $arguments: the harness ended with '${summary:-nothing}' (see $log)"
+            return 1
+        fi
+        echo "  $level, $arguments: stated difference after $resets AXI resets alone, ${first#RELEASE MISS }"
+        echo "    ${summary#RELEASE LOCKSTEP: }"
+        return 0
+    fi
+
     if grep -q '^RELEASE MISS ' "$log"; then
         grep '^RELEASE MISS ' "$log" | sed "s/^RELEASE MISS /MISS $level, $arguments: /"
         return 1
@@ -341,4 +374,6 @@ if [ "$failed" -ne 0 ]; then
     echo "$title: FAIL, $failed of $total runs missed"
     exit 1
 fi
-echo "$title: PASS, $total runs on both levels, $cycles cycles and $cells cells equal at every output port to release 1.5"
+stated=$(cat "$work"/*/*.status | grep -c 'stated difference' || true)
+echo "$title: PASS, $total runs on both levels, $cycles cycles and $cells cells equal at every output port to release 1.5" \
+    "($stated runs compared up to the stated difference in STATUS after an AXI reset)"

@@ -2027,6 +2027,8 @@ module fb_tb;
       "registers": test_registers();
       "underflow_lanes": test_underflow_lanes();
       "stall": test_stall();
+      "axi_reset_result": test_axi_reset_result();
+      "shift_reset": test_shift_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

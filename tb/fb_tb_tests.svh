@@ -1389,3 +1389,141 @@
       if (reads_seen == 0 || reads_cleared == 0) fail("the reads did not fall on both sides of the accept");
     end
   endtask
+
+  // RESULT OF A COMMIT THAT AN AXI RESET MEETS
+  // The layout that a page carries after the commit shows whether the commit was applied.
+  // Applied, RESULT must read accepted; not applied once its copy was taken, lost.
+  int          reset_result_discarded;
+  int          reset_result_completed;
+
+  task automatic axi_reset_result_point(input int r, input int offset, input int length,
+                                        input bit none_allowed);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint limit;
+    int result;
+    bit applied;
+    load_config(r);
+    fork
+      begin
+        logic [1:0] resp;
+        bit done;
+        axi_write(ADDR_COMMIT, 32'h1, 4'hF, resp, done);
+        if (done && resp !== OKAY) fail("COMMIT refused before the AXI reset");
+      end
+      begin
+        @(commit_handshake);
+        repeat (offset) @(posedge clk);
+        #(period_ns / 4.0);
+        axi_aresetn = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns / 4.0);
+        axi_aresetn = 1'b1;
+      end
+    join
+
+    // The deadline cannot be timed through a reset of the AXI side, so BUSY is polled here
+    limit = cycle + 12000;
+    while (1) begin
+      read_status(status);
+      if (!status[0]) break;
+      if (cycle > limit) begin
+        fail($sformatf("BUSY still high %0d cycles after an AXI reset", 12000));
+        return;
+      end
+    end
+    result = int'(status[3:2]);
+    accept_close(result == RESULT_ACCEPTED, cycle);
+    wait_frames(3, 12000);
+    applied = (page_rec[(pages_received - 1) % HISTORY] == r);
+    if (applied) reset_result_completed++;
+    else reset_result_discarded++;
+    if (applied && result != RESULT_ACCEPTED)
+      fail($sformatf("AXI reset of %0d cycles, %0d cycles into a commit: layout applied, RESULT %0d",
+                     length, offset, result));
+    if (!applied && result != RESULT_LOST && !(none_allowed && result == RESULT_NONE))
+      fail($sformatf("AXI reset of %0d cycles, %0d cycles into a commit: layout not applied, RESULT %0d",
+                     length, offset, result));
+    if (applied && result == RESULT_ACCEPTED) begin
+      int frame;
+      read_reg(ADDR_COMMIT_FRAME, value);
+      frame = int'(value[15:0]);
+      if (frame >= pages_received || page_rec[frame % HISTORY] != r
+          || (frame > 0 && page_rec[(frame - 1) % HISTORY] == r))
+        fail($sformatf("COMMIT_FRAME %0d after an AXI reset %0d cycles into a commit is not the first frame of its layout",
+                       frame, offset));
+    end
+  endtask
+
+  task automatic test_axi_reset_result();
+    int configs [2];
+    int on_air;
+    int long_reset;
+    configs[0] = find_record(SET_BASIC, 0);
+    configs[1] = find_record(SET_BASIC, 1);
+    feeds_steady();
+    reset_all();
+    commit_config(configs[0], 20000);
+    wait_started(0, 5000);
+    measure_commit_span(configs[1]);
+    wait_frames(3, 12000);
+    long_reset = commit_span + 2000;
+    reset_result_discarded = 0;
+    reset_result_completed = 0;
+
+    // Minimum-length resets over the copy and its confirmation
+    for (int offset = 0; offset <= 12; offset++) begin
+      on_air = page_rec[(pages_received - 1) % HISTORY];
+      axi_reset_result_point((on_air == configs[0]) ? configs[1] : configs[0], offset, 16, offset == 0);
+    end
+    if (reset_result_discarded == 0 || reset_result_completed == 0)
+      fail($sformatf("short AXI resets: %0d commits discarded, %0d completed", reset_result_discarded,
+                     reset_result_completed));
+
+    // Resets that outlast the commit, started while it is surely in progress: the calculation and
+    // the page build alone take longer than the last start
+    reset_result_discarded = 0;
+    reset_result_completed = 0;
+    for (int offset = 0; offset <= commit_span - 300; offset = offset + 23) begin
+      on_air = page_rec[(pages_received - 1) % HISTORY];
+      axi_reset_result_point((on_air == configs[0]) ? configs[1] : configs[0], offset, long_reset, offset == 0);
+    end
+    if (reset_result_discarded == 0 || reset_result_completed == 0)
+      fail($sformatf("long AXI resets: %0d commits discarded, %0d completed", reset_result_discarded,
+                     reset_result_completed));
+  endtask
+
+  // RESETS IN SHIFT MODE
+  // The reset ports drive the internal resets and every clock gate is open. The design's own
+  // assertions stay on, and the block must work again after functional resets.
+  task automatic test_shift_reset();
+    int r;
+    r = find_record(SET_BASIC, 0);
+    feeds_steady();
+    reset_all();
+    commit_config(r, 20000);
+    wait_until_frames(commit_frame_read + 1, 20000);
+    for (int rep = 0; rep < 4; rep++) begin
+      feeds_on = 0;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      assert_core_reset();
+      assert_axi_reset();
+      wait_clk(16);
+      release_axi_reset();
+      release_core_reset(0);
+      wait_clk(64 + rep);
+      assert_core_reset();
+      assert_axi_reset();
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      wait_clk(16);
+      release_axi_reset();
+      release_core_reset(0);
+      wait_clk(4);
+      feeds_on = 1;
+      wait_core_reset_flag(0, 200);
+      commit_config(r, 20000);
+      wait_until_frames(commit_frame_read + 2, 20000);
+    end
+  endtask

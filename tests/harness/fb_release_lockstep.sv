@@ -124,6 +124,7 @@ module fb_release_lockstep (
   longint cells = 0;
   longint first_cycle = -1;
   int     differences = 0;
+  int     axi_resets_alone = 0;                // AXI resets asserted with rst_n high
 
   initial begin
     period_ns = 9.943;
@@ -136,6 +137,10 @@ module fb_release_lockstep (
       differences++;
     end
   endtask
+
+  always @(negedge axi_aresetn) begin
+    if (first_cycle >= 0 && rst_n) axi_resets_alone++;
+  end
 
   // COMPARISON
   // Ports are sampled three quarters into each clk cycle. The bench moves its inputs on the rising
@@ -176,6 +181,7 @@ module fb_release_lockstep (
   final begin
     $display("RELEASE LOCKSTEP: %0d cycles compared from cycle %0d, %0d cells taken, %0d port differences", compared,
              first_cycle, cells, differences);
+    $display("RELEASE AXI RESETS: %0d alone before the end of the comparison", axi_resets_alone);
   end
 
 endmodule
