@@ -236,8 +236,12 @@ Clocks and resets
 
 ``axi_aclk`` must be ``clk`` divided by two, with its rising edges aligned to every
 other rising edge of ``clk`` at the block's pins. The two are timed as synchronous
-clocks, so the chip's dividers and trees must keep that alignment within the
-block's skew budget. Both clocks must run while either reset is asserted, because
+clocks. Either clock may reach its pin up to 600 ps before the other, so ``clk`` may lead
+``axi_aclk`` by 600 ps and ``axi_aclk`` may lead ``clk`` by 600 ps. Every path between the
+two clocks is timed with that offset added to the uncertainty (0.9 ns for setup and
+0.65 ns for hold), in both modes at the slow and fast corners, and the hand-off SDCs
+carry the same figures. The chip's dividers and trees must keep the two pin edges within
+600 ps of each other. Both clocks must run while either reset is asserted, because
 each reset is released on its own clock and is passed to the other domain through
 a synchronizer.
 
@@ -259,7 +263,12 @@ Interleaver
   COMMIT_FRAME, which gives the first frame built from the new layout, and the
   interleaver must form its interleaving frames by that layout from that frame on.
   The lanes must be kept ahead of the mapper, since an empty lane inside a symbol
-  stalls the stream (ERRORS.UNDERFLOW).
+  stalls the stream (ERRORS.UNDERFLOW). COMMIT_FRAME is known only when BUSY falls, up
+  to 2,000 cycles after the COMMIT, while a lane FIFO can already hold cells of later
+  frames formed by the old layout. While BUSY is high, the interleaver therefore sends
+  no cell of a frame after the one on air, and software writes COMMIT no later than
+  2,000 cycles before the ``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit
+  applies to frame ``F+1``.
 
 L1 encoder
   The encoder takes each page (at most 17 words, the last one the CRC-32) and

@@ -186,7 +186,7 @@ ports drive the internal resets directly.
      - ``clk``
      - 16 ``clk`` cycles
      - Lane FIFOs, L1 return buffer, output FIFO, mapper, frame arithmetic,
-       candidate bank, layouts, L1 pages, frame counter, error flags
+       candidate bank, layouts, L1 pages, frame counter, COMMIT_FRAME, error flags
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 8 ``axi_aclk`` cycles
@@ -270,7 +270,7 @@ and ignore writes. ``WSTRB`` selects the bytes written in shadow registers.
      - FRAME_COUNT
      - RO
      - 0
-     - [15:0] frames started since the core reset (wraps)
+     - [15:0] frames started since the core reset (wraps), so F+1 from the start of frame F
    * - 0x014
      - ERRORS
      - RO
@@ -355,18 +355,26 @@ STATUS fields:
        released, while the synchronizer from the core settles, and then for as long
        as the core finishes a commit begun before the AXI reset.
    * - CORE_RESET
-     - The core is in reset, as seen through the synchronizer in the AXI domain.
+     - The core is in reset, as seen through the synchronizer in the AXI domain. It also
+       reads 1, and the core's registers read 0, in the first two ``axi_aclk`` cycles after
+       the AXI reset is released.
    * - RESULT
-     - Outcome of the last commit since the AXI reset: 0 none, 1 accepted, 2 refused,
-       3 lost (core reset during the commit, or its copy discarded).
+     - Outcome of the last commit that ended since the AXI reset, a commit begun before
+       the reset included: 0 none, 1 accepted, 2 refused, 3 lost (core reset during the
+       commit, or its copy discarded). RESULT and CAUSE keep the previous outcome until
+       BUSY falls. A core reset asserted before the third rising edge of ``axi_aclk``
+       after ``axi_aresetn`` rises leaves a commit begun before the AXI reset at
+       RESULT = none.
    * - CAUSE
-     - Causes of the last refusal, 0 otherwise: [4] FRAME, [5] DIVIDE, [6] CAPACITY.
+     - Causes of the refusal when RESULT is refused, 0 otherwise: [4] FRAME, [5] DIVIDE,
+       [6] CAPACITY.
    * - RUNNING
      - The core has an active layout and builds frames.
 
 ERRORS flags are sticky and cleared when the frame arithmetic accepts a commit. UNDERFLOW is set
 when the mapper, after the first cell of a symbol, waits for a lane that is empty
-while the output has room. L1_SYNC is set when
+while the output has room (at most 4 cells, 5 in ``frame_builder_bw10``, decided and not
+yet taken at the ``cell_*`` port). L1_SYNC is set when
 the last L1 cell of a frame, by the count ``N_P2 * L1_CELLS``, does not carry
 ``l1_rx_last``, or an earlier one does.
 
@@ -446,9 +454,11 @@ Software writes the shadow registers and then COMMIT. The AXI side raises a requ
 level, which reaches the core through a two-stage synchronizer. The core copies the
 whole shadow into its candidate bank in one cycle and raises an acknowledge, which
 returns through a two-stage synchronizer, and the AXI side then drops its request.
-The shadow cannot change while BUSY is high. The core confirms the copy when it has
-seen no AXI reset in the three cycles after it, and otherwise discards the candidate
-with RESULT = lost.
+The shadow cannot change while a commit accepted since the AXI reset is in progress.
+The core confirms the copy when it has seen no AXI reset in the three cycles after it,
+and otherwise discards the candidate with RESULT = lost. A commit whose request an AXI
+reset clears before the core copies the shadow (the reset asserted before the first
+``clk`` edge after the COMMIT write's handshake) ends with RESULT = none.
 
 The frame arithmetic then checks the candidate and computes its layout. A refused
 candidate is dropped (RESULT = refused, CAUSE set) and nothing else changes. An
@@ -464,8 +474,7 @@ Which frame a commit applies to
   frame ``F+1`` starts, and then applies to frame ``F+2``. Before the first frame
   after a core reset, the first accepted commit applies to frame 0, and a commit
   accepted after frame 0's page has started streaming applies to frame 1. Frames
-  are numbered as FRAME_COUNT counts them, from 0 at the first frame after a core
-  reset.
+  are numbered from 0 at the first frame after a core reset.
 
 Deadline
   For a commit that is applied at once, BUSY falls with RESULT = accepted, and the
@@ -479,8 +488,9 @@ Refusal causes
   - FRAME: ``N_P2`` = 0, ``L1_CELLS`` < 8, ``L1_CELLS`` > ``C_P2``, ``C_DATA`` = 0,
     ``L_DATA`` = 0, ``N_FC`` > ``C_DATA``, ``NUM_PLP`` = 0 or greater than
     ``NUM_LANES``, ``NUM_T2_FRAMES`` = 0, ``PLP_TYPE`` = 3 for a PLP below
-    ``NUM_PLP``, or a frame capacity ``C_TOT`` of 2^22 or more.
-  - DIVIDE: for a PLP below ``NUM_PLP``, ``P_I`` = 0, or ``PLP_NUM_BLOCKS`` times
+    ``NUM_PLP`` (PLPs 0 to 7 when ``NUM_PLP`` is above 8), or a frame capacity ``C_TOT`` of 2^22 or more.
+  - DIVIDE: for a PLP below ``NUM_PLP`` (PLPs 0 to 7 when ``NUM_PLP`` is above 8),
+    ``P_I`` = 0, or ``PLP_NUM_BLOCKS`` times
     ``C_FEC`` is 2^22 or more, or that product is not a multiple of ``P_I``, or the
     PLP is of type 2 with ``D`` > 0 and ``NUM_SUBSLICES`` is 0 or does not divide
     ``D``.
@@ -609,7 +619,11 @@ and the block never loses or reorders a cell. A lane whose FIFO is full holds
 ``lane_ready`` low until the mapper takes a cell from it. The frame takes exactly
 ``D(i)`` cells from lane ``i``, so the interleaver must form each interleaving frame
 by the layout that the frame uses (COMMIT_FRAME says from which frame a new layout
-applies). The mapper never reads a FIFO entry in the cycle in which it is written.
+applies). A lane can hold cells of several frames, formed by the old layout, when a
+commit applies to the next frame. While BUSY is high, the interleaver therefore sends no
+cell of a frame after the one on air, and software writes COMMIT no later than 2,000
+cycles before the ``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit applies to
+frame ``F+1``. The mapper never reads a FIFO entry in the cycle in which it is written.
 
 L1 return
 ~~~~~~~~~
@@ -684,8 +698,9 @@ layout's ``NUM_T2_FRAMES``.
 Streaming
   The page of frame ``F+1`` is streamed when it is complete, the encoder has taken
   the last word of frame ``F``'s page, and the mapper has decided the first cell of
-  frame ``F``'s symbol with index ``STREAM_CUTOFF`` (counted from 0 at the first P2 symbol; a cut-off beyond
-  the last symbol means once frame ``F`` has issued its last cell). The page of the
+  the symbol of frame ``F`` with the index ``STREAM_CUTOFF`` of frame ``F``'s layout
+  (counted from 0 at the first P2 symbol; a cut-off beyond the last symbol means once
+  frame ``F`` has issued its last cell). The page of the
   first frame after a core reset is streamed as soon as it is complete. A page is
   never written while it is streamed, and a page that has started streaming is
   never rebuilt.
@@ -811,14 +826,14 @@ run, its reads (index in each level's sequence of AXI reads) and the values read
    * - ERRORS, reads 8,651 and 8,646
      - 0x00000000
      - 0x00001001
-     - The output is stopped 6 cells ahead of the lane 4 cell that runs empty. The derivative
+     - The output is stopped 5 cells ahead of the lane 4 cell that runs empty. The derivative
        holds one more cell after the mapper's decision, so its mapper reaches the empty lane
        and sets UNDERFLOW and the lane 4 flag.
    * - ERRORS, reads 8,788 and 8,783
      - 0x00001001
      - 0x00000000
      - The testbench searches for the largest lead that still sets the flag, so after the read
-       above it stops the output 5 cells ahead in ``frame_builder`` and 7 cells ahead in the
+       above it stops the output 4 cells ahead in ``frame_builder`` and 6 cells ahead in the
        derivative. Both values follow the rule of each level.
    * - STATUS, reads 551/551, 828/827, 972/970, 1,659/1,656 and 2,080/2,076
      - One more read of 0x00000105 (BUSY and RUNNING)

@@ -151,6 +151,13 @@ clocks are synchronous, but a reset of one domain clears its flops asynchronousl
 and without the synchronizers such a change could land inside the other domain's
 setup window and leave the handshake in an unused state.
 
+The AXI side learns a commit's outcome when the acknowledge falls, and after its own reset
+it watches for that fall only once it has settled and seen the acknowledge high. The core
+therefore holds the acknowledge at the end of a commit until it sees the AXI side settled,
+through a synchronized copy of the AXI side's settled flag. The fall then always follows the
+AXI side's first sample after its reset, so a commit that ends during an AXI reset still
+reports its result, and a copy that an AXI reset discards reports lost.
+
 ``fb_frame_calc`` then checks the candidate and computes its layout. For every PLP
 it multiplies FEC blocks by cells per block and divides by ``P_I``, and for every
 type-2 PLP with cells it divides again by ``NUM_SUBSLICES``. With one iterative
@@ -443,7 +450,9 @@ separately about 960 um apart on one trunk would differ by 0.35 to 0.43 ns, most
 the skew budget. The tree builder works below each tap. Insertion delay must stay
 within 2.7 ns and skew within 0.6 ns over every sink of both clocks, SRAM clock pins
 included. The axi_aclk tree is local to the south-east and is delayed at its root to
-the same mean insertion as clk. IHP's fanout limit of 8 binds the tree.
+the same mean insertion as clk. IHP's fanout limit of 8 binds the tree. The chip may bring
+the two clocks to the pins up to 0.6 ns apart, so paths between them are timed with that
+offset added to the uncertainty, and the hold repair pads the crossings for it.
 
 From release 1.2 on, the tree builder's dummy loads are removed, the registers under
 each net's leaf buffers are regrouped by location into leaves of up to 8, and every

@@ -110,9 +110,10 @@ Times are Verilator run times on the RTL, about 12 s for all runs together.
        Sink and encoder stall in frame 2. Prints ``symbol_cycles`` and ``l1_cycles``.
      - R4, R8
      - 1.9
-   * - ``+test=random +seed=1`` to ``3``
-     - Fourteen random configurations per seed, three of them refused, committed at random
-       times with random stalls on every interface.
+   * - ``+test=random +seed=1``
+     - Fourteen random configurations, three of them refused, committed at random times with
+       random stalls on every interface. Seeds 2 and 3 run in the port and level comparisons,
+       since sign-off takes at most twelve bench runs.
      - R1, R2, R7
      - 0.2 to 0.4
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+1``
@@ -155,6 +156,18 @@ Times are Verilator run times on the RTL, about 12 s for all runs together.
        ``l1_rx_last``, and resets in test mode.
      - R2, R9
      - 0.3
+   * - ``+test=axi_reset_result``
+     - 16-cycle AXI resets started in each of the first 13 cycles after the COMMIT handshake,
+       and resets that outlast the commit started across it. A layout that then appears in
+       the pages must read RESULT accepted, with a COMMIT_FRAME that names its first frame,
+       and one that never appears must read lost.
+     - R5
+     - 1.6
+   * - ``+test=shift_reset``
+     - Four times: resets in shift mode with the design's assertions on, then functional
+       resets, a commit and two frames.
+     - R5
+     - 0.2
 
 The workload gives ``symbol_cycles`` 27404 (every 32K data symbol leaves in exactly its cell
 count) and ``l1_cycles`` 984.
@@ -229,15 +242,10 @@ Where the specification leaves a choice, the bench takes the reading below.
 
 - ``FRAME_IDX`` returns to 0 when the previous index plus 1 is at least the new layout's
   ``NUM_T2_FRAMES``, also after a change to a smaller count.
-- The cut-off that gates the page of frame ``F+1`` is the one in the layout of frame ``F``.
 - A commit applies at once when its page is the first one not streamed at the COMMIT
   handshake. The 2,000-cycle deadline is then counted from the COMMIT response, and otherwise
   from the observed start of the frame it waited for.
-- After an AXI reset during a commit, RESULT may read none, accepted or lost, and the
-  committed layout may or may not appear.
 - ``BVALID`` and ``RVALID`` rise in the cycle that follows the request's handshake.
-- For ``NUM_PLP`` of 9, every PLP counts as below ``NUM_PLP`` for DIVIDE, so the refusal
-  test keeps ``P_I`` valid on the unused PLPs.
 
 Known misses
 ------------
@@ -246,8 +254,9 @@ Known misses
   level (its first and last 40 cycles). In between they take every eighth cycle.
 - A COMMIT can only land on ``axi_aclk`` edges. Commits before a frame start land 0 or 2
   cycles ahead of it, or 1 or 3, depending on that frame's parity.
-- Scan shift is not run. ``test_mode`` is raised only for one reset in ``registers``, with
-  ``scan_en`` low.
+- Scan shift is not run, since the chains exist only in the netlist. ``shift_reset`` holds
+  ``scan_en`` and ``test_mode`` high through resets with no traffic, and ``registers`` raises
+  ``test_mode`` alone for one reset.
 - FRAME_COUNT and COMMIT_FRAME are not run past their 16-bit wrap.
 - The five-cycle latency, the clock tree and the two netlists' equality are measured by
   their own scripts.
@@ -548,16 +557,37 @@ The clock gates of release 1.6 must not change what the ports show in any cycle.
 compare-release`` takes release 1.5's RTL from its commit (611f2c4 with its RTL patch), renames
 its modules and binds it beside the bench's design on the same input wires, and compares every
 output port in every cycle from the first reset on. It runs every run of the bench on both
-levels (24 runs, the resets from a random start and the reset sweeps among them): 3,365,136
-cycles and 2,621,050 cells equal. Two broken copies of release 1.5 must be caught (``make
-compare-release-fails``): one bit of ``cell_data`` inverted on a first cell of a frame, and
-lane 5's write pointer that skips one increment; both are. Scan and ``test_mode`` stay low in
-every run, and the copies are compared once per cycle, so a glitch inside a cycle is not seen.
+levels (24 runs, the resets from a random start and the reset sweeps among them): 2,605,242
+cycles and 1,923,813 cells equal. The runs with AXI resets alone (``sweep_axi`` and
+``axi_reset_result``) are compared up to their stated difference: the core now holds a
+commit's acknowledge until the AXI side has settled after its reset, so STATUS reads BUSY high
+(0x101) where release 1.5 reads it low (0x100), at cycles 3,087 to 5,939 of those runs. Two
+broken copies of release 1.5 must be caught (``make compare-release-fails``): one bit of
+``cell_data`` inverted on a first cell of a frame, and lane 5's write pointer that skips one
+increment; both are. The copies are compared once per cycle, so a glitch inside a cycle is not
+seen.
 
 The gate of the L1 transmitter's output data rests on a condition that no port shows while
 ``l1_tx_valid`` is low: with the output and the head entry both empty, the register holds the
 head entry's word. The assertion ``data_holds_head`` checks it in every bench run, and it fails
-in every run on a copy whose enable is the pop alone.
+in every run on a copy whose enable is the pop alone. Shift mode opens every clock gate, so the
+entries load while the register holds, and the check stops at a clock edge in shift mode out
+of reset and starts again at the next reset. The SRAM wrappers' capture assertions compare
+registers without clock gates only (the read enable delayed one and two cycles, and the bank
+of the read), so they hold in shift mode as they are.
+
+The bench's runs ``axi_reset_result`` and ``shift_reset`` pass on all three levels (sign-off
+``bench``, 16 of 16 items). On the RTL before the handshake and assertion changes (5a58d41)
+both fail on ``frame_builder``: ``axi_reset_result`` with RESULT 0 for a copy discarded by an
+AXI reset 1 cycle into a commit, and ``shift_reset`` on ``data_holds_head``. The window in
+which a core reset after an AXI reset still leaves RESULT at none (the register table) was
+measured on ``fb_axi_regs`` alone, with its acknowledge held high and a core reset asserted
+after each of the first six ``axi_aclk`` edges after the release: after edges 0 to 2 RESULT
+stays none, and from edge 3 on it reads lost.
+
+Sign-off takes at most twelve bench runs, so random seeds 2 and 3 left the bench runs for the
+two new ones. They still run in the port and level comparisons. We ran each survivor of the
+four draws below on both seeds, and neither seed catches any of them.
 
 Mutants on the gated RTL, default draw: 27 of 30 caught and 20 of 20 in control logic, the
 survivors 5, 7 and 14 being release 1.4's three faults; none lies in a new enable. STALL's
@@ -577,6 +607,16 @@ at the flop) and two in the set term, and all three are caught; its survivors (t
 entry's lane register never reset, a candidate bit stuck at 0) are release 1.4's and listed.
 The register mutant judged most likely to survive, ``errors[2]`` stuck at 0 at the OR input
 (seed 610), was not run.
+
+On the RTL with the commit handshake held across the AXI side's settling, the default draw
+still catches 27 of 30 (survivors 5, 7 and 14) and the draws of seeds 310 and 683 still catch
+28 of 30 and 18 of 20, with STALL's register, clear and read path mutants among the caught.
+The draw of seed 3 catches 29 of 30 and 20 of 20. Its survivor 2 holds ``calc_start``'s
+condition on the state and the AXI reset at 1, so a calculation starts on a candidate that an
+AXI reset has just discarded. That shows at the ports only when another commit starts before
+the calculation ends, which no bench run does, so it is a listed miss. The control draw of seed
+683 leaves 96 (the mapper's ``frame_i`` never reset) and 104 (bit 12 of the mapper's symbol
+index inverted in its increment), also listed.
 
 The latency check's monitor first counted one cell twice in the stall run (one monitor error on
 ``frame_builder``, 40 on the derivative): the bench lowered ``cell_ready`` on a falling edge,

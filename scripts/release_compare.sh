@@ -11,6 +11,7 @@ title="RELEASE COMPARISON"
 [ "$mode" = release ] || title="RELEASE COMPARISON BROKEN INPUT"
 
 release=611f2c4
+stated_runs="sweep_axi axi_reset_result"
 release_patch=eco/eco2/rtl.patch
 prefix=r15_
 parallel=6
@@ -172,10 +173,12 @@ simulate() {
     summary=$(grep '^RELEASE LOCKSTEP: ' "$log" | tail -n 1 || true)
 
     # STATED DIFFERENCE
-    # Release 1.5 can lose the result of a commit that an AXI reset meets, so in that run the copies part
-    # at a STATUS read after an AXI reset alone, in BUSY, CORE_RESET or RESULT (bits 3 to 0 of the word).
-    # The run is compared up to that read, where the harness ends it.
-    if [ "$test_name" = axi_reset_result ] && [ "$mode" = release ]; then
+    # The core now holds the acknowledge of a commit that an AXI reset meets until the AXI side has
+    # settled, which keeps BUSY high longer than in release 1.5 and gives the commit's result. In the runs
+    # with AXI resets alone the copies therefore part at a STATUS read after such a reset, in BUSY,
+    # CORE_RESET or RESULT (bits 3 to 0 of the word). Each is compared up to that read, where the harness
+    # ends it.
+    if [[ " $stated_runs " == *" $test_name "* ]] && [ "$mode" = release ]; then
         local first values now before resets
         first=$(grep -m 1 '^RELEASE MISS ' "$log" || true)
         values=$(echo "$first" | sed -n -E \
