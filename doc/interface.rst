@@ -208,9 +208,10 @@ An AXI reset alone
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` fall at once. The shadow registers return to 0. Frames go on
   with the layouts already in the core. A commit whose copy into the core has
-  not yet been confirmed (the three cycles after the copy) is discarded by the
-  core, and a commit past that point completes, with ``STATUS.BUSY`` staying high
-  until it does. Its result is then recorded in ``STATUS.RESULT``.
+  not yet been confirmed (an AXI reset asserted before the fourth ``clk`` edge after
+  the COMMIT write's handshake) is discarded by the core, and a commit past that
+  point completes, with ``STATUS.BUSY`` staying high until it does. Its result is
+  then recorded in ``STATUS.RESULT``.
 
 Both resets
   Everything returns to its reset state.
@@ -351,7 +352,7 @@ STATUS fields:
      - Meaning
    * - BUSY
      - A commit is in progress: from the accepted COMMIT write until its result.
-       BUSY is also high for the first two ``axi_aclk`` cycles after the AXI reset is
+       BUSY is also high for the first three ``axi_aclk`` cycles after the AXI reset is
        released, while the synchronizer from the core settles, and then for as long
        as the core finishes a commit begun before the AXI reset.
    * - CORE_RESET

@@ -46,11 +46,13 @@ module fb_config
     COMMIT_CALC,
     COMMIT_HOLD,
     COMMIT_PAGE,
-    COMMIT_FINISH
+    COMMIT_FINISH,
+    COMMIT_WATCH
   } commit_state_t;
 
   commit_state_t state;
   logic [1:0]    confirm_count;
+  logic [3:0]    watch_count;    // cycles since the acknowledge fell
   logic          request_seen;
   logic          axi_reset_seen;
   logic          copy;
@@ -74,7 +76,7 @@ module fb_config
   );
 
   // CANDIDATE BANK
-  assign copy = (state == COMMIT_IDLE) && request_seen;
+  assign copy = ((state == COMMIT_IDLE) || (state == COMMIT_WATCH)) && request_seen;
 
   fb_clock_gate u_candidate_gate (
     .clk(clk),
@@ -113,6 +115,7 @@ module fb_config
     if (!rst_n) begin
       state <= COMMIT_IDLE;
       confirm_count <= '0;
+      watch_count <= '0;
       commit_acknowledge <= 1'b0;
       result <= RESULT_LOST;
       cause <= '0;
@@ -158,10 +161,28 @@ module fb_config
         end
         // The acknowledge stays high until the AXI side has settled after a reset, so that it sees the
         // acknowledge before the fall and takes the result of a commit that ended during its reset.
-        default: begin
+        COMMIT_FINISH: begin
+          watch_count <= '0;
           if (!request_seen && !axi_reset_seen) begin
-            state <= COMMIT_IDLE;
+            state <= COMMIT_WATCH;
             commit_acknowledge <= 1'b0;
+          end
+        end
+        // An AXI reset that starts while the fall is still on its way to the AXI side clears the
+        // outcome there, and the core sees it at most nine cycles after the fall. Within 16 cycles
+        // the acknowledge is raised again to offer the same result, and a new request is copied as
+        // in COMMIT_IDLE.
+        default: begin
+          confirm_count <= '0;
+          watch_count <= watch_count + 4'd1;
+          if (request_seen) begin
+            state <= COMMIT_CONFIRM;
+            commit_acknowledge <= 1'b1;
+          end else if (axi_reset_seen) begin
+            state <= COMMIT_FINISH;
+            commit_acknowledge <= 1'b1;
+          end else if (watch_count == 4'd15) begin
+            state <= COMMIT_IDLE;
           end
         end
       endcase
