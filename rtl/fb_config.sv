@@ -169,9 +169,10 @@ module fb_config
           end
         end
         // An AXI reset that starts while the fall is still on its way to the AXI side clears the
-        // outcome there, and the core sees it at most nine cycles after the fall. Within 16 cycles
-        // the acknowledge is raised again to offer the same result, and a new request is copied as
-        // in COMMIT_IDLE.
+        // outcome there, and the core sees it at most eight cycles after the fall. Within ten cycles
+        // the acknowledge is raised again to offer the same result. The watch ends before a COMMIT
+        // accepted after BUSY falls can reach the core, so that a reset which clears such a request
+        // never brings back the old result; a request is still copied here as in COMMIT_IDLE.
         default: begin
           confirm_count <= '0;
           watch_count <= watch_count + 4'd1;
@@ -181,7 +182,7 @@ module fb_config
           end else if (axi_reset_seen) begin
             state <= COMMIT_FINISH;
             commit_acknowledge <= 1'b1;
-          end else if (watch_count == 4'd15) begin
+          end else if (watch_count == 4'd9) begin
             state <= COMMIT_IDLE;
           end
         end
