@@ -16,7 +16,10 @@ metal-only change (design specification, Release 1.5 on the spares) was read by 
 who had the requirements, the specification and the plan alone, before the stage was relied
 on (cases E1 to E12; the reviewer's notes that needed no change are folded into them). The
 power plan of release 1.6 (design specification, Power plan of release 1.6) was read in the
-same way before its first run (cases G1 to G9).
+same way before its first run (cases G1 to G9). The commit handshake's change at release 1.6
+(design specification, Configuration and frame timing) was worked through by a reviewer on a
+unit bench of the AXI slave and the configuration unit, with every reset start at half-cycle
+steps, and read again after each fix (cases H1 to H5).
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +501,41 @@ same way before its first run (cases G1 to G9).
        random start and the reset sweeps among them. ``make proof`` and ``proof-fails`` run on
        the gated lane in CI.
      - ``make compare-release`` (24 runs), CI
+   * - H1
+     - An AXI reset asserted from about two ``clk`` cycles before the core drops the commit
+       acknowledge until BUSY falls clears the outcome on its way through the AXI side's
+       synchronizer. RESULT reads none although the layout is applied.
+     - S
+     - The core watches for ten cycles after the fall and, when it sees the AXI side
+       unsettled, raises the acknowledge again with the same result (``COMMIT_WATCH``).
+     - ``make check-handshake``; ``check-handshake-fails`` misses on a copy without the
+       second acknowledge
+   * - H2
+     - With a watch of 16 cycles, a COMMIT accepted two to four ``axi_aclk`` cycles after
+       BUSY falls, whose request an AXI reset clears before the copy, reads the previous
+       commit's result instead of none.
+     - M
+     - Every reset that meets the fall is seen by the watch's seventh cycle and no new
+       request reaches the core before its tenth, so the watch ends after ten cycles.
+     - ``make check-handshake``; ``check-handshake-fails`` misses on a copy with a watch of
+       16 cycles
+   * - H3
+     - BUSY is forced high for three ``axi_aclk`` cycles after an AXI reset's release, and the
+       register table said two.
+     - M
+     - The register table says three.
+     - ``make check-handshake``
+   * - H4
+     - The end of the copy's confirmation was given only in the core's cycles, not at the
+       ports.
+     - M
+     - The interface specification gives it: an AXI reset asserted before the fourth ``clk``
+       edge after the COMMIT write's handshake discards the copy.
+     - ``make check-handshake``, bench run ``test=axi_reset_result``
+   * - H5
+     - A core reset changes the core's result and cause asynchronously, and they enter the
+       AXI side's outcome register without a synchronizer. A core reset at the edge where
+       BUSY falls can leave a mix, such as lost with a cause.
+     - M
+     - Not changed in release 1.6 (release 1.5 has the same path). Listed as an open item.
+     - Not covered: a zero-delay simulation cannot show it

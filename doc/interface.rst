@@ -365,7 +365,9 @@ STATUS fields:
        commit, or its copy discarded). RESULT and CAUSE keep the previous outcome until
        BUSY falls. A core reset asserted before the third rising edge of ``axi_aclk``
        after ``axi_aresetn`` rises leaves a commit begun before the AXI reset at
-       RESULT = none.
+       RESULT = none. An AXI reset asserted before the second rising edge of ``axi_aclk``
+       after BUSY falls can report that commit's outcome once more after the reset, with
+       BUSY high for up to six ``axi_aclk`` cycles after the release.
    * - CAUSE
      - Causes of the refusal when RESULT is refused, 0 otherwise: [4] FRAME, [5] DIVIDE,
        [6] CAPACITY.

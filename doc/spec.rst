@@ -160,11 +160,12 @@ reports its result, and a copy that an AXI reset discards reports lost.
 
 An AXI reset can also start while the fall is still on its way through the AXI side's
 synchronizer, and it then clears the outcome there before it is recorded. The core sees such
-a reset at most nine ``clk`` cycles after the fall, so for 16 cycles after the fall it
+a reset at most eight ``clk`` cycles after the fall, so for ten cycles after the fall it
 watches for one and then raises the acknowledge again with the same result, which the AXI
-side takes once it has settled. A reset that starts just after the AXI side has recorded the
-outcome is also seen in that time, so the same outcome is then reported once more after the
-reset. A request that arrives while the core watches is copied as in the idle state.
+side takes once it has settled. A reset that starts in the first cycle or so after the AXI
+side has recorded the outcome is also seen in that time, so the same outcome is then reported
+once more after the reset. The watch ends before a COMMIT accepted after BUSY falls can reach
+the core, so a reset that clears such a request never brings back the old outcome.
 
 ``fb_frame_calc`` then checks the candidate and computes its layout. For every PLP
 it multiplies FEC blocks by cells per block and divides by ``P_I``, and for every

@@ -76,7 +76,7 @@ module fb_config
   );
 
   // CANDIDATE BANK
-  assign copy = ((state == COMMIT_IDLE) || (state == COMMIT_WATCH)) && request_seen;
+  assign copy = (state == COMMIT_IDLE) && request_seen;
 
   fb_clock_gate u_candidate_gate (
     .clk(clk),
@@ -172,14 +172,10 @@ module fb_config
         // outcome there, and the core sees it at most eight cycles after the fall. Within ten cycles
         // the acknowledge is raised again to offer the same result. The watch ends before a COMMIT
         // accepted after BUSY falls can reach the core, so that a reset which clears such a request
-        // never brings back the old result; a request is still copied here as in COMMIT_IDLE.
+        // never brings back the old result.
         default: begin
-          confirm_count <= '0;
           watch_count <= watch_count + 4'd1;
-          if (request_seen) begin
-            state <= COMMIT_CONFIRM;
-            commit_acknowledge <= 1'b1;
-          end else if (axi_reset_seen) begin
+          if (axi_reset_seen) begin
             state <= COMMIT_FINISH;
             commit_acknowledge <= 1'b1;
           end else if (watch_count == 4'd9) begin
