@@ -36,6 +36,7 @@ all: eco views sky130
 include scripts/checks.mk
 include scripts/levels.mk
 include scripts/release_compare.mk
+include scripts/handshake.mk
 include formal/formal.mk
 include scripts/worst_paths.mk
 
@@ -100,14 +101,15 @@ ifeq ($(LEVEL),frame_builder)
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails check-spares check-spares-fails image-route
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-ports check-reset-fails check-latency-fails \
-    check-l1-deadline-fails check-ports-fails check-ports-race check-floorplan check-floorplan-fails $(ROUTED_CHECKS) \
-    $(VIEW_CHECKS)
+    check-l1-deadline-fails check-ports-fails check-ports-race check-handshake check-handshake-fails \
+    check-floorplan check-floorplan-fails $(ROUTED_CHECKS) $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco sky130
 else
 ROUTED_CHECKS = check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
     check-topmetal2-fails check-spares check-spares-fails image-route
 OWN_CHECKS = check-reset check-latency check-l1-deadline check-reset-fails check-latency-fails \
-    check-l1-deadline-fails check-floorplan check-floorplan-fails $(ROUTED_CHECKS) $(VIEW_CHECKS)
+    check-l1-deadline-fails check-handshake check-handshake-fails check-floorplan check-floorplan-fails \
+    $(ROUTED_CHECKS) $(VIEW_CHECKS)
 OWN_CHECKS_NEED = eco
 endif
 # The mapping table compares the synthesized netlists: the clock tree clones clock gates (133 in the final
@@ -143,7 +145,7 @@ SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,rtl,structure,cr
 # build/bw10_own_checks.log.
 LEVEL_CORES ?= 8
 BW10_CORES ?= 12
-OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SPARE CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table
+OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SPARE CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table|handshake check
 
 signoff:
 	rc=0; \

@@ -50,6 +50,13 @@ level's LEF keeps release 1.5's size and pin shapes. For the chip:
 * The spare list, ``frame_builder_spares.txt``, is new: 55 sets in ``frame_builder`` (57 at
   release 1.5) and 64 in the derivative, every register within 200 um of a whole set
   (section Spare cells and metal-only changes).
+* STATUS after an AXI reset alone changes for software. A commit that ends while the AXI side
+  is in reset now reads RESULT accepted or refused, and a copy that the AXI reset discards reads
+  lost, where release 1.5 read none. BUSY stays high after the release until that result is
+  taken, a few cycles longer than in release 1.5. Nothing else changes at the ports.
+* Paths between ``clk`` and ``axi_aclk`` are timed with up to 600 ps between the two pin edges
+  (section Clocks and resets), and the hand-off SDCs carry that offset as inter-clock
+  uncertainty (0.9 ns setup, 0.65 ns hold). Release 1.5 was timed with the pins aligned.
 
 The derivative's figures above come from run dev16b, its layout with release 1.5's pins signed
 off without ``--release``; the release run's figures will replace them.

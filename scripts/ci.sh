@@ -52,7 +52,7 @@ job_sky130() {
 }
 
 job_checks() {
-    make --no-print-directory check-reset check-latency check-l1-deadline
+    make --no-print-directory check-reset check-latency check-l1-deadline check-handshake check-handshake-fails
 }
 
 # FRAME_BUILDER_BW10
