@@ -586,8 +586,9 @@ after each of the first six ``axi_aclk`` edges after the release: after edges 0 
 stays none, and from edge 3 on it reads lost.
 
 Sign-off takes at most twelve bench runs, so random seeds 2 and 3 left the bench runs for the
-two new ones. They still run in the port and level comparisons. We ran each survivor of the
-four draws below on both seeds, and neither seed catches any of them.
+two new ones. They still run in the port and level comparisons. We ran each of the 13
+survivors of the four draws below on both seeds, and neither seed catches any of them (a
+caught mutant run the same way with seed 2 fails).
 
 Mutants on the gated RTL, default draw: 27 of 30 caught and 20 of 20 in control logic, the
 survivors 5, 7 and 14 being release 1.4's three faults; none lies in a new enable. STALL's
@@ -608,15 +609,32 @@ entry's lane register never reset, a candidate bit stuck at 0) are release 1.4's
 The register mutant judged most likely to survive, ``errors[2]`` stuck at 0 at the OR input
 (seed 610), was not run.
 
-On the RTL with the commit handshake held across the AXI side's settling, the default draw
-still catches 27 of 30 (survivors 5, 7 and 14) and the draws of seeds 310 and 683 still catch
-28 of 30 and 18 of 20, with STALL's register, clear and read path mutants among the caught.
-The draw of seed 3 catches 29 of 30 and 20 of 20. Its survivor 2 holds ``calc_start``'s
-condition on the state and the AXI reset at 1, so a calculation starts on a candidate that an
-AXI reset has just discarded. That shows at the ports only when another commit starts before
-the calculation ends, which no bench run does, so it is a listed miss. The control draw of seed
-683 leaves 96 (the mapper's ``frame_i`` never reset) and 104 (bit 12 of the mapper's symbol
-index inverted in its increment), also listed.
+On the RTL with the commit handshake's watch, the default draw still catches 27 of 30
+(survivors 5, 7 and 14) and the draws of seeds 310 and 683 still catch 28 of 30 and 18 of 20,
+with STALL's register, clear and read path mutants among the caught. Seed 310 leaves 1, 27, 91
+and 97 as before. Seed 683 leaves 24 and 30 (the two above) and, in its control draw, 96 (the
+mapper's ``frame_i`` never reset) and 104 (bit 12 of the mapper's symbol index inverted in its
+increment). The draw of seed 3 catches 29 of 30 and 19 of 20. Its survivor 21 holds
+``calc_start``'s condition on the state and the AXI reset at 1, so a calculation starts on a
+candidate that an AXI reset has just discarded; that shows at the ports only when another
+commit starts before the calculation ends, which no bench run does. Its survivor 101 starts the
+watch count at 2, so the watch lasts eight cycles: on the handshake check's unit bench this
+breaks no rule (every reset that meets the fall is still seen) and only fewer outcomes are
+reported twice, where the specification allows either, so no port-level test can catch it. All
+of these are listed misses.
+
+The commit handshake has its own check, ``make check-handshake`` (CI and the own checks of both
+levels). A unit bench of ``fb_axi_regs`` and ``fb_config``, with the frame arithmetic, HOLD and
+page build stubbed, starts an AXI reset, a core reset or both at every half ``clk`` cycle of an
+accepted and of a refused commit, with the acknowledge falling on and between ``axi_aclk``
+edges, and follows every case with a new COMMIT. It reads RESULT, CAUSE and BUSY through STATUS
+and judges them by the register table and Configuration and commit: 2,133 cases and 2,133
+follow-up commits pass. ``make check-handshake-fails`` must miss on a copy without the second
+acknowledge (140 misses, RESULT none before BUSY falls) and on one with a 16-cycle watch (310
+misses, a COMMIT cleared by a reset before its copy reading the old result), and both do. The
+bench does not cover two AXI resets in a row, a shadow write around BUSY's fall, a COMMIT while
+BUSY or CORE_RESET is high, or a random start state, and it does not run the real frame
+arithmetic and page build.
 
 The latency check's monitor first counted one cell twice in the stall run (one monitor error on
 ``frame_builder``, 40 on the derivative): the bench lowered ``cell_ready`` on a falling edge,
