@@ -56,6 +56,18 @@ proc eco_pins_over { check margin } {
   return $pins
 }
 
+# Endpoints whose hold slack is under the margin at any corner.
+proc eco_hold_endpoints { margin } {
+  set endpoints {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [lsort -unique $endpoints]
+}
+
 # Worst setup and hold slack at each corner.
 proc eco_report_slack {} {
   foreach scene [sta::scenes] {
@@ -157,9 +169,42 @@ report_check_types -max_slew -max_capacitance -violators -digits 4
 # each with its margin (flow/eco.mk). Spares are do-not-touch, so neither step sizes or uses them.
 puts "ECO: worst slack before the repair"
 eco_report_slack
+set hold_endpoints [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
+puts "ECO: [llength $hold_endpoints] endpoints under the hold margin on the routed extraction"
+set cells_before [dict create]
+foreach cell [get_cells *] {
+  dict set cells_before [get_full_name $cell] 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# A hold buffer on one load of a net leaves the net's other loads on estimated wire, which can read
+# later than the routed wire did. An endpoint that was under the margin and has no new cell on its
+# worst path is therefore taken as unrepaired, and gets a delay cell at its own pin.
+set hold_pads 0
+foreach endpoint $hold_endpoints {
+  set paths [find_timing_paths -path_delay min -to [get_pins $endpoint] -sort_by_slack -group_path_count 1]
+  set repaired 0
+  foreach point [get_property [lindex $paths 0] points] {
+    foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+      if { ![dict exists $cells_before [get_full_name $cell]] } {
+        set repaired 1
+      }
+    }
+  }
+  if { $repaired } {
+    continue
+  }
+  incr hold_pads
+  set iterm [$block findITerm $endpoint]
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_PAD_CELL) -load_pins [list [get_pins $endpoint]] \
+    -location $location -buffer_name "eco_hold_pad_$hold_pads" -net_name "eco_hold_pad_net_$hold_pads"
+  puts "ECO: hold pad $::env(ECO_HOLD_PAD_CELL) at $endpoint"
+}
 puts "ECO: worst slack after the repair, on the wires as routed and new nets without wire"
 eco_report_slack
 
