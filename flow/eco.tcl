@@ -184,6 +184,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # worst path is therefore taken as unrepaired, and gets a delay cell at its own pin.
 set hold_pads 0
 foreach endpoint $hold_endpoints {
+  if { [llength [get_ports -quiet $endpoint]] > 0 } {
+    puts "ECO: $endpoint is a port and is left to the repair"
+    continue
+  }
   set paths [find_timing_paths -path_delay min -to [get_pins $endpoint] -sort_by_slack -group_path_count 1]
   set repaired 0
   foreach point [get_property [lindex $paths 0] points] {
@@ -198,6 +202,9 @@ foreach endpoint $hold_endpoints {
   }
   incr hold_pads
   set iterm [$block findITerm $endpoint]
+  if { $iterm eq "NULL" } {
+    error "ECO: $endpoint is not a pin of the database"
+  }
   set box [$iterm getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
