@@ -201,7 +201,7 @@ foreach endpoint $hold_endpoints {
     continue
   }
   incr hold_pads
-  set iterm [$block findITerm $endpoint]
+  set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
   if { $iterm eq "NULL" } {
     error "ECO: $endpoint is not a pin of the database"
   }
