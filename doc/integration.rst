@@ -8,47 +8,47 @@ in the interface specification.
 Changes at release 1.6
 ----------------------
 
-Release 1.6 is being made (run make_release_1v6a). It is a full mask set of both IHP levels
-with release 1.5's function, so ports, pins, outline, registers and ID version 3 stay, and each
-level's LEF keeps release 1.5's size and pin shapes. For the chip:
+Release 1.6 (run make_release_1v6) is a full mask set of both IHP levels with release 1.5's
+function, so ports, pins, outline, registers and ID version 3 stay, and each level keeps
+release 1.5's outline and every signal pin's shape. For the chip:
 
 * Every mask changes: every cell is placed anew, so the GDS, netlist, SPEFs, Liberty models,
   SDCs and the spare list must all be replaced together, and the chip's scan patterns must be
-  generated from the new netlist (16 chains of 256 to 341 flops in ``frame_builder``, 256 to
-  349 in the derivative).
-* Workload power (func, typical) falls to 5.921 mW in ``frame_builder`` (7.918 mW at release
-  1.5) and about 7.7 mW in the derivative (10.445 mW, run dev16b), which the chip's supply and IR budgets
+  generated from the new netlist (16 chains of 256 to 341 flops in ``frame_builder``, 256 to 349
+  in the derivative).
+* Workload power (func, typical) falls to 5.757 mW in ``frame_builder`` (7.918 mW at release
+  1.5) and to 7.930 mW in the derivative (10.445 mW), which the chip's supply and IR budgets
   can follow.
 * The mean clock arrivals at the registers move, and the chip's trees must be balanced to
   them:
 
-  .. list-table:: Mean clock arrival at the registers (ns), runs make_release_1v6a and dev16b
+  .. list-table:: Mean clock arrival at the registers (ns), run make_release_1v6
      :header-rows: 1
 
      * - Clock, corner
        - ``frame_builder`` (release 1.5)
        - Derivative (release 1.5)
      * - ``clk``, slow
-       - 1.992 (2.086)
-       - 2.118 (2.295)
+       - 2.024 (2.086)
+       - 2.148 (2.295)
      * - ``clk``, typical
-       - 1.246
-       - 1.326
+       - 1.266
+       - 1.347
      * - ``clk``, fast
-       - 0.827
-       - 0.882
+       - 0.835
+       - 0.895
      * - ``axi_aclk``, slow
-       - 2.067
-       - 2.145
+       - 2.002
+       - 2.224
      * - ``axi_aclk``, typical
-       - 1.290
-       - 1.335
+       - 1.247
+       - 1.388
      * - ``axi_aclk``, fast
-       - 0.861
-       - 0.889
+       - 0.832
+       - 0.921
 
-* The spare list, ``frame_builder_spares.txt``, is new: 55 sets in ``frame_builder`` (57 at
-  release 1.5) and 64 in the derivative, every register within 200 um of a whole set
+* The spare list, ``frame_builder_spares.txt``, is new: 57 sets in ``frame_builder`` (57 at
+  release 1.5) and 63 in the derivative, every register within 200 um of a whole set
   (section Spare cells and metal-only changes).
 * STATUS after an AXI reset alone changes for software. A commit that ends while the AXI side
   is in reset now reads RESULT accepted or refused, and a copy that the AXI reset discards reads
@@ -57,9 +57,6 @@ level's LEF keeps release 1.5's size and pin shapes. For the chip:
 * Paths between ``clk`` and ``axi_aclk`` are timed with up to 600 ps between the two pin edges
   (section Clocks and resets), and the hand-off SDCs carry that offset as inter-clock
   uncertainty (0.9 ns setup, 0.65 ns hold). Release 1.5 was timed with the pins aligned.
-
-The derivative's figures above come from run dev16b, its layout with release 1.5's pins signed
-off without ``--release``; the release run's figures will replace them.
 
 Changes at release 1.5
 ----------------------

@@ -317,3 +317,38 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 28,084
      - 563,892
+   * - `make_release_1v6c <make_release_1v6.rst>`_
+     - 89d5870
+     - Release 1.6 attempt from a clean checkout with the mended commit handshake and the pin
+       offset timed: every check of both levels but ``record``, and ``goals`` in
+       ``frame_builder`` (hold 0.030 ns at an L1 SRAM input that the ECO took as repaired)
+     - +0.901 / +0.109 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.030 / +0.055 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,408 / 29,607
+     - 551,846 / 588,109
+   * - `dev16c <make_release_1v6.rst>`_
+     - a2d2438, 566e9d7
+     - The ECO stage and everything after it rerun in that clone with hold pads at endpoints
+       that the repair left without a new cell: every check but ``record`` on both levels, every
+       own check passing; the record renewed from it
+     - +0.912 / +0.089 (func slow)
+     - 0 / 0
+     - +0.098 / +0.056 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,410 / 29,637
+     - 551,868 / 588,457
+   * - `make_release_1v6 <make_release_1v6.rst>`_
+     - 03a189b
+     - Release 1.6 from a clean checkout: SIGNOFF PASS under --release on both IHP levels, every
+       own check and the views check passing; databases equal to run dev16c's
+     - +0.912 / +0.089 (func slow)
+     - 0 / 0
+     - +0.098 / +0.056 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,410 / 29,637
+     - 551,868 / 588,457

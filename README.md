@@ -11,51 +11,45 @@ SRAMs. The same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`, and built as a second IHP level, `frame_builder_bw10`, for the 10 MHz
 channel at 125.714 MHz, whose lanes each hold two 512x32 banks read over two cycles.
 
-<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6a, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run dev16b, spare sets in yellow">
+<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v6, spare sets in yellow">
 
-**Release 1.5 (commit 611f2c4) is the current release; release 1.6 is being made.** Release
-1.6 is a full mask set of both IHP levels with release 1.5's function (ERRORS.STALL, ID
-version 3) in the sources, 35 more clock gates that serve the lanes' pointers and fill counts
-and 13 other register groups, and a rebuilt clock tree; each level is to be a drop-in for its
-release 1.5, with the LEF's size and pin shapes equal. In run make_release_1v6a, `make
-release` from a clean checkout, every check of `signoff run --release` passed on both IHP
-levels except `record`, whose file still held release 1.4's figures, and every own check
-passed (`runs/make_release_1v6a.rst`). The figures are recorded since, and in run make_release_1v6b
-`frame_builder` gave SIGNOFF PASS under `--release` with every own check and the views check,
-on a database equal to make_release_1v6a's byte for byte. The derivative's pins had moved there, so its
-layout was built again with release 1.5's pins (run dev16b): every sign-off check but the
-renewed record passed, and every own check, and its LEF equals release 1.5's. Release 1.6 is
-made once `make release` passes from a clean checkout. `signoff/pending` is empty.
+**Release 1.6 (commit 03a189b) is the current release.** It is a full mask set of both IHP
+levels with release 1.5's function in the sources, 35 more clock gates and a rebuilt clock
+tree. It also keeps a commit's STATUS.RESULT across an AXI reset, stops the assertion
+`data_holds_head` in shift mode, and times every path between `clk` and `axi_aclk` with up to
+600 ps between the two pins. Each level is a drop-in for its release 1.5: outline and every
+signal pin's shape are equal. In run make_release_1v6, `make release` from a clean checkout of
+03a189b, both IHP levels gave SIGNOFF PASS under `--release`, with every own check and the views
+check (`runs/make_release_1v6.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-| Target | Specification | `frame_builder`, release 1.6 layout | `frame_builder_bw10`, run dev16b |
+| Target | Specification | `frame_builder` | `frame_builder_bw10` |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +1.210 ns, +5.429 ns | +0.126 ns, +3.555 ns |
-| Setup at fast (func, shift) | no negative slack | +3.398 ns, +8.240 ns | +2.510 ns, +6.190 ns |
-| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.098 ns (fast), +0.266 ns (slow), +0.165 ns (typ) | +0.098 ns (fast), +0.293 ns (slow), +0.173 ns (typ) |
-| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.921 mW, clock 2.841 mW | 7.697 mW, clock 4.626 mW |
-| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.271 ns | 2.448 ns |
-| Skew at slow, fast (own check) | at most 0.6 ns | 0.420 ns, 0.192 ns | 0.549 ns, 0.233 ns |
-| Static IR drop | within 2% per rail | 0.094% | 0.157% |
+| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +0.912 ns, +5.294 ns | +0.089 ns, +3.955 ns |
+| Setup at fast (func, shift) | no negative slack | +3.329 ns, +8.145 ns | +2.451 ns, +6.417 ns |
+| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.098 ns (fast), +0.261 ns (slow), +0.161 ns (typ) | +0.056 ns (fast), +0.303 ns (slow), +0.162 ns (typ) |
+| `clk` to `axi_aclk` offset at the pins | within the skew limit (integration notes) | 600 ps either way timed in both modes | same |
+| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.757 mW, clock 2.648 mW | 7.930 mW, clock 4.854 mW |
+| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.244 ns | 2.455 ns |
+| Skew at slow, fast (own check) | at most 0.6 ns | 0.398 ns, 0.165 ns | 0.431 ns, 0.183 ns |
+| Static IR drop | within 2% per rail | 0.096% | 0.156% |
 | DRC, LVS | clean, no waiver | 0, clean | 0, clean |
 | Scan | 16 chains through every flop | 16 chains of 256 to 341 flops | 16 chains of 256 to 349 flops |
-| Spare cells | a whole set within 200 um of every register | 55 sets, worst register 178.2 um | 64 sets, worst register 182.0 um |
-| Outline, LEF | drop-in for release 1.5 | 2,669.28 x 1,905.12 um; LEF size and pin shapes equal | 2,822.88 x 2,014.74 um; LEF size and pin shapes equal |
+| Spare cells | a whole set within 200 um of every register | 57 sets, worst register 185.5 um | 63 sets, worst register 181.3 um |
+| Outline, pins | drop-in for release 1.5 | 2,669.28 x 1,905.12 um; every signal pin's shape equal | 2,822.88 x 2,014.74 um; every signal pin's shape equal |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst | same |
 | Decision to port | at most 5 cycles | 4 cycles | 5 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out`, 1,330,888 cycles over 12 runs | no sky130 level |
-| Size | the freeze netlist's count | 15,977 cells at synthesis, 24,839 placed | 16,536 cells at synthesis, 28,084 placed |
+| Size | the freeze netlist's count | 16,209 cells at synthesis, 26,410 placed | 16,634 cells at synthesis, 29,637 placed |
 
-`frame_builder`'s figures are from run make_release_1v6a at commit 788cdd7, whose database run
-make_release_1v6b signed off under `--release`. The derivative's are from run dev16b at commit
-3163e3d, its layout with release 1.5's pins, signed off without `--release`
-(`runs/bw10_pins_1v6.rst`). The block has fewer cells than
-the statement of work's estimate of about 31,000 placed cells; `NUM_LANES` is 8, the largest
-accepted, and no logic is added to reach a size. Sign-off's power counts an SRAM port
-enabled in a share p of the cycles as p squared accesses; `make sram-power` gives the supply
-power at one access per enabled cycle beside it.
+The figures are from run make_release_1v6 at commit 03a189b, whose databases equal those of
+run dev16c (`runs/make_release_1v6.rst`). The block has fewer cells than the statement of
+work's estimate of about 31,000 placed cells; `NUM_LANES` is 8, the largest accepted, and no
+logic is added to reach a size. Sign-off's power counts an SRAM port enabled in a share p of the
+cycles as p squared accesses; `make sram-power` gives the supply power at one access per
+enabled cycle beside it.
 
 ## Releases
 
@@ -67,12 +61,14 @@ power at one access per enabled cycle beside it.
 | 1.3 | 3acb121 | `frame_builder_bw10`, the block for the 10 MHz channel | `runs/make_release_1v3.rst` |
 | 1.4 | 1abea60 | Tape-out base of both IHP levels: spare cells, the flow timed on sign-off's corner RC, hold at least 0.05 ns | `runs/make_release_1v4.rst` |
 | 1.5 | 611f2c4 | ERRORS.STALL and ID version 3 on both IHP levels as a metal-only ECO from release 1.4's spare cells | `runs/make_release_1v5.rst` |
-| 1.6 | being made | Full mask set of both IHP levels: release 1.5's function in the sources, 35 more clock gates, the clock tree rebuilt | `runs/make_release_1v6a.rst` (attempts) |
+| 1.6 | 03a189b | Full mask set of both IHP levels: release 1.5's function in the sources, 35 more clock gates, the clock tree rebuilt, STATUS.RESULT kept across an AXI reset, the pin offset between the clocks timed | `runs/make_release_1v6.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout, and was
 signed off under the locked limits and testbench of its time, so `signoff run` on an earlier
-commit reports its limits as different from today's lock. Release 1.5's ECO levels and their
-patches (`eco/eco2`) are at its commit only. What each release closed is in its record.
+commit reports its limits as different from today's lock. The scripts and patches of the
+ECOs of releases 1.1 and 1.5 stay in `eco/eco1` and `eco/eco2`, outside the build and CI; they
+run at commits fcd4ade and 611f2c4, with the configurations of those commits. What each release
+closed is in its record.
 
 ## Building and signing off
 
@@ -91,7 +87,7 @@ inputs changes.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | IHP flow stages; `eco` gives the final database |
 | `make views`, `check-views` | Hand-off views (GDS, LEF, Liberty, netlist, SPEFs, SDCs, spare list) and their check |
 | `make sky130`, `sky130-check` | The sky130 reference netlist and its sign-off at its scope |
-| `make checks`, `compare-levels`, `compare-release` | RTL checks and the port comparison; the two levels compared; the RTL against release 1.5's in lockstep |
+| `make checks`, `check-handshake`, `compare-levels`, `compare-release` | RTL checks and the port comparison; the commit handshake under every reset start; the two levels compared; the RTL against release 1.5's in lockstep |
 | `make power-breakdown`, `power-cts`, `sram-power`, `worst-paths` | Power tables of a sign-off run or of the clock tree stage, SRAM supply power, worst paths |
 | `LEVEL=frame_builder_bw10` | Selects the derivative for the targets above (build folder `build/bw10`) |
 
@@ -108,25 +104,23 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
 
 ## Open items
 
-- Release 1.6 is not made: `make release` has not passed from a clean checkout with the
-  derivative's pins at release 1.5's place (runs make_release_1v6a and make_release_1v6b;
-  run dev16b signed the derivative off without `--release`).
-- The derivative's skew at slow is 0.549 ns against 0.6 ns and its insertion 2.448 ns against
-  the plan's 2.5 ns (run dev16b).
-
-- Skew at slow rose to 0.420 ns in `frame_builder` (0.355 ns at release 1.5), inside 0.6 ns:
-  the new clock gates hang on long channel leaves.
-- Mutants 5, 7 and 14 survive the default draw (release 1.4's three faults); the seed-310 and
-  seed-683 draws leave 1, 27, 91, 97 and two more in release 1.4's logic, listed in the
-  verification plan. No draw puts a mutant in STALL's register together with its clear or read
-  path, so two draws stand for one. The register mutant judged most likely to survive (seed
-  610) was not run.
-- The layer comparison of the GDS against release 1.5 (`scripts/mask_xor.py`) did not finish
-  in 25 minutes and was not run to the end; every mask changes, since every cell was placed
-  anew.
+- A core reset changes the core's result and cause asynchronously, and they enter the AXI side's
+  outcome register without a synchronizer; a core reset at the edge where BUSY falls can leave a
+  mix such as lost with a cause (design review H5). Release 1.5 has the same path; it is not
+  changed in this release.
+- An AXI reset asserted before the second `axi_aclk` edge after BUSY falls can report that
+  commit's outcome once more after the reset; the interface specification states it.
+- Mutants 5, 7 and 14 survive the default draw (release 1.4's three faults). The seed-3 draw
+  leaves 21 and 101, the seed-310 draw 1, 27, 91 and 97, and the seed-683 draw 24, 30, 96 and
+  104, each listed with its reason in the verification plan. The register mutant of STALL judged
+  most likely to survive (seed 610) was not run.
+- Sign-off takes at most twelve bench runs, so random seeds 2 and 3 run only in the port and
+  level comparisons; they catch none of the survivors above.
 - The level comparison covers the random runs only up to the bench's first differing request.
+- The layer comparison of the GDS against release 1.5 (`scripts/mask_xor.py`) was not run;
+  every mask changes, since every cell was placed anew.
 - No metal fill, and the kit's density rules were not run.
 - Sign-off's power counts an SRAM port's accesses as the square of its enable duty.
 - The typical corner's insertion delay and skew are not measured by the own clock tree check.
-- STALL's chain and every other chain change with the new layout; the project has no pattern
-  generator and checks the chains by shift simulation only.
+- Every scan chain changes with the new layout; the project has no pattern generator and checks
+  the chains by shift simulation only.
