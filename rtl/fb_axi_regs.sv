@@ -222,8 +222,9 @@ module fb_axi_regs
   end
 
   // COMMIT HANDSHAKE
-  // The acknowledge and the core's reset state are levels that a core reset clears asynchronously,
-  // so both are synchronized. The synchronizer resets to "busy, core in reset", and BUSY stays high
+  // The core's reset state changes asynchronously, so it is synchronized, and the acknowledge goes
+  // through the same stages. A core reset clears the acknowledge at the first clk edge after it starts, so the
+  // reset is seen no later than the fall. The synchronizer resets to "busy, core in reset", and BUSY stays high
   // until it has settled, because a core that is finishing a confirmed commit would otherwise read
   // as idle for two cycles after an AXI reset and a new COMMIT could merge with the old one.
   logic [1:0] settle;     // edges since the AXI reset, while the synchronizer fills
@@ -285,7 +286,8 @@ module fb_axi_regs
   end
 
   // COMMIT OUTCOME
-  // Taken when BUSY falls after a commit. A core reset ends the commit as lost.
+  // Taken when BUSY falls after a commit. A core reset ends the commit as lost. The core's result and
+  // cause hold from before the acknowledge falls, so they are timed paths from clk.
   logic [1:0] result;
   logic [2:0] cause;
 

@@ -101,9 +101,7 @@ module fb_config
   assign pending_valid = state == COMMIT_HOLD;
   assign page_done = (state == COMMIT_PAGE) && page_complete;
 
-  // The result resets to lost, so that an AXI side which sees the acknowledge fall before it learns of
-  // the core reset still records the commit as lost. In COMMIT_IDLE with no request and the count
-  // cleared, every register of the handshake holds.
+  // In COMMIT_IDLE with no request and the count cleared, every register of the handshake holds.
   fb_clock_gate u_handshake_gate (
     .clk(clk),
     .enable(request_seen || (state != COMMIT_IDLE) || (confirm_count != 2'd0)),
@@ -116,24 +114,18 @@ module fb_config
       state <= COMMIT_IDLE;
       confirm_count <= '0;
       watch_count <= '0;
-      commit_acknowledge <= 1'b0;
-      result <= RESULT_LOST;
-      cause <= '0;
     end else begin
       case (state)
         COMMIT_IDLE: begin
           confirm_count <= '0;
           if (request_seen) begin
             state <= COMMIT_CONFIRM;
-            commit_acknowledge <= 1'b1;
           end
         end
         COMMIT_CONFIRM: begin
           confirm_count <= confirm_count + 2'd1;
           if (axi_reset_seen) begin
             state <= COMMIT_FINISH;
-            result <= RESULT_LOST;
-            cause <= '0;
           end else if (calc_start) begin
             state <= COMMIT_CALC;
           end
@@ -143,8 +135,6 @@ module fb_config
             state <= COMMIT_HOLD;
           end else if (calc_done) begin
             state <= COMMIT_FINISH;
-            result <= RESULT_REFUSED;
-            cause <= calc_causes;
           end
         end
         COMMIT_HOLD: begin
@@ -155,8 +145,6 @@ module fb_config
         COMMIT_PAGE: begin
           if (page_done) begin
             state <= COMMIT_FINISH;
-            result <= RESULT_ACCEPTED;
-            cause <= '0;
           end
         end
         // The acknowledge stays high until the AXI side has settled after a reset, so that it sees the
@@ -165,24 +153,55 @@ module fb_config
           watch_count <= '0;
           if (!request_seen && !axi_reset_seen) begin
             state <= COMMIT_WATCH;
-            commit_acknowledge <= 1'b0;
           end
         end
-        // An AXI reset that starts while the fall is still on its way to the AXI side clears the
-        // outcome there, and the core sees it at most eight cycles after the fall. Within ten cycles
-        // the acknowledge is raised again to offer the same result. The watch ends before a COMMIT
-        // accepted after BUSY falls can reach the core, so that a reset which clears such a request
-        // never brings back the old result.
+        // An AXI reset that starts while the fall is still on its way clears the outcome there, and
+        // the core sees every such reset by the watch's eighth cycle. Within nine cycles the
+        // acknowledge is raised again to offer the same result. A COMMIT taken on the first axi_aclk
+        // edge after BUSY falls is taken seven or eight cycles after the acknowledge falls, so the
+        // watch ends before the core can copy it or see a reset that clears it.
         default: begin
           watch_count <= watch_count + 4'd1;
           if (axi_reset_seen) begin
             state <= COMMIT_FINISH;
-            commit_acknowledge <= 1'b1;
-          end else if (watch_count == 4'd9) begin
+          end else if (watch_count == 4'd8) begin
             state <= COMMIT_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // ACKNOWLEDGE
+  // A core reset clears the acknowledge at the next clk edge rather than at once, so that the AXI side
+  // sees the reset no later than the fall and never takes the result of a commit that the reset ended.
+  // The flop runs on the free clock so that the reset always reaches it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_acknowledge <= 1'b0;
+    end else if ((state == COMMIT_IDLE) && request_seen) begin
+      commit_acknowledge <= 1'b1;
+    end else if ((state == COMMIT_FINISH) && !request_seen && !axi_reset_seen) begin
+      commit_acknowledge <= 1'b0;
+    end else if ((state == COMMIT_WATCH) && axi_reset_seen) begin
+      commit_acknowledge <= 1'b1;
+    end
+  end
+
+  // OUTCOME
+  // The result and cause have no reset. They change only at a clk edge on the way into COMMIT_FINISH,
+  // before the acknowledge falls, and hold through a core reset, so the AXI side samples a whole
+  // outcome even when a core reset meets its capture edge.
+  always_ff @(posedge handshake_clk) begin
+    if ((state == COMMIT_CONFIRM) && axi_reset_seen) begin
+      result <= RESULT_LOST;
+      cause <= '0;
+    end else if ((state == COMMIT_CALC) && calc_done && !accept) begin
+      result <= RESULT_REFUSED;
+      cause <= calc_causes;
+    end else if (page_done) begin
+      result <= RESULT_ACCEPTED;
+      cause <= '0;
     end
   end
 
