@@ -1,6 +1,6 @@
 # COMMIT HANDSHAKE
 # fb_axi_regs and fb_config, with stubs for the frame arithmetic, HOLD and page build, under resets at
-# every half clk cycle of a commit, each case followed by a new COMMIT. The runs on two broken copies
+# every half clk cycle of a commit, each case followed by a new COMMIT. The runs on five broken copies
 # of fb_config print their lines behind "caught on a broken input:".
 .PHONY: check-handshake check-handshake-fails
 

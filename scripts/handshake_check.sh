@@ -66,27 +66,44 @@ summary_of() {
 
 # BROKEN INPUTS
 # The watch after the acknowledge's fall raises it again for no AXI reset, so a reset that meets the
-# fall on its way leaves RESULT none; or the watch lasts 16 cycles, so a reset that clears a COMMIT
-# written right after BUSY falls brings back the outcome before it.
+# fall on its way leaves RESULT none. The watch lasts 16 or 10 cycles, so a reset that clears a COMMIT
+# taken after BUSY falls brings back the outcome before it. The result and cause reset to lost, or the
+# acknowledge clears at once, so a core reset changes a crossing source between clk edges.
 if [ "$mode" = broken ]; then
-    breaks="no_reoffer long_watch"
+    breaks="no_reoffer long_watch ten_cycle_watch reset_outcome reset_acknowledge"
     declare -A break_from=(
-        [no_reoffer]="          if (axi_reset_seen) begin
-            state <= COMMIT_FINISH;
-            commit_acknowledge <= 1'b1;
-          end else if (watch_count == 4'd9) begin"
-        [long_watch]="          end else if (watch_count == 4'd9) begin")
+        [no_reoffer]="    end else if ((state == COMMIT_WATCH) && axi_reset_seen) begin
+      commit_acknowledge <= 1'b1;
+    end"
+        [long_watch]="          end else if (watch_count == 4'd8) begin"
+        [ten_cycle_watch]="          end else if (watch_count == 4'd8) begin"
+        [reset_outcome]="  always_ff @(posedge handshake_clk) begin
+    if ((state == COMMIT_CONFIRM) && axi_reset_seen) begin"
+        [reset_acknowledge]="  always_ff @(posedge clk) begin")
     declare -A break_to=(
-        [no_reoffer]="          if (watch_count == 4'd9) begin"
-        [long_watch]="          end else if (watch_count == 4'd15) begin")
+        [no_reoffer]="    end"
+        [long_watch]="          end else if (watch_count == 4'd15) begin"
+        [ten_cycle_watch]="          end else if (watch_count == 4'd9) begin"
+        [reset_outcome]="  always_ff @(posedge handshake_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= RESULT_LOST;
+      cause <= '0;
+    end else if ((state == COMMIT_CONFIRM) && axi_reset_seen) begin"
+        [reset_acknowledge]="  always_ff @(posedge clk or negedge rst_n) begin")
     declare -A break_miss=(
         [no_reoffer]='^MISS AXI reset alone before BUSY falls .*: RESULT none, (accepted|refused) expected$'
-        [long_watch]='^MISS COMMIT after BUSY falls, AXI reset before its copy .*: RESULT (accepted|refused), none expected \(an old result\)$')
+        [long_watch]='^MISS COMMIT after BUSY falls, AXI reset before its copy .*: RESULT (accepted|refused), none expected \(an old result\)$'
+        [ten_cycle_watch]='^MISS COMMIT waiting while BUSY is high, AXI reset before its copy .*axi_aclk edge 1 after BUSY falls.*: RESULT (accepted|refused), none expected \(an old result\)$'
+        [reset_outcome]='^MISS core reset at the capture edge: acknowledge [01], result 3, cause 0 changed 9\.[0-9]+ ns after a clk edge$'
+        [reset_acknowledge]='^MISS core reset alone: acknowledge 0, result [0-3], cause [0-7] changed [0-9.]+ ns after a clk edge$')
     declare -A break_text=(
         [no_reoffer]="must miss with RESULT none for an AXI reset before BUSY falls"
-        [long_watch]="must miss with an old result for a COMMIT that an AXI reset clears before its copy")
+        [long_watch]="must miss with an old result for a COMMIT that an AXI reset clears before its copy"
+        [ten_cycle_watch]="must miss with an old result for a COMMIT taken on the first axi_aclk edge after BUSY falls and cleared before its copy"
+        [reset_outcome]="must miss with the result changing to lost between clk edges just before the capture edge"
+        [reset_acknowledge]="must miss with the acknowledge falling between clk edges")
 
-    echo "$title: copies of rtl/fb_config.sv whose COMMIT_WATCH does not raise the acknowledge again, and lasts 16 cycles"
+    echo "$title: copies of rtl/fb_config.sv with one break each"
     for name in $breaks; do
         mkdir -p "$work/$name"
         cp rtl/fb_config.sv "$work/$name/fb_config.sv"
@@ -136,14 +153,14 @@ open(path, "w").write(text.replace(old, "\n" + new + "\n"))' "$work/$name/fb_con
         caught="$caught, $name with $misses misses"
     done
     [ "$bad" -eq 0 ] || fail "a broken input was not caught as stated"
-    echo "$title: PASS, both broken copies caught${caught}"
+    echo "$title: PASS, every broken copy caught${caught}"
     exit 0
 fi
 
 # CURRENT RTL
 # Fewer cases than these mean that a family of the bench was cut short.
-expected_cases=2133
-expected_follow_ups=2133
+expected_cases=2325
+expected_follow_ups=2325
 listed=20
 
 echo "$title: fb_axi_regs and fb_config with the IHP clock gate, stubs for the frame arithmetic, HOLD and page build, clk $period ns"

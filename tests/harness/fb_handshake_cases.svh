@@ -68,7 +68,7 @@
   // AXI RESET ALONE
   // A reset before the first clk edge after the handshake clears the request, and one before the
   // fourth discards the copy (interface specification, Configuration and commit). One before the
-  // second axi_aclk edge after BUSY falls may report the outcome once more (STATUS fields, RESULT).
+  // first axi_aclk edge after BUSY falls may report the outcome once more (STATUS fields, RESULT).
   localparam int REGION_BEFORE_COPY = 0;
   localparam int REGION_BEFORE_CONFIRM = 1;
   localparam int REGION_BEFORE_FALL = 2;
@@ -79,7 +79,7 @@
     if (start_ns < period_ns) return REGION_BEFORE_COPY;
     if (start_ns < 4 * period_ns) return REGION_BEFORE_CONFIRM;
     if (start_ns < busy_fall * period_ns) return REGION_BEFORE_FALL;
-    if (start_ns < (busy_fall + 4) * period_ns) return REGION_AT_FALL;
+    if (start_ns < (busy_fall + 2) * period_ns) return REGION_AT_FALL;
     return REGION_AFTER_FALL;
   endfunction
 
@@ -88,7 +88,7 @@
       REGION_BEFORE_COPY: return "before the copy";
       REGION_BEFORE_CONFIRM: return "before the fourth clk edge";
       REGION_BEFORE_FALL: return "before BUSY falls";
-      REGION_AT_FALL: return "before the second axi_aclk edge after BUSY falls";
+      REGION_AT_FALL: return "before the first axi_aclk edge after BUSY falls";
       default: return "later";
     endcase
   endfunction
@@ -159,33 +159,60 @@
   endtask
 
   // CORE RESET ALONE
-  // A core reset ends a commit in progress as lost, and after BUSY has fallen RESULT keeps the outcome.
-  task automatic core_reset_alone();
+  // A core reset ends a commit in progress as lost. One asserted less than two axi_aclk cycles before
+  // BUSY falls may leave the commit's own outcome, and after BUSY has fallen RESULT keeps the outcome
+  // (STATUS fields, RESULT). Either way STATUS holds one whole outcome.
+  function automatic void expect_after_core_reset(input string label, input int s, input real start_ns,
+                                                  input logic [31:0] status);
+    if (start_ns < (setups[s].busy_fall - 4) * period_ns) begin
+      expect_result(label, status, RESULT_LOST, 3'd0, 1'b0, RESULT_NONE);
+    end else if (start_ns < setups[s].busy_fall * period_ns && status[3:2] == RESULT_LOST) begin
+      expect_result(label, status, RESULT_LOST, 3'd0, 1'b0, RESULT_NONE);
+    end else begin
+      expect_result(label, status, setups[s].result, setups[s].cause, 1'b0, RESULT_NONE);
+    end
+  endfunction
+
+  function automatic string core_reset_place(input int s, input real start_ns);
+    if (start_ns < (setups[s].busy_fall - 4) * period_ns) return "before BUSY falls";
+    if (start_ns < setups[s].busy_fall * period_ns) return "less than two axi_aclk cycles before BUSY falls";
+    return "after BUSY falls";
+  endfunction
+
+  task automatic core_reset_case(input int s, input real start, input string family_label);
     realtime handshake;
     bit      taken;
     bit      idle;
-    real     start;
-    bit      before_fall;
     logic [31:0] status;
     string   label;
-    string   place;
+    count_case();
+    label = $sformatf("%s %s (W+%0.2f clk, %s, BUSY falls at W+%0d)", family_label, core_reset_place(s, start),
+                      start / period_ns, setups[s].name, setups[s].busy_fall);
+    prepare(s);
+    commit_handshake(handshake, taken);
+    reset_pulse(1'b0, start, RESET_CYCLES * period_ns);
+    settle(label, idle);
+    follow_up(label, status);
+    expect_after_core_reset(label, s, start, status);
+  endtask
+
+  task automatic core_reset_alone();
     begin_family("core reset alone");
     for (int s = 0; s < 4; s++) begin
-      for (int k = 0; k <= 2 * (setups[s].busy_fall + 10); k++) begin
-        count_case();
-        start = half_cycles(k);
-        before_fall = start < setups[s].busy_fall * period_ns;
-        place = before_fall ? "before BUSY falls" : "after BUSY falls";
-        label = $sformatf("core reset alone %s (W+%0.1f clk, %s, BUSY falls at W+%0d)", place, start / period_ns,
-                          setups[s].name, setups[s].busy_fall);
-        prepare(s);
-        commit_handshake(handshake, taken);
-        reset_pulse(1'b0, start, RESET_CYCLES * period_ns);
-        settle(label, idle);
-        follow_up(label, status);
-        if (before_fall) expect_result(label, status, RESULT_LOST, 3'd0, 1'b0, RESULT_NONE);
-        else expect_result(label, status, setups[s].result, setups[s].cause, 1'b0, RESULT_NONE);
-      end
+      for (int k = 0; k <= 2 * (setups[s].busy_fall + 10); k++) core_reset_case(s, half_cycles(k), "core reset alone");
+    end
+    end_family();
+  endtask
+
+  // CORE RESET AT THE CAPTURE EDGE
+  // The core reset starts inside the last nanosecond before the axi_aclk edge where BUSY falls and the
+  // AXI side takes the result and cause, or just after it.
+  task automatic core_reset_at_capture();
+    real offsets [6];
+    begin_family("core reset at the capture edge");
+    offsets = '{-0.9, -0.6, -0.3, -0.1, 0.1, 0.3};
+    for (int s = 0; s < 4; s++) begin
+      foreach (offsets[o]) core_reset_case(s, setups[s].busy_fall * period_ns + offsets[o], "core reset at the capture edge,");
     end
     end_family();
   endtask
@@ -321,6 +348,78 @@
     end_family();
   endtask
 
+  // COMMIT WAITING WHILE BUSY IS HIGH
+  // The master writes COMMIT back to back from before BUSY falls, each write answered with SLVERR until
+  // one is taken after BUSY has fallen. Three starting phases put that write on the first, second and
+  // third axi_aclk edge after the fall. An AXI reset after each of its first seven clk edges, and
+  // half a cycle later, is judged as in AXI reset alone.
+  task automatic commit_stream(output realtime at, output bit taken);
+    s_axi_awaddr = ADDRESS_COMMIT;
+    s_axi_wdata = 32'd1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = 1'b0;
+    for (int n = 0; n < TIMEOUT_CYCLES && !taken; n++) begin
+      @(posedge axi_aclk);
+      if (s_axi_awready && s_axi_wready && !u_axi_regs.busy && !u_axi_regs.core_reset) begin
+        taken = 1'b1;
+        at = $realtime;
+      end
+    end
+    write_responded = 1'b0;
+    if (!taken) miss($sformatf("%s: no COMMIT of the stream taken in %0d axi_aclk cycles", family, TIMEOUT_CYCLES));
+    fork
+      finish_write();
+    join_none
+  endtask
+
+  task automatic commit_waiting();
+    realtime handshake;
+    realtime fall;
+    bit      taken;
+    bit      idle;
+    real     start;
+    int      region;
+    int      edge_after_fall;
+    int      first_edge_cases;
+    logic [31:0] status;
+    string   label;
+    string   place;
+    begin_family("COMMIT waiting while BUSY is high");
+    for (int s = 0; s < 4; s++) begin
+      first_edge_cases = 0;
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int k = 0; k <= 13; k++) begin
+          count_case();
+          start = half_cycles(k);
+          region = region_of(start, setups[s].busy_fall);
+          place = (region == REGION_BEFORE_COPY) ? "before its copy" : region_name(region);
+          prepare(s);
+          commit_handshake(handshake, taken);
+          for (int n = 0; n < TIMEOUT_CYCLES && !write_responded; n++) @(posedge axi_aclk);
+          repeat (phase + 1) @(posedge axi_aclk);
+          #(input_delay_ns);
+          commit_stream(handshake, taken);
+          fall = busy_fall_time;
+          mark();
+          reset_pulse(1'b1, start, RESET_CYCLES * period_ns);
+          edge_after_fall = int'((handshake - fall) / (2.0 * period_ns));
+          if (edge_after_fall == 1) first_edge_cases = first_edge_cases + 1;
+          label = $sformatf("COMMIT waiting while BUSY is high, AXI reset %s (W2+%0.1f clk, COMMIT taken on axi_aclk edge %0d after BUSY falls, %s)",
+                            place, start / period_ns, edge_after_fall, setups[s].name);
+          settle(label, idle);
+          take_counts();
+          expect_response(label, start);
+          follow_up(label, status);
+          expect_after_axi_reset(label, s, region, status);
+        end
+      end
+      if (first_edge_cases == 0) miss($sformatf("COMMIT waiting while BUSY is high, %s: no COMMIT taken on the first axi_aclk edge after BUSY falls", setups[s].name));
+    end
+    end_family();
+  endtask
+
   // IDLE AXI RESET
   task automatic idle_axi_reset();
     bit          idle;
@@ -353,9 +452,11 @@
     calibrate();
     axi_reset_alone();
     core_reset_alone();
+    core_reset_at_capture();
     core_after_axi();
     both_resets();
     commit_after_busy();
+    commit_waiting();
     idle_axi_reset();
     $display("HANDSHAKE CHECK %0d cases, %0d follow-up commits, %0d BUSY rises on a COMMIT, %0d misses", cases, follow_ups,
              busy_rises, misses);

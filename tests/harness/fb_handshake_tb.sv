@@ -264,6 +264,22 @@ module fb_handshake_tb;
   always @(negedge commit_acknowledge) acknowledge_fall_time = $realtime;
   always @(negedge u_axi_regs.busy) busy_fall_time = $realtime;
 
+  // CROSSING SOURCES
+  // The acknowledge, the result and the cause enter the AXI domain, the acknowledge through the
+  // synchronizer and the other two as timed paths. Each must change only at a rising edge of clk, so
+  // that a core reset can neither put the result and cause inside the setup window of the capture
+  // edge nor let the AXI side see the acknowledge fall before the reset.
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(commit_acknowledge or core_result or core_cause) begin
+    if ($realtime > 0.0 && $realtime != clk_rise_time) begin
+      miss($sformatf("%s: acknowledge %b, result %0d, cause %0d changed %0.3f ns after a clk edge", family,
+                     commit_acknowledge, core_result, core_cause, $realtime - clk_rise_time));
+    end
+  end
+
   // BUSY
   // BUSY may rise out of reset only on the edge that takes a COMMIT write, and that write must be
   // answered with OKAY. A rise is judged half an axi_aclk cycle later, so one that an AXI reset meets
