@@ -1,7 +1,7 @@
 # RELEASE COMPARISON
 # The current RTL against release 1.5's (611f2c4 with eco/eco2/rtl.patch) in lockstep under the bench,
-# every output port in every cycle, on both IHP levels. The AXI reset run is compared up to its stated
-# difference, the STATUS read that gives RESULT after an AXI reset. The runs on broken copies of
+# every output port in every cycle, on both IHP levels. The AXI reset runs and the core reset sweep are
+# compared up to their stated differences, STATUS reads after a reset. The runs on broken copies of
 # release 1.5 print their lines behind "caught on a broken input:".
 .PHONY: compare-release compare-release-fails
 

@@ -12,6 +12,7 @@ title="RELEASE COMPARISON"
 
 release=611f2c4
 stated_runs="sweep_axi axi_reset_result"
+stated_core_runs="sweep_core"
 release_patch=eco/eco2/rtl.patch
 prefix=r15_
 parallel=6
@@ -206,6 +207,39 @@ simulate() {
         return 0
     fi
 
+    # A core reset that starts less than two axi_aclk cycles before BUSY falls now leaves the commit's own
+    # outcome, since the core's result and cause no longer reset. In the core reset sweep the copies
+    # therefore part at a STATUS read whose RESULT (bits 3 and 2) is accepted or refused here and lost
+    # in release 1.5.
+    if [[ " $stated_core_runs " == *" $test_name "* ]] && [ "$mode" = release ]; then
+        local first values now before resets
+        first=$(grep -m 1 '^RELEASE MISS ' "$log" || true)
+        values=$(echo "$first" | sed -n -E \
+            's/^RELEASE MISS cycle [0-9]+, port s_axi_rdata: current RTL ([0-9a-f]+), release 1.5 ([0-9a-f]+)$/\1 \2/p')
+        resets=$(sed -n -E 's/^RELEASE CORE RESETS: ([0-9]+) alone .*/\1/p' "$log" | tail -n 1)
+        if [ "$(grep -c '^RELEASE MISS ' "$log" || true)" -ne 1 ] || [ -z "$values" ]; then
+            echo "MISS $level, $arguments: not one difference on s_axi_rdata but '${first:-none}' (see $log)"
+            return 1
+        fi
+        read -r now before <<< "$values"
+        if [ $(( (0x$now ^ 0x$before) & ~0xc )) -ne 0 ] || [ $(( (0x$before >> 2) & 3 )) -ne 3 ] ||
+            [ $(( (0x$now >> 2) & 3 )) -eq 0 ] || [ $(( (0x$now >> 2) & 3 )) -eq 3 ]; then
+            echo "MISS $level, $arguments: s_axi_rdata differs other than in RESULT accepted or refused against lost (see $log)"
+            return 1
+        fi
+        if [ "${resets:-0}" -lt 1 ]; then
+            echo "MISS $level, $arguments: the difference comes before any core reset alone (see $log)"
+            return 1
+        fi
+        if ! echo "$summary" | grep -q -E '^RELEASE LOCKSTEP: [1-9][0-9]* cycles compared from cycle [0-9]+, [0-9]+ cells taken, 1 port differences$'; then
+            echo "MISS $level, $arguments: the harness ended with '${summary:-nothing}' (see $log)"
+            return 1
+        fi
+        echo "  $level, $arguments: stated difference after $resets core resets alone, ${first#RELEASE MISS }"
+        echo "    ${summary#RELEASE LOCKSTEP: }"
+        return 0
+    fi
+
     if grep -q '^RELEASE MISS ' "$log"; then
         grep '^RELEASE MISS ' "$log" | sed "s/^RELEASE MISS /MISS $level, $arguments: /"
         return 1
@@ -379,4 +413,4 @@ if [ "$failed" -ne 0 ]; then
 fi
 stated=$(cat "$work"/*/*.status | grep -c 'stated difference' || true)
 echo "$title: PASS, $total runs on both levels, $cycles cycles and $cells cells equal at every output port to release 1.5" \
-    "($stated runs compared up to the stated difference in STATUS after an AXI reset)"
+    "($stated runs compared up to the stated difference in STATUS after an AXI reset or a core reset)"

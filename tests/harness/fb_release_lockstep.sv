@@ -125,6 +125,7 @@ module fb_release_lockstep (
   longint first_cycle = -1;
   int     differences = 0;
   int     axi_resets_alone = 0;                // AXI resets asserted with rst_n high
+  int     core_resets_alone = 0;               // core resets asserted with axi_aresetn high
 
   initial begin
     period_ns = 9.943;
@@ -140,6 +141,10 @@ module fb_release_lockstep (
 
   always @(negedge axi_aresetn) begin
     if (first_cycle >= 0 && rst_n) axi_resets_alone++;
+  end
+
+  always @(negedge rst_n) begin
+    if (first_cycle >= 0 && axi_aresetn) core_resets_alone++;
   end
 
   // COMPARISON
@@ -182,6 +187,7 @@ module fb_release_lockstep (
     $display("RELEASE LOCKSTEP: %0d cycles compared from cycle %0d, %0d cells taken, %0d port differences", compared,
              first_cycle, cells, differences);
     $display("RELEASE AXI RESETS: %0d alone before the end of the comparison", axi_resets_alone);
+    $display("RELEASE CORE RESETS: %0d alone before the end of the comparison", core_resets_alone);
   end
 
 endmodule
