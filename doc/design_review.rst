@@ -19,7 +19,7 @@ power plan of release 1.6 (design specification, Power plan of release 1.6) was 
 same way before its first run (cases G1 to G9). The commit handshake's change at release 1.6
 (design specification, Configuration and frame timing) was worked through by a reviewer on a
 unit bench of the AXI slave and the configuration unit, with every reset start at half-cycle
-steps, and read again after each fix (cases H1 to H5).
+steps, and read again after each fix (cases H1 to H6).
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +506,7 @@ steps, and read again after each fix (cases H1 to H5).
        acknowledge until BUSY falls clears the outcome on its way through the AXI side's
        synchronizer. RESULT reads none although the layout is applied.
      - S
-     - The core watches for ten cycles after the fall and, when it sees the AXI side
+     - The core watches for nine cycles after the fall and, when it sees the AXI side
        unsettled, raises the acknowledge again with the same result (``COMMIT_WATCH``).
      - ``make check-handshake``; ``check-handshake-fails`` misses on a copy without the
        second acknowledge
@@ -515,8 +515,9 @@ steps, and read again after each fix (cases H1 to H5).
        BUSY falls, whose request an AXI reset clears before the copy, reads the previous
        commit's result instead of none.
      - M
-     - Every reset that meets the fall is seen by the watch's seventh cycle and no new
-       request reaches the core before its tenth, so the watch ends after ten cycles.
+     - Every reset that meets the fall is seen by the watch's eighth cycle, and a COMMIT
+       taken on the first ``axi_aclk`` edge after BUSY falls, and any reset that clears it,
+       reach the core on its tenth or later, so the watch lasts nine cycles.
      - ``make check-handshake``; ``check-handshake-fails`` misses on a copy with a watch of
        16 cycles
    * - H3
@@ -537,5 +538,20 @@ steps, and read again after each fix (cases H1 to H5).
        AXI side's outcome register without a synchronizer. A core reset at the edge where
        BUSY falls can leave a mix, such as lost with a cause.
      - M
-     - Not changed in release 1.6 (release 1.5 has the same path). Listed as an open item.
-     - Not covered: a zero-delay simulation cannot show it
+     - The result and cause have no reset and hold from before the acknowledge falls, and
+       the acknowledge clears at the first ``clk`` edge after a core reset, so the AXI side
+       sees the reset no later than the fall. A core reset less than two ``axi_aclk`` cycles
+       before BUSY falls leaves the commit's own outcome (register table).
+     - ``make check-handshake`` (core reset at the capture edge, crossing sources changing
+       only at ``clk`` edges); ``check-handshake-fails`` misses on copies whose result or
+       acknowledge is reset at once
+   * - H6
+     - A COMMIT written while BUSY is high is taken on the first ``axi_aclk`` edge after the
+       fall, seven ``clk`` cycles after the acknowledge falls when that fall lies between
+       ``axi_aclk`` edges. Its request reached a ten-cycle watch in its last cycle, so the
+       copy came a cycle late, and an AXI reset after the handshake gave the old result,
+       none or lost where the register table gives none, lost or the commit's outcome.
+     - M
+     - The watch lasts nine cycles (H2).
+     - ``make check-handshake`` (COMMIT waiting while BUSY is high); ``check-handshake-fails``
+       misses on a copy with the ten-cycle watch

@@ -363,9 +363,11 @@ STATUS fields:
      - Outcome of the last commit that ended since the AXI reset, a commit begun before
        the reset included: 0 none, 1 accepted, 2 refused, 3 lost (core reset during the
        commit, or its copy discarded). RESULT and CAUSE keep the previous outcome until
-       BUSY falls. A core reset asserted before the third rising edge of ``axi_aclk``
+       BUSY falls, and then hold one whole outcome. A core reset asserted less than two
+       ``axi_aclk`` cycles before BUSY falls can leave that commit's own outcome in place
+       of lost. A core reset asserted before the third rising edge of ``axi_aclk``
        after ``axi_aresetn`` rises leaves a commit begun before the AXI reset at
-       RESULT = none. An AXI reset asserted before the second rising edge of ``axi_aclk``
+       RESULT = none. An AXI reset asserted before the first rising edge of ``axi_aclk``
        after BUSY falls can report that commit's outcome once more after the reset, with
        BUSY high for up to six ``axi_aclk`` cycles after the release.
    * - CAUSE

@@ -160,12 +160,24 @@ reports its result, and a copy that an AXI reset discards reports lost.
 
 An AXI reset can also start while the fall is still on its way through the AXI side's
 synchronizer, and it then clears the outcome there before it is recorded. The core sees such
-a reset at most eight ``clk`` cycles after the fall, so for ten cycles after the fall it
+a reset at most eight ``clk`` cycles after the fall, so for nine cycles after the fall it
 watches for one and then raises the acknowledge again with the same result, which the AXI
-side takes once it has settled. A reset that starts in the first cycle or so after the AXI
-side has recorded the outcome is also seen in that time, so the same outcome is then reported
-once more after the reset. The watch ends before a COMMIT accepted after BUSY falls can reach
-the core, so a reset that clears such a request never brings back the old outcome.
+side takes once it has settled. A reset that starts before the first ``axi_aclk`` edge after
+BUSY falls can also be seen in that time, and the same outcome is then reported once more
+after the reset. A COMMIT that waits while BUSY is high is taken on the first ``axi_aclk``
+edge after the fall, seven ``clk`` cycles after the acknowledge falls when the fall lies
+between two ``axi_aclk`` edges and eight when it lies on one. Its request, and any AXI reset
+that clears it, reach the core's state machine on the tenth cycle or later, so the watch
+neither delays its copy nor takes such a reset for one that met the fall.
+
+A core reset clears the core's side of the handshake asynchronously, but nothing that the
+AXI side samples changes between ``clk`` edges. The acknowledge clears at the first ``clk``
+edge after the reset starts, so the AXI side's synchronizer sees the reset no later than the
+fall and records a commit that the reset ends as lost. The result and cause have no reset.
+They are written on the way into ``COMMIT_FINISH``, before the acknowledge falls, and hold
+through a core reset, so the AXI side takes them as timed paths from ``clk`` and records one
+whole outcome. A core reset that starts less than two ``axi_aclk`` cycles before BUSY falls
+has not passed the synchronizer by then, and the commit's own outcome is recorded.
 
 ``fb_frame_calc`` then checks the candidate and computes its layout. For every PLP
 it multiplies FEC blocks by cells per block and divides by ``P_I``, and for every
