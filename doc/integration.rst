@@ -269,10 +269,11 @@ Interleaver
   The lanes must be kept ahead of the mapper, since an empty lane inside a symbol
   stalls the stream (ERRORS.UNDERFLOW). COMMIT_FRAME is known only when BUSY falls, up
   to 2,000 cycles after the COMMIT, while a lane FIFO can already hold cells of later
-  frames formed by the old layout. While BUSY is high, the interleaver therefore sends
-  no cell of a frame after the one on air, and software writes COMMIT no later than
-  2,000 cycles before the ``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit
-  applies to frame ``F+1``.
+  frames formed by the old layout. Software therefore writes COMMIT only when the
+  interleaver has sent no cell of a frame after the one on air, and the interleaver
+  sends none until BUSY falls. Software writes COMMIT no later than 2,000 cycles before
+  the ``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit applies to frame
+  ``F+1``.
 
 L1 encoder
   The encoder takes each page (at most 17 words, the last one the CRC-32) and

@@ -625,10 +625,10 @@ and the block never loses or reorders a cell. A lane whose FIFO is full holds
 ``D(i)`` cells from lane ``i``, so the interleaver must form each interleaving frame
 by the layout that the frame uses (COMMIT_FRAME says from which frame a new layout
 applies). A lane can hold cells of several frames, formed by the old layout, when a
-commit applies to the next frame. While BUSY is high, the interleaver therefore sends no
-cell of a frame after the one on air, and software writes COMMIT no later than 2,000
-cycles before the ``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit applies to
-frame ``F+1``. The mapper never reads a FIFO entry in the cycle in which it is written.
+commit applies to the next frame. Software therefore writes COMMIT only when the
+interleaver has sent no cell of a frame after the one on air, and the interleaver sends
+none until BUSY falls. Software writes COMMIT no later than 2,000 cycles before the
+``STREAM_CUTOFF`` symbol of frame ``F``, so that the commit applies to frame ``F+1``. The mapper never reads a FIFO entry in the cycle in which it is written.
 
 L1 return
 ~~~~~~~~~
