@@ -557,11 +557,14 @@ The clock gates of release 1.6 must not change what the ports show in any cycle.
 compare-release`` takes release 1.5's RTL from its commit (611f2c4 with its RTL patch), renames
 its modules and binds it beside the bench's design on the same input wires, and compares every
 output port in every cycle from the first reset on. It runs every run of the bench on both
-levels (24 runs, the resets from a random start and the reset sweeps among them): 2,605,242
-cycles and 1,923,813 cells equal. The runs with AXI resets alone (``sweep_axi`` and
-``axi_reset_result``) are compared up to their stated difference: the core now holds a
+levels (24 runs, the resets from a random start and the reset sweeps among them): 2,521,791
+cycles and 1,876,359 cells equal. Three runs are compared up to a stated difference in STATUS.
+In the runs with AXI resets alone (``sweep_axi`` and ``axi_reset_result``) the core holds a
 commit's acknowledge until the AXI side has settled after its reset, so STATUS reads BUSY high
-(0x101) where release 1.5 reads it low (0x100), at cycles 3,087 to 5,939 of those runs. Two
+(0x101) where release 1.5 reads it low (0x100), at cycles 3,087 to 5,939. In ``sweep_core`` a
+core reset less than two ``axi_aclk`` cycles before BUSY falls leaves the commit's own outcome,
+so STATUS reads RESULT accepted (0x4) where release 1.5 reads lost (0xc), at cycle 211,985 of
+``frame_builder`` and 208,667 of the derivative. That rule was not run on a broken input. Two
 broken copies of release 1.5 must be caught (``make compare-release-fails``): one bit of
 ``cell_data`` inverted on a first cell of a frame, and lane 5's write pointer that skips one
 increment; both are. The copies are compared once per cycle, so a glitch inside a cycle is not
@@ -627,14 +630,22 @@ The commit handshake has its own check, ``make check-handshake`` (CI and the own
 levels). A unit bench of ``fb_axi_regs`` and ``fb_config``, with the frame arithmetic, HOLD and
 page build stubbed, starts an AXI reset, a core reset or both at every half ``clk`` cycle of an
 accepted and of a refused commit, with the acknowledge falling on and between ``axi_aclk``
-edges, and follows every case with a new COMMIT. It reads RESULT, CAUSE and BUSY through STATUS
-and judges them by the register table and Configuration and commit: 2,133 cases and 2,133
-follow-up commits pass. ``make check-handshake-fails`` must miss on a copy without the second
-acknowledge (140 misses, RESULT none before BUSY falls) and on one with a 16-cycle watch (310
-misses, a COMMIT cleared by a reset before its copy reading the old result), and both do. The
-bench does not cover two AXI resets in a row, a shadow write around BUSY's fall, a COMMIT while
-BUSY or CORE_RESET is high, or a random start state, and it does not run the real frame
-arithmetic and page build.
+edges, and follows every case with a new COMMIT. Further cases put a core reset inside the
+last nanosecond before the edge where BUSY falls, and write COMMIT back to back while BUSY is
+high, so that the write is taken on the first, second or third ``axi_aclk`` edge after the
+fall, with an AXI reset after each of its first seven ``clk`` edges. It reads RESULT, CAUSE and
+BUSY through STATUS and judges them by the register table and Configuration and commit, and a
+monitor requires the acknowledge, the result and the cause to change only at ``clk`` edges:
+2,325 cases and 2,325 follow-up commits pass. Release 1.6's ``fb_config`` misses 3,572 of
+them. ``make check-handshake-fails`` must miss on five broken copies, and each does: without
+the second acknowledge (140 misses, RESULT none before BUSY falls), with a 16-cycle watch (668,
+a COMMIT cleared by a reset before its copy reading the old result), with a 10-cycle watch (26,
+the same for a COMMIT taken on the first edge after BUSY falls), with the result reset to lost
+at once (3,084, the result changing just before the capture edge) and with the acknowledge
+cleared at once (838). The bench does not cover two AXI resets in a row, a shadow write around
+BUSY's fall, a COMMIT while CORE_RESET is high, or a random start state, and it does not run the
+real frame arithmetic and page build. Its simulation is zero-delay, so a synchronizer stage is
+never metastable.
 
 The latency check's monitor first counted one cell twice in the stall run (one monitor error on
 ``frame_builder``, 40 on the derivative): the bench lowered ``cell_ready`` on a falling edge,
