@@ -19,7 +19,15 @@ power plan of release 1.6 (design specification, Power plan of release 1.6) was 
 same way before its first run (cases G1 to G9). The commit handshake's change at release 1.6
 (design specification, Configuration and frame timing) was worked through by a reviewer on a
 unit bench of the AXI slave and the configuration unit, with every reset start at half-cycle
-steps, and read again after each fix (cases H1 to H6).
+steps, and read again after each fix (cases H1 to H5). Case H6 came from a COMMIT written
+while BUSY is high, which that bench did not cover. The nine-cycle watch and the outcome's
+crossing of release 1.7 were worked through in the same way, with further cases of two AXI
+resets in a row and of core resets around a COMMIT taken on the first ``axi_aclk`` edge after
+BUSY falls. No failing case was found. At two points the watch has no cycle to spare when a
+synchronizer stage resolves late or early: an AXI reset just before the capture edge, with the
+acknowledge falling on an ``axi_aclk`` edge, is seen in the watch's last cycle; and an AXI reset
+at the handshake edge of a COMMIT taken on the first edge after BUSY falls can be seen as one
+before it, which the register table allows.
 
 .. list-table::
    :header-rows: 1

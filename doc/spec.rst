@@ -815,7 +815,7 @@ resets from a random start and the reset sweeps among them.
      - Start, a state other than idle, or ``done``
      - In idle with no start every step signal is low.
    * - ``fb_config`` ``u_handshake_gate``
-     - Commit state, confirmation and watch counts, acknowledge, result, cause (18)
+     - Commit state, confirmation and watch counts, result, cause (14)
      - Request seen, a state other than idle, or the count not zero
      - Idle with no request only clears the count.
    * - ``fb_config`` ``u_error_gate``
