@@ -275,6 +275,15 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_i
 if { [repair_antennas] } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# The wires routed around new diodes can break a rule on a net nearby, so the repair is repeated while
+# violations remain, at most four more times.
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 4 } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL
