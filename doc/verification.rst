@@ -634,15 +634,17 @@ edges, and follows every case with a new COMMIT. Further cases put a core reset 
 last nanosecond before the edge where BUSY falls, and write COMMIT back to back while BUSY is
 high, so that the write is taken on the first, second or third ``axi_aclk`` edge after the
 fall, with an AXI reset after each of its first seven ``clk`` edges. It reads RESULT, CAUSE and
-BUSY through STATUS and judges them by the register table and Configuration and commit, and a
-monitor requires the acknowledge, the result and the cause to change only at ``clk`` edges:
-2,325 cases and 2,325 follow-up commits pass. Release 1.6's ``fb_config`` misses 3,572 of
-them. ``make check-handshake-fails`` must miss on five broken copies, and each does: without
+BUSY through STATUS and judges them by the register table and Configuration and commit. A
+monitor requires the acknowledge, the result and the cause to change only at ``clk`` edges, and
+the result and cause only on the edge that enters ``COMMIT_FINISH``: 2,325 cases and 2,325
+follow-up commits pass. Release 1.6's ``fb_config`` misses 3,572 of them (before the second
+rule was added). ``make check-handshake-fails`` must miss on six broken copies, and each does: without
 the second acknowledge (140 misses, RESULT none before BUSY falls), with a 16-cycle watch (668,
 a COMMIT cleared by a reset before its copy reading the old result), with a 10-cycle watch (26,
 the same for a COMMIT taken on the first edge after BUSY falls), with the result reset to lost
-at once (3,084, the result changing just before the capture edge) and with the acknowledge
-cleared at once (838). The bench does not cover two AXI resets in a row, a shadow write around
+at once (6,168, the result changing just before the capture edge), with the acknowledge
+cleared at once (838), and with an accepted candidate writing the refused result on its way
+into ``COMMIT_HOLD`` (1,814), which no port shows because the page overwrites it. The bench does not cover two AXI resets in a row, a shadow write around
 BUSY's fall, a COMMIT while CORE_RESET is high, or a random start state, and it does not run the
 real frame arithmetic and page build. Its simulation is zero-delay, so a synchronizer stage is
 never metastable.

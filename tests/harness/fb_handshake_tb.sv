@@ -268,7 +268,8 @@ module fb_handshake_tb;
   // The acknowledge, the result and the cause enter the AXI domain, the acknowledge through the
   // synchronizer and the other two as timed paths. Each must change only at a rising edge of clk, so
   // that a core reset can neither put the result and cause inside the setup window of the capture
-  // edge nor let the AXI side see the acknowledge fall before the reset.
+  // edge nor let the AXI side see the acknowledge fall before the reset. The result and cause must
+  // also change only on the edge that enters COMMIT_FINISH, as the design specification states.
   realtime clk_rise_time = 0.0;
 
   always @(posedge clk) clk_rise_time = $realtime;
@@ -277,6 +278,13 @@ module fb_handshake_tb;
     if ($realtime > 0.0 && $realtime != clk_rise_time) begin
       miss($sformatf("%s: acknowledge %b, result %0d, cause %0d changed %0.3f ns after a clk edge", family,
                      commit_acknowledge, core_result, core_cause, $realtime - clk_rise_time));
+    end
+  end
+
+  always @(core_result or core_cause) begin
+    if ($realtime > 0.0 && u_config.state != 3'(u_config.COMMIT_FINISH)) begin
+      miss($sformatf("%s: result %0d, cause %0d written in state %0d, not on the way into COMMIT_FINISH", family,
+                     core_result, core_cause, u_config.state));
     end
   end
 
