@@ -637,8 +637,7 @@ fall, with an AXI reset after each of its first seven ``clk`` edges. It reads RE
 BUSY through STATUS and judges them by the register table and Configuration and commit. A
 monitor requires the acknowledge, the result and the cause to change only at ``clk`` edges, and
 the result and cause only on the edge that enters ``COMMIT_FINISH``: 2,325 cases and 2,325
-follow-up commits pass. Release 1.6's ``fb_config`` misses 3,572 of them (before the second
-rule was added). ``make check-handshake-fails`` must miss on six broken copies, and each does: without
+follow-up commits pass. Release 1.6's ``fb_config`` (commit 03a189b) gives 6,656 misses. ``make check-handshake-fails`` must miss on six broken copies, and each does: without
 the second acknowledge (140 misses, RESULT none before BUSY falls), with a 16-cycle watch (668,
 a COMMIT cleared by a reset before its copy reading the old result), with a 10-cycle watch (26,
 the same for a COMMIT taken on the first edge after BUSY falls), with the result reset to lost
