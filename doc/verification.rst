@@ -617,14 +617,22 @@ On the RTL with the commit handshake's watch, the default draw still catches 27 
 with STALL's register, clear and read path mutants among the caught. Seed 310 leaves 1, 27, 91
 and 97 as before. Seed 683 leaves 24 and 30 (the two above) and, in its control draw, 96 (the
 mapper's ``frame_i`` never reset) and 104 (bit 12 of the mapper's symbol index inverted in its
-increment). The draw of seed 3 catches 29 of 30 and 19 of 20. Its survivor 21 holds
+increment). All of these are listed misses.
+
+On the RTL of release 1.7 (run dev17b), the default draw catches 26 of 30, and 20 of 20 in
+control logic. Its survivors are 5, 7 and 14 as before, and 23, which holds ``!accept`` at 1
+in the condition that writes the refused result, so an accepted candidate writes refused on
+its way into ``COMMIT_HOLD``. The page overwrites it with accepted before the acknowledge
+falls, so no port shows it. The derivative's default draw leaves the same four (6, 8, 15 and
+24). The draw of seed 3 catches 29 of 30 and 19 of 20. Its survivor 21 holds
 ``calc_start``'s condition on the state and the AXI reset at 1, so a calculation starts on a
-candidate that an AXI reset has just discarded; that shows at the ports only when another
-commit starts before the calculation ends, which no bench run does. Its survivor 101 starts the
-watch count at 2, so the watch lasts eight cycles: on the handshake check's unit bench this
-breaks no rule (every reset that meets the fall is still seen) and only fewer outcomes are
-reported twice, where the specification allows either, so no port-level test can catch it. All
-of these are listed misses.
+candidate that an AXI reset has just discarded, which shows at the ports only when another
+commit starts before the calculation ends, and no bench run does that. Its survivor 101 starts
+the watch count at 2, so the nine-cycle watch lasts seven and misses an AXI reset just before
+BUSY falls when the acknowledge falls on an ``axi_aclk`` edge. The handshake check catches all
+three (broken copies ``refuse_on_accept``, ``calc_any_state`` and ``short_watch`` below), but
+they stay survivors of sign-off's draws, which run the locked bench, and are listed misses. The
+draws of seeds 310 and 683 were not run on the release 1.7 RTL.
 
 The commit handshake has its own check, ``make check-handshake`` (CI and the own checks of both
 levels). A unit bench of ``fb_axi_regs`` and ``fb_config``, with the frame arithmetic, HOLD and
@@ -637,13 +645,15 @@ fall, with an AXI reset after each of its first seven ``clk`` edges. It reads RE
 BUSY through STATUS and judges them by the register table and Configuration and commit. A
 monitor requires the acknowledge, the result and the cause to change only at ``clk`` edges, and
 the result and cause only on the edge that enters ``COMMIT_FINISH``: 2,325 cases and 2,325
-follow-up commits pass. Release 1.6's ``fb_config`` (commit 03a189b) gives 6,656 misses. ``make check-handshake-fails`` must miss on six broken copies, and each does: without
+follow-up commits pass. Release 1.6's ``fb_config`` (commit 03a189b) gives 6,656 misses. ``make check-handshake-fails`` must miss on eight broken copies, and each does: without
 the second acknowledge (140 misses, RESULT none before BUSY falls), with a 16-cycle watch (668,
 a COMMIT cleared by a reset before its copy reading the old result), with a 10-cycle watch (26,
 the same for a COMMIT taken on the first edge after BUSY falls), with the result reset to lost
 at once (6,168, the result changing just before the capture edge), with the acknowledge
 cleared at once (838), and with an accepted candidate writing the refused result on its way
-into ``COMMIT_HOLD`` (1,814), which no port shows because the page overwrites it. The bench does not cover two AXI resets in a row, a shadow write around
+into ``COMMIT_HOLD`` (1,814), which no port shows because the page overwrites it, with the
+frame arithmetic started on a copy that an AXI reset discards (192), and with the watch count
+starting at 2 (4, RESULT none for an AXI reset just before BUSY falls). The bench does not cover two AXI resets in a row, a shadow write around
 BUSY's fall, a COMMIT while CORE_RESET is high, or a random start state, and it does not run the
 real frame arithmetic and page build. Its simulation is zero-delay, so a synchronizer stage is
 never metastable.
@@ -669,9 +679,9 @@ same branch as before being the one left.
    * - Check
      - Result on the derivative
    * - Mutants, default draw
-     - 27 of 30, and 20 of 20 in control logic. The survivors (6, 8 and 15) are the aux cell
-       register's clock and reset and the L1 SRAM's write clock, as in ``frame_builder``,
-       for the reasons above.
+     - 26 of 30, and 20 of 20 in control logic (run dev17b). The survivors (6, 8, 15 and 24)
+       are the aux cell register's clock and reset, the L1 SRAM's write clock and the refused
+       result written for an accepted candidate, as in ``frame_builder``, for the reasons above.
    * - Mutants, ``--seed 3``
      - 30 of 30, and 20 of 20
    * - Mutants in the derivative's own logic

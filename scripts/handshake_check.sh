@@ -70,9 +70,11 @@ summary_of() {
 # taken after BUSY falls brings back the outcome before it. The result and cause reset to lost, or the
 # acknowledge clears at once, so a core reset changes a crossing source between clk edges. An accepted
 # candidate writes the refused result on its way into COMMIT_HOLD, which no port shows, since the page
-# overwrites it before the acknowledge falls.
+# overwrites it before the acknowledge falls. The frame arithmetic starts on a discarded copy, or the
+# watch starts its count at 2 and misses a reset just before BUSY falls.
 if [ "$mode" = broken ]; then
-    breaks="no_reoffer long_watch ten_cycle_watch reset_outcome reset_acknowledge refuse_on_accept"
+    breaks="no_reoffer long_watch ten_cycle_watch reset_outcome reset_acknowledge refuse_on_accept calc_any_state
+        short_watch"
     declare -A break_from=(
         [no_reoffer]="    end else if ((state == COMMIT_WATCH) && axi_reset_seen) begin
       commit_acknowledge <= 1'b1;
@@ -82,7 +84,9 @@ if [ "$mode" = broken ]; then
         [reset_outcome]="  always_ff @(posedge handshake_clk) begin
     if ((state == COMMIT_CONFIRM) && axi_reset_seen) begin"
         [reset_acknowledge]="  always_ff @(posedge clk) begin"
-        [refuse_on_accept]="    end else if ((state == COMMIT_CALC) && calc_done && !accept) begin")
+        [refuse_on_accept]="    end else if ((state == COMMIT_CALC) && calc_done && !accept) begin"
+        [calc_any_state]="  assign calc_start = (state == COMMIT_CONFIRM) && !axi_reset_seen && (confirm_count == 2'd2);"
+        [short_watch]="          watch_count <= '0;")
     declare -A break_to=(
         [no_reoffer]="    end"
         [long_watch]="          end else if (watch_count == 4'd15) begin"
@@ -93,21 +97,27 @@ if [ "$mode" = broken ]; then
       cause <= '0;
     end else if ((state == COMMIT_CONFIRM) && axi_reset_seen) begin"
         [reset_acknowledge]="  always_ff @(posedge clk or negedge rst_n) begin"
-        [refuse_on_accept]="    end else if ((state == COMMIT_CALC) && calc_done) begin")
+        [refuse_on_accept]="    end else if ((state == COMMIT_CALC) && calc_done) begin"
+        [calc_any_state]="  assign calc_start = confirm_count == 2'd2;"
+        [short_watch]="          watch_count <= 4'd2;")
     declare -A break_miss=(
         [no_reoffer]='^MISS AXI reset alone before BUSY falls .*: RESULT none, (accepted|refused) expected$'
         [long_watch]='^MISS COMMIT after BUSY falls, AXI reset before its copy .*: RESULT (accepted|refused), none expected \(an old result\)$'
         [ten_cycle_watch]='^MISS COMMIT waiting while BUSY is high, AXI reset before its copy .*axi_aclk edge 1 after BUSY falls.*: RESULT (accepted|refused), none expected \(an old result\)$'
         [reset_outcome]='^MISS core reset at the capture edge: acknowledge [01], result 3, cause 0 changed 9\.[0-9]+ ns after a clk edge$'
         [reset_acknowledge]='^MISS core reset alone: acknowledge 0, result [0-3], cause [0-7] changed [0-9.]+ ns after a clk edge$'
-        [refuse_on_accept]='^MISS [^:]*: result 2, cause 0 written in state 3, not on the way into COMMIT_FINISH$')
+        [refuse_on_accept]='^MISS [^:]*: result 2, cause 0 written in state 3, not on the way into COMMIT_FINISH$'
+        [calc_any_state]='^MISS AXI reset alone before the fourth clk edge .*: frame arithmetic started [1-9][0-9]* times, 0 expected$'
+        [short_watch]='^MISS AXI reset alone before BUSY falls .*acknowledge falling with axi_aclk.*: RESULT none, (accepted|refused) expected$')
     declare -A break_text=(
         [no_reoffer]="must miss with RESULT none for an AXI reset before BUSY falls"
         [long_watch]="must miss with an old result for a COMMIT that an AXI reset clears before its copy"
         [ten_cycle_watch]="must miss with an old result for a COMMIT taken on the first axi_aclk edge after BUSY falls and cleared before its copy"
         [reset_outcome]="must miss with the result changing to lost between clk edges just before the capture edge"
         [reset_acknowledge]="must miss with the acknowledge falling between clk edges"
-        [refuse_on_accept]="must miss with the refused result written on the way into COMMIT_HOLD")
+        [refuse_on_accept]="must miss with the refused result written on the way into COMMIT_HOLD"
+        [calc_any_state]="must miss with the frame arithmetic started on a copy that an AXI reset discards"
+        [short_watch]="must miss with RESULT none for an AXI reset just before BUSY falls")
 
     echo "$title: copies of rtl/fb_config.sv with one break each"
     for name in $breaks; do
