@@ -5,6 +5,58 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.7
+----------------------
+
+Release 1.7 (run make_release_1v7) is a full mask set of both IHP levels with release 1.6's
+ports, pins, outline, registers and ID version 3, and two mends of the commit handshake. For the
+chip:
+
+* Every mask changes, so the GDS, netlist, SPEFs, Liberty models, SDCs and the spare list must
+  all be replaced together, and the chip's scan patterns must be generated from the new
+  netlist (16 chains of 256 to 341 flops in ``frame_builder``, 256 to 349 in the derivative).
+  The LEF's size and every signal pin's shape are release 1.6's.
+* Workload power (func, typical) is 5.919 mW in ``frame_builder`` (5.757 mW at release 1.6) and
+  7.656 mW in the derivative (7.930 mW).
+* The mean clock arrivals at the registers move, and the chip's trees must be balanced to
+  them:
+
+  .. list-table:: Mean clock arrival at the registers (ns), run make_release_1v7
+     :header-rows: 1
+
+     * - Clock, corner
+       - ``frame_builder`` (release 1.6)
+       - Derivative (release 1.6)
+     * - ``clk``, slow
+       - 1.979 (2.024)
+       - 2.159 (2.148)
+     * - ``clk``, typical
+       - 1.237 (1.266)
+       - 1.352 (1.347)
+     * - ``clk``, fast
+       - 0.820 (0.835)
+       - 0.897 (0.895)
+     * - ``axi_aclk``, slow
+       - 2.088 (2.002)
+       - 2.165 (2.224)
+     * - ``axi_aclk``, typical
+       - 1.303 (1.247)
+       - 1.350 (1.388)
+     * - ``axi_aclk``, fast
+       - 0.864 (0.832)
+       - 0.896 (0.921)
+
+* The spare list has 57 sets in ``frame_builder`` and 60 in the derivative (63 at release
+  1.6), every register within 200 um of a whole set.
+* Software sees two changes in STATUS. A COMMIT written while BUSY is high, and taken on the
+  first ``axi_aclk`` edge after BUSY falls, now gets none, lost or its own outcome under an AXI
+  reset as for any other COMMIT, and an AXI reset can repeat the previous outcome only when it
+  is asserted before that edge. A core reset asserted less than two ``axi_aclk`` cycles before
+  BUSY falls can leave the commit's own outcome in place of lost, and RESULT and CAUSE never
+  read a mix of two outcomes.
+* Software writes COMMIT only when the interleaver has sent no cell of a frame after the one on
+  air (section Neighbours, Interleaver).
+
 Changes at release 1.6
 ----------------------
 

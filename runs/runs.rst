@@ -352,3 +352,38 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 26,410 / 29,637
      - 551,868 / 588,457
+   * - `dev17 <make_release_1v7.rst>`_
+     - df36e39
+     - ``make release`` on a clean clone with the mended commit handshake: every check of
+       ``frame_builder`` but ``record``; the derivative also failed ``antenna`` (one net at
+       ratio 257.85 after the ECO's single repair round)
+     - +0.999 / +0.101 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.096 / +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,473 / 29,528
+     - 551,570 / 586,336
+   * - `dev17b <make_release_1v7.rst>`_
+     - d9e47f4
+     - The ECO stage and everything after it rerun in that clone with repeated antenna
+       repair: every check but ``record`` on both levels, every own check passing; the record
+       renewed from it
+     - +0.999 / +0.101 (func slow)
+     - 0 / 0
+     - +0.096 / +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,473 / 29,536
+     - 551,570 / 586,380
+   * - `make_release_1v7 <make_release_1v7.rst>`_
+     - 44317ff
+     - Release 1.7 from a clean checkout: SIGNOFF PASS under --release on both IHP levels, every
+       own check and the views check passing; databases equal to run dev17b's
+     - +0.999 / +0.101 (func slow)
+     - 0 / 0
+     - +0.096 / +0.098 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules)
+     - 26,473 / 29,536
+     - 551,570 / 586,380

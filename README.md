@@ -11,41 +11,42 @@ SRAMs. The same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`, and built as a second IHP level, `frame_builder_bw10`, for the 10 MHz
 channel at 125.714 MHz, whose lanes each hold two 512x32 banks read over two cycles.
 
-<img src="runs/route_release_1v6.png" width="300" alt="Routed layout of frame_builder in run make_release_1v6, spare sets in yellow"> <img src="runs/route_bw10_1v6.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v6, spare sets in yellow">
+<img src="runs/route_release_1v7.png" width="300" alt="Routed layout of frame_builder in run make_release_1v7, spare sets in yellow"> <img src="runs/route_bw10_1v7.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v7, spare sets in yellow">
 
-**Release 1.6 (commit 03a189b) is the current release.** It is a full mask set of both IHP
-levels with release 1.5's function in the sources, 35 more clock gates and a rebuilt clock
-tree. It also keeps a commit's STATUS.RESULT across an AXI reset, stops the assertion
-`data_holds_head` in shift mode, and times every path between `clk` and `axi_aclk` with up to
-600 ps between the two pins. Each level is a drop-in for its release 1.5: outline and every
-signal pin's shape are equal. In run make_release_1v6, `make release` from a clean checkout of
-03a189b, both IHP levels gave SIGNOFF PASS under `--release`, with every own check and the views
-check (`runs/make_release_1v6.rst`). `signoff/pending` is empty.
+**Release 1.7 (commit 44317ff) is the current release.** It is a full mask set of both IHP
+levels with release 1.6's function and two mends of the commit handshake. A COMMIT taken on the
+first `axi_aclk` edge after BUSY falls now gets the stated outcome under an AXI reset, and
+STATUS holds one whole outcome when a core reset meets BUSY's fall, since the core's result and
+cause no longer reset and enter the AXI side only as timed paths. Each level is a drop-in for
+its release 1.6: outline and every signal pin's shape are equal. In run make_release_1v7,
+`make release` from a clean checkout of 44317ff, both IHP levels gave SIGNOFF PASS under
+`--release`, with every own check and the views check (`runs/make_release_1v7.rst`).
+`signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Specification | `frame_builder` | `frame_builder_bw10` |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +0.912 ns, +5.294 ns | +0.089 ns, +3.955 ns |
-| Setup at fast (func, shift) | no negative slack | +3.329 ns, +8.145 ns | +2.451 ns, +6.417 ns |
-| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.098 ns (fast), +0.261 ns (slow), +0.161 ns (typ) | +0.056 ns (fast), +0.303 ns (slow), +0.162 ns (typ) |
+| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +0.999 ns, +4.801 ns | +0.101 ns, +3.331 ns |
+| Setup at fast (func, shift) | no negative slack | +3.315 ns, +7.927 ns | +2.418 ns, +6.148 ns |
+| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.096 ns (fast), +0.247 ns (slow), +0.157 ns (typ) | +0.098 ns (fast), +0.261 ns (slow), +0.162 ns (typ) |
 | `clk` to `axi_aclk` offset at the pins | within the skew limit (integration notes) | 600 ps either way timed in both modes | same |
-| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.757 mW, clock 2.648 mW | 7.930 mW, clock 4.854 mW |
-| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.244 ns | 2.455 ns |
-| Skew at slow, fast (own check) | at most 0.6 ns | 0.398 ns, 0.165 ns | 0.431 ns, 0.183 ns |
-| Static IR drop | within 2% per rail | 0.096% | 0.156% |
+| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.919 mW, clock 2.811 mW | 7.656 mW, clock 4.621 mW |
+| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.269 ns | 2.468 ns |
+| Skew at slow, fast (own check) | at most 0.6 ns | 0.437 ns, 0.167 ns | 0.455 ns, 0.213 ns |
+| Static IR drop | within 2% per rail | 0.091% | 0.173% |
 | DRC, LVS | clean, no waiver | 0, clean | 0, clean |
 | Scan | 16 chains through every flop | 16 chains of 256 to 341 flops | 16 chains of 256 to 349 flops |
-| Spare cells | a whole set within 200 um of every register | 57 sets, worst register 185.5 um | 63 sets, worst register 181.3 um |
-| Outline, pins | drop-in for release 1.5 | 2,669.28 x 1,905.12 um; every signal pin's shape equal | 2,822.88 x 2,014.74 um; every signal pin's shape equal |
+| Spare cells | a whole set within 200 um of every register | 57 sets, worst register 177.3 um | 60 sets, worst register 180.3 um |
+| Outline, pins | drop-in for release 1.6 | 2,669.28 x 1,905.12 um; every signal pin's shape equal | 2,822.88 x 2,014.74 um; every signal pin's shape equal |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst | same |
 | Decision to port | at most 5 cycles | 4 cycles | 5 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out`, 1,330,888 cycles over 12 runs | no sky130 level |
-| Size | the freeze netlist's count | 16,209 cells at synthesis, 26,410 placed | 16,634 cells at synthesis, 29,637 placed |
+| Size | the freeze netlist's count | 16,160 cells at synthesis, 26,473 placed | 16,639 cells at synthesis, 29,536 placed |
 
-The figures are from run make_release_1v6 at commit 03a189b, whose databases equal those of
-run dev16c (`runs/make_release_1v6.rst`). The block has fewer cells than the statement of
+The figures are from run make_release_1v7 at commit 44317ff, whose databases equal those of
+run dev17b (`runs/make_release_1v7.rst`). The block has fewer cells than the statement of
 work's estimate of about 31,000 placed cells; `NUM_LANES` is 8, the largest accepted, and no
 logic is added to reach a size. Sign-off's power counts an SRAM port enabled in a share p of the
 cycles as p squared accesses; `make sram-power` gives the supply power at one access per
@@ -62,6 +63,7 @@ enabled cycle beside it.
 | 1.4 | 1abea60 | Tape-out base of both IHP levels: spare cells, the flow timed on sign-off's corner RC, hold at least 0.05 ns | `runs/make_release_1v4.rst` |
 | 1.5 | 611f2c4 | ERRORS.STALL and ID version 3 on both IHP levels as a metal-only ECO from release 1.4's spare cells | `runs/make_release_1v5.rst` |
 | 1.6 | 03a189b | Full mask set of both IHP levels: release 1.5's function in the sources, 35 more clock gates, the clock tree rebuilt, STATUS.RESULT kept across an AXI reset, the pin offset between the clocks timed | `runs/make_release_1v6.rst` |
+| 1.7 | 44317ff | Full mask set of both IHP levels: the commit watch of nine cycles for a COMMIT taken right after BUSY falls, the core's result and cause taken as one whole outcome under a core reset | `runs/make_release_1v7.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout, and was
 signed off under the locked limits and testbench of its time, so `signoff run` on an earlier
@@ -104,20 +106,28 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
 
 ## Open items
 
-- A core reset changes the core's result and cause asynchronously, and they enter the AXI side's
-  outcome register without a synchronizer; a core reset at the edge where BUSY falls can leave a
-  mix such as lost with a cause (design review H5). Release 1.5 has the same path; it is not
-  changed in this release.
-- An AXI reset asserted before the second `axi_aclk` edge after BUSY falls can report that
-  commit's outcome once more after the reset; the interface specification states it.
-- Mutants 5, 7 and 14 survive the default draw (release 1.4's three faults). The seed-3 draw
-  leaves 21 and 101, the seed-310 draw 1, 27, 91 and 97, and the seed-683 draw 24, 30, 96 and
-  104, each listed with its reason in the verification plan. The register mutant of STALL judged
+- An AXI reset asserted before the first `axi_aclk` edge after BUSY falls can report that
+  commit's outcome once more after the reset, and a core reset asserted less than two
+  `axi_aclk` cycles before BUSY falls can leave the commit's own outcome in place of lost; the
+  interface specification states both. At two points the nine-cycle watch has no cycle to spare
+  when a synchronizer stage resolves late or early (design review).
+- Mutants 5, 7, 14 and 23 survive the default draw (release 1.4's three faults, and a refused
+  result written for an accepted candidate that the page overwrites), and the seed-3 draw leaves
+  21 and 101. The handshake check catches 23, 21 and 101 on its unit bench, but sign-off's draws
+  run the locked bench and keep them as survivors. On release 1.6's RTL the seed-310 draw left
+  1, 27, 91 and 97 and the seed-683 draw 24, 30, 96 and 104; neither was run on release 1.7's.
+  Each is listed with its reason in the verification plan. The register mutant of STALL judged
   most likely to survive (seed 610) was not run.
+- The release comparison's stated difference in the core reset sweep was not run on a broken
+  input.
 - Sign-off takes at most twelve bench runs, so random seeds 2 and 3 run only in the port and
   level comparisons; they catch none of the survivors above.
 - The level comparison covers the random runs only up to the bench's first differing request.
-- The layer comparison of the GDS against release 1.5 (`scripts/mask_xor.py`) was not run;
+- The derivative's setup margin at slow is thin, +0.101 ns at the divider's remainder
+  (`runs/worst_paths_bw10_1v7.rst`).
+- The LEF comparison against release 1.6's views (`scripts/lef_compare.py`) was not run, since
+  those views were not rebuilt on this machine; the pin comparison stands in for it.
+- The layer comparison of the GDS against release 1.6 (`scripts/mask_xor.py`) was not run;
   every mask changes, since every cell was placed anew.
 - No metal fill, and the kit's density rules were not run.
 - Sign-off's power counts an SRAM port's accesses as the square of its enable duty.
