@@ -202,7 +202,8 @@ A core reset alone
   built until a new COMMIT is accepted. The AXI side keeps its shadow registers,
   reports ``STATUS.CORE_RESET`` while the reset is seen, answers COMMIT with
   SLVERR during that time, and ends a commit in progress with
-  ``STATUS.RESULT`` = lost. No AXI access is held off.
+  ``STATUS.RESULT`` = lost, but for the window before BUSY falls that the RESULT field
+  gives. No AXI access is held off.
 
 An AXI reset alone
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and

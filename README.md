@@ -21,7 +21,7 @@ cause no longer reset and enter the AXI side only as timed paths. Each level is 
 its release 1.6: outline and every signal pin's shape are equal. In run make_release_1v7,
 `make release` from a clean checkout of 44317ff, both IHP levels gave SIGNOFF PASS under
 `--release`, with every own check and the views check (`runs/make_release_1v7.rst`).
-`signoff/pending` is empty.
+`signoff/pending` is empty. Later commits change only tests and documents.
 
 ## Targets and results
 
