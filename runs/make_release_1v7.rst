@@ -153,6 +153,9 @@ The worst paths of both levels are in ``runs/worst_paths_1v7.rst`` and
 paths end at the divider's remainder (+0.101 ns at slow), and the worst hold at fast is +0.096 ns
 in ``frame_builder`` (an L1 return slot's scan input) and +0.098 ns in the derivative.
 
+Clean-clone CI with an empty HOME passed its 14 jobs on d9e47f4 (20 min, beside run dev17b),
+on 921d4d5 (1,003 s) and on a34ad35 (973 s).
+
 What was not run or failed
 --------------------------
 
