@@ -733,7 +733,8 @@ Resources that requests can meet on
      - SLVERR, no effect.
    * - COMMIT during a core reset
      - SLVERR while CORE_RESET is high. A commit that the core reset interrupts
-       ends with RESULT = lost.
+       ends with RESULT = lost, but for the window before BUSY falls that the RESULT
+       field gives.
    * - STATUS read during an update
      - Each field changes in one ``axi_aclk`` cycle. A read returns it either
        before or after the change.
