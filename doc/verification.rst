@@ -564,11 +564,18 @@ commit's acknowledge until the AXI side has settled after its reset, so STATUS r
 (0x101) where release 1.5 reads it low (0x100), at cycles 3,087 to 5,939. In ``sweep_core`` a
 core reset less than two ``axi_aclk`` cycles before BUSY falls leaves the commit's own outcome,
 so STATUS reads RESULT accepted (0x4) where release 1.5 reads lost (0xc), at cycle 211,985 of
-``frame_builder`` and 208,667 of the derivative. That rule was not run on a broken input. Two
-broken copies of release 1.5 must be caught (``make compare-release-fails``): one bit of
-``cell_data`` inverted on a first cell of a frame, and lane 5's write pointer that skips one
-increment; both are. The copies are compared once per cycle, so a glitch inside a cycle is not
-seen.
+``frame_builder`` and 208,667 of the derivative. Each such run is compared only up to that
+read, where the harness ends it. Four broken copies of release 1.5 must be caught (``make
+compare-release-fails``): one bit of ``cell_data`` inverted on a first cell of a frame, and
+lane 5's write pointer that skips one increment, must show at the ports; a core reset that
+records RESULT none in place of lost must be refused by the core reset sweep's rule, and
+STATUS bit 8 (running) held low while the AXI side's own commit is in progress by the AXI reset
+sweep's rule. All four are: at cycles 1,393 and 5,702 on ``cell_data``, and at cycles 2,195
+(RESULT lost against none) and 1,169 (0x105 against 0x5) on ``s_axi_rdata``. The rules take
+any difference in bits 3 to 0 after an AXI reset, and accepted or refused against lost after
+any core reset, not only in the window before BUSY falls, so a copy that differs only there
+is not caught in those three runs. The copies are compared once per cycle, so a glitch inside
+a cycle is not seen.
 
 The gate of the L1 transmitter's output data rests on a condition that no port shows while
 ``l1_tx_valid`` is low: with the output and the head entry both empty, the register holds the

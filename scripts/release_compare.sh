@@ -179,7 +179,7 @@ simulate() {
     # with AXI resets alone the copies therefore part at a STATUS read after such a reset, in BUSY,
     # CORE_RESET or RESULT (bits 3 to 0 of the word). Each is compared up to that read, where the harness
     # ends it.
-    if [[ " $stated_runs " == *" $test_name "* ]] && [ "$mode" = release ]; then
+    if [[ " $stated_runs " == *" $test_name "* ]]; then
         local first values now before resets
         first=$(grep -m 1 '^RELEASE MISS ' "$log" || true)
         values=$(echo "$first" | sed -n -E \
@@ -211,7 +211,7 @@ simulate() {
     # outcome, since the core's result and cause no longer reset. In the core reset sweep the copies
     # therefore part at a STATUS read whose RESULT (bits 3 and 2) is accepted or refused here and lost
     # in release 1.5.
-    if [[ " $stated_core_runs " == *" $test_name "* ]] && [ "$mode" = release ]; then
+    if [[ " $stated_core_runs " == *" $test_name "* ]]; then
         local first values now before resets
         first=$(grep -m 1 '^RELEASE MISS ' "$log" || true)
         values=$(echo "$first" | sed -n -E \
@@ -273,21 +273,38 @@ start_job() {
 }
 
 # BROKEN INPUTS
-# Two copies of release 1.5 with one change each: the frame's first cell leaves with bit 0 of its data
+# Four copies of release 1.5 with one change each. The frame's first cell leaves with bit 0 of its data
 # inverted, and lane 5 skips the write pointer increment after its cell 5000012c (the bench's cell 300
-# of lane 5), so the next cell overwrites it and the lane's stream slips by one cell from there.
+# of lane 5), so the next cell overwrites it and the lane's stream slips by one cell from there; both
+# must show at the ports. The other two run where a stated difference is allowed, and each must be
+# refused by its rule: a core reset records none in place of lost (core reset sweep, where RESULT may
+# read accepted or refused against lost only), and STATUS bit 8 (running) reads low while a commit of
+# this AXI side is in progress (AXI reset sweep, where only bits 3 to 0 may differ).
 if [ "$mode" = broken ]; then
-    breaks="output_bit lane_pointer"
-    declare -A break_level=([output_bit]=frame_builder [lane_pointer]=frame_builder_bw10)
-    declare -A break_run=([output_bit]="+test=random +seed=1" [lane_pointer]="+test=random +seed=3")
-    declare -A break_file=([output_bit]=rtl/fb_cell_out.sv [lane_pointer]=rtl/fb_lane.sv)
+    breaks="output_bit lane_pointer core_none status_running"
+    stated_breaks="core_none status_running"
+    declare -A break_level=([output_bit]=frame_builder [lane_pointer]=frame_builder_bw10
+        [core_none]=frame_builder [status_running]=frame_builder_bw10)
+    declare -A break_run=([output_bit]="+test=random +seed=1" [lane_pointer]="+test=random +seed=3"
+        [core_none]="+test=sweep_core" [status_running]="+test=sweep_axi")
+    declare -A break_file=([output_bit]=rtl/fb_cell_out.sv [lane_pointer]=rtl/fb_lane.sv
+        [core_none]=rtl/fb_axi_regs.sv [status_running]=rtl/fb_axi_regs.sv)
     declare -A break_from=([output_bit]="      cell_data <= head_next.data;"
-        [lane_pointer]="        write_pointer <= write_pointer + 10'd1;")
+        [lane_pointer]="        write_pointer <= write_pointer + 10'd1;"
+        [core_none]="      result <= RESULT_LOST;"
+        [status_running]="      WORD_STATUS: read_value = {23'd0, running && !core_reset, 1'b0, cause, result, core_reset, busy};")
     declare -A break_to=([output_bit]="      cell_data <= head_next.data ^ {31'd0, head_next.first && head_next.frame};"
-        [lane_pointer]="        write_pointer <= write_pointer + {9'd0, input_cell != 32'h5000012C};")
+        [lane_pointer]="        write_pointer <= write_pointer + {9'd0, input_cell != 32'h5000012C};"
+        [core_none]="      result <= RESULT_NONE;"
+        [status_running]="      WORD_STATUS: read_value = {23'd0, running && !core_reset && !own_commit, 1'b0, cause, result, core_reset, busy};")
+    # The message by which each rule refuses its broken copy.
+    declare -A break_refusal=(
+        [core_none]="s_axi_rdata differs other than in RESULT accepted or refused against lost"
+        [status_running]="s_axi_rdata differs outside bits 3 to 0")
 
-    echo "$title: release 1.5 with the frame's first cell inverted in data bit 0 (output stage), and with lane 5"
-    echo "  skipping one write pointer increment, after its cell 5000012c (lane FIFO)"
+    echo "$title: release 1.5 with the frame's first cell inverted in data bit 0 (output stage), with lane 5"
+    echo "  skipping one write pointer increment after its cell 5000012c (lane FIFO), with a core reset recording"
+    echo "  RESULT none in place of lost, and with STATUS.RUNNING low while its own commit is in progress"
     for name in $breaks; do
         mkdir -p "$work/$name"
         cp -r "$reference/tree" "$work/$name/tree"
@@ -332,6 +349,18 @@ open(path, "w").write("\n".join(lines))' "$work/$name/tree/${break_file[$name]}"
     caught=""
     for name in $breaks; do
         sed "s/^/  $name: /" "$work/$name/status.txt"
+        if [[ " $stated_breaks " == *" $name "* ]]; then
+            # The run must be refused by its stated difference rule, at a difference the harness saw.
+            first=$(grep -m 1 '^RELEASE MISS ' "$work/$name/run.log" || true)
+            if [ -z "$first" ] || ! grep -q -F -- "${break_refusal[$name]}" "$work/$name/status.txt"; then
+                echo "MISS $name: the stated difference rule did not refuse the broken copy with '${break_refusal[$name]}'"
+                bad=1
+                continue
+            fi
+            echo "  $name: first difference ${first#RELEASE MISS }"
+            caught="$caught, $name refused at$(echo "$first" | sed -E 's/^RELEASE MISS (cycle [0-9]+), port ([a-z0-9_]+):.*/ \1 on \2/')"
+            continue
+        fi
         first=$(grep -m 1 '^MISS .*: cycle [0-9]*, port ' "$work/$name/status.txt" || true)
         if [ -z "$first" ]; then
             echo "MISS $name: the broken copy passed or its run failed otherwise"
@@ -353,7 +382,7 @@ open(path, "w").write("\n".join(lines))' "$work/$name/tree/${break_file[$name]}"
         { echo "MISS lane_pointer: the first difference is not lane 5's cell 5000012c"; bad=1; }
 
     [ "$bad" -eq 0 ] || fail "a broken input was not caught as expected"
-    echo "$title: PASS, both broken copies of release 1.5 caught${caught}"
+    echo "$title: PASS, all four broken copies of release 1.5 caught${caught}"
     exit 0
 fi
 

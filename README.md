@@ -118,8 +118,10 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
   1, 27, 91 and 97 and the seed-683 draw 24, 30, 96 and 104; neither was run on release 1.7's.
   Each is listed with its reason in the verification plan. The register mutant of STALL judged
   most likely to survive (seed 610) was not run.
-- The release comparison's stated difference in the core reset sweep was not run on a broken
-  input.
+- The release comparison's stated differences take any change in STATUS bits 3 to 0 after an
+  AXI reset, and RESULT accepted or refused against lost after any core reset, so a fault that
+  shows only there in those three runs is not caught; each rule refuses its broken copy
+  (`make compare-release-fails`).
 - Sign-off takes at most twelve bench runs, so random seeds 2 and 3 run only in the port and
   level comparisons; they catch none of the survivors above.
 - The level comparison covers the random runs only up to the bench's first differing request.
