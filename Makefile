@@ -37,6 +37,7 @@ include scripts/checks.mk
 include scripts/levels.mk
 include scripts/release_compare.mk
 include scripts/handshake.mk
+include scripts/registers.mk
 include formal/formal.mk
 include scripts/worst_paths.mk
 
