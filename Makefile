@@ -39,6 +39,7 @@ include scripts/release_compare.mk
 include scripts/handshake.mk
 include scripts/registers.mk
 include formal/formal.mk
+include scripts/survivors.mk
 include scripts/worst_paths.mk
 
 # CONTINUOUS INTEGRATION
