@@ -41,6 +41,7 @@ include scripts/registers.mk
 include formal/formal.mk
 include scripts/survivors.mk
 include scripts/worst_paths.mk
+include scripts/wide_cases.mk
 
 # CONTINUOUS INTEGRATION
 ci:
