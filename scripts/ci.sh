@@ -83,11 +83,26 @@ job_release() {
     make --no-print-directory compare-release compare-release-fails
 }
 
+# The register map and ERRORS flags on a unit bench.
+job_registers() {
+    make --no-print-directory check-registers check-registers-fails
+}
+
+# The locked bench on the wide case set, with the survivors that it catches.
+job_wide() {
+    make --no-print-directory check-wide-fails
+}
+
+# Survivors that change no port, proved.
+job_survivors() {
+    make --no-print-directory survivor-equiv survivor-equiv-fails
+}
+
 job_ports() {
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed stall_clear stall_flag flow sky130 checks bw10_bench bw10_flow bw10_checks levels release"
+JOBS="model function seed stall_clear stall_flag flow sky130 checks bw10_bench bw10_flow bw10_checks levels release registers wide survivors"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done

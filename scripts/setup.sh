@@ -16,7 +16,7 @@ fi
 
 # EDA tools come with the machine, not from a registry.
 status=0
-for tool in python3 verilator iverilog yosys openroad klayout signoff; do
+for tool in python3 verilator iverilog yosys sby yices-smt2 openroad klayout signoff; do
     if ! command -v "$tool" > /dev/null; then
         echo "setup: $tool is not installed" >&2
         status=1
