@@ -638,8 +638,18 @@ commit starts before the calculation ends, and no bench run does that. Its survi
 the watch count at 2, so the nine-cycle watch lasts seven and misses an AXI reset just before
 BUSY falls when the acknowledge falls on an ``axi_aclk`` edge. The handshake check catches all
 three (broken copies ``refuse_on_accept``, ``calc_any_state`` and ``short_watch`` below), but
-they stay survivors of sign-off's draws, which run the locked bench, and are listed misses. The
-draws of seeds 310 and 683 were not run on the release 1.7 RTL.
+they stay survivors of sign-off's draws, which run the locked bench, and are listed misses.
+
+CI runs the draws of seeds 310 and 683 on the release 1.7 RTL (CI of 67aa25a). Seed 310
+catches 28 of 30 and 19 of 20, and leaves 1, 27 and 91. Its mutant 97 (the divide loaded on a
+divide fault) is now set aside by sign-off's rule without proof and redrawn. Seed 683 catches 29
+of 30 and 18 of 20, and leaves 24, 96 and 104. The draw of seed 610 (run seed610, same RTL)
+catches 28 of 30 and 16 of 20. It leaves 21 (bit 8 of the read word stuck at 0 in STATUS's
+match for the read response), 22 (``errors[2]`` stuck at 0 at the OR input, the register
+mutant of STALL judged most likely to survive), 97 (the sub-slice division loaded when
+``NUM_SUBSLICES`` is 0), 103 (bit 9 of the mapper's data symbol count stuck at 0), 105 (the
+``COMMIT_IDLE`` match inverted for ``confirm_count``) and 107 (the mapper's ``frame_i`` never
+reset, as 96 of seed 683).
 
 The commit handshake has its own check, ``make check-handshake`` (CI and the own checks of both
 levels). A unit bench of ``fb_axi_regs`` and ``fb_config``, with the frame arithmetic, HOLD and
@@ -670,6 +680,91 @@ The latency check's monitor first counted one cell twice in the stall run (one m
 where the monitor sampled it. The monitor now judges whether the port's cell left by
 ``cell_ready`` at the rising edge, and gives 0 errors, worst 4 and 5 cycles, and still misses the
 broken input with 6.
+
+Survivors of the mutant draws
+-----------------------------
+
+Sign-off's draws run the locked bench, so their counts stay as above. For each survivor we
+either add a check of our own that catches a copy of the RTL with that change, or prove that the
+change reaches no port. The copies are one-line edits of the RTL, as close to sign-off's change
+as the source allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors
+     - Change
+     - Outcome
+   * - 91 (seed 310), 104 (seed 683), 103 (seed 610)
+     - Bit 2 of the next sub-slice index stuck at 0; bit 12 of the symbol index inverted in
+       its increment after a P2 symbol; bit 9 of the data symbol count stuck at 0
+     - Caught by the wide case set, and not by the locked one
+   * - 21, 22 (seed 610)
+     - Unmapped word 0x102 answered with OKAY; STALL not held
+     - Caught by the register check
+   * - 23 (default), 21 and 101 (seed 3)
+     - See above
+     - Caught by the handshake check
+   * - 1, 27, 97 (seed 310), 24, 96 (seed 683), 107 (seed 610), 7 (default)
+     - Frame arithmetic's sequence entry gate, entry register without reset, extra start
+       write on a refused candidate, divide loaded on a fault; mapper's ``frame_i`` and the
+       aux cell register without reset
+     - Proved to change no port (``make survivor-equiv``)
+   * - 105 (seed 610)
+     - ``COMMIT_IDLE`` match inverted for ``confirm_count``
+     - Proved to change no output of ``fb_config`` (register check), a listed miss of the
+       register bench
+   * - 5, 14 (default)
+     - Clock inverted at the aux cell register's gate and at the L1 SRAM's write port
+     - Not caught in zero-delay simulation, for the reasons in Coverage and mutants
+   * - 97 (seed 610)
+     - Sub-slice division loaded for a non-empty type-2 PLP when ``NUM_SUBSLICES`` is 0
+     - Not caught and not proved, a listed miss
+
+The locked cases never give a sub-slice index above 3, and they never check a frame with more
+than one P2 symbol for streaming its page before the cut-off. ``python3
+model/gen_wide_cases.py`` writes a second case set from the reference model into
+``tests/wide``, in the locked format and with the same sets, and takes the registers past the
+locked ranges: up to 20,250 sub-slices with type-2 segments of one cell, 2 to 15 P2 symbols
+with cut-offs after the first, data symbols of one cell with ``L_DATA`` up to 4,095,
+``NUM_T2_FRAMES`` and ``P_I`` at 255, and ``PLP_NUM_BLOCKS`` at 1,023. ``make check-wide``
+runs the locked bench unchanged on it, every bench run and random seed 4 on both levels: 26
+runs and 3,993,545 cycles pass. ``make check-wide-fails`` counts a failed run only where the
+same run passes on the RTL. Survivor 91 fails 12 of 13 runs on each level, 104 fails
+``reviews_a`` and ``reviews_b``, and 103 fails ``registers``, and all three pass the 12 runs on
+the locked cases. The copy of 103 masks bit 9 where the count loads, since it only counts down
+from there.
+
+The register check (``make check-registers``) is a unit bench of ``fb_axi_regs`` and
+``fb_config`` with the frame arithmetic and page build stubbed. It reads all 1,024 word
+addresses four times (reset values, a value of its own in every mapped word, after the writes,
+all ones) and writes every one of the 997 read-only and unmapped words, and judges the responses
+and data by the register map and the AXI response table. Every ERRORS flag, and UNDERFLOW with
+each lane's bit, is set for one cycle and followed through reads, a set of another flag, a
+refused commit and the accepted commit that clears it, and is also set one cycle before, in and
+after the accept's cycle. The flags at ``fb_config``'s outputs are compared with a model after
+every ``clk`` edge. 5,301 cases pass. ``make check-registers-fails`` catches survivor 21 (4
+misses) and 22 (999 misses). Survivor 22 shows only once another flag is set, because the flag
+register's clock gate otherwise holds STALL, which is why the bench's stall run passes it.
+Survivor 105 gives 0 misses. An abc pdr proof shows ``fb_config`` equal to its copy at every
+output from reset, and the same proof fails on the copy of 22.
+
+``make survivor-equiv`` proves the rest by k-induction in SBY, from reset in functional mode.
+Survivors 1 and 24 (seeds 310 and 683) and 97 (seed 310) are proved at the frame arithmetic's
+outputs, for 1 and 24 up to the sequence entries from ``SEQ_COUNT`` on. Survivor 27 writes a
+PLP's start only in a calculation that is refused, so it is proved behind the commit handshake:
+every start below ``NUM_PLP`` is equal while the layout is offered. Two more proofs show that
+the layout table, the L1 builder and the mapper never read an entry from ``SEQ_COUNT`` or
+``NUM_PLP`` on. The mapper's ``frame_i`` without reset (96 and 107) and the aux cell register
+without reset (7) are proved at the cell stream. That rests on the rule that a frame only
+starts on an accepted layout, whose ``L1_CELLS`` is at least 8, so its first cells are L1
+cells. Covers reach each mutant's own difference inside its miter, and ``make
+survivor-equiv-fails`` sees every miter fail at an output on a copy that changes it (8 of 8).
+
+Reading the RTL, seed 610's survivor 97 takes the refused candidate through the sub-slice
+division (about 23 more ``clk`` cycles) and refuses it for DIVIDE as the RTL does, so BUSY
+falls later. The specification gives no bound for that time that the bench checks, and neither
+a test nor a proof covers it.
 
 The 10 MHz derivative
 ---------------------
@@ -739,6 +834,21 @@ one edge after a bank read would break the two-cycle path in silicon, although t
 overwritten before it is used.
 
 Known limits of these checks:
+
+- The locked bench's random runs judge a commit's page deadline from the commit when the next
+  page has already started streaming, not from the frame start that the commit waits for, so
+  frames of several thousand cells fail there although the RTL does what the specification
+  says. The wide set's random frames therefore hold at most 1,100 cells. A page can also stream
+  before the random run reads COMMIT_FRAME, which was seen once as a false miss. The random runs
+  do not check the page stream's timing, so only ``reviews_a`` and ``reviews_b`` see
+  survivor 104. ``underflow_lanes`` depends on its locked layout and runs on the wide set as on
+  the locked one.
+- The survivor proofs run on RTL without delays, for ``frame_builder`` only. Their deep runs on
+  broken copies and their covers take one configuration and one start, and the broken copy for
+  24 changes entry 1, because entry 6 is reached only after some 570 steps.
+- The register check does not read ERRORS in the cycle of an accept, does not cover the
+  CORE_RESET window after an AXI reset or a random start state, and runs on ``frame_builder``'s
+  clock only.
 
 - The mutant miters hold ``scan_en`` low. With it left free the L1 buffer's miter fails too,
   since in the RTL ``scan_en`` only opens the clock gates and so lets the mutant's capture

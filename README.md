@@ -90,6 +90,7 @@ inputs changes.
 | `make views`, `check-views` | Hand-off views (GDS, LEF, Liberty, netlist, SPEFs, SDCs, spare list) and their check |
 | `make sky130`, `sky130-check` | The sky130 reference netlist and its sign-off at its scope |
 | `make checks`, `check-handshake`, `compare-levels`, `compare-release` | RTL checks and the port comparison; the commit handshake under every reset start; the two levels compared; the RTL against release 1.5's in lockstep |
+| `make check-registers`, `check-wide`, `survivor-equiv` | The register map and ERRORS flags on a unit bench; the locked bench on the wide case set; proofs that mutant survivors reach no port (each with a `-fails` target) |
 | `make power-breakdown`, `power-cts`, `sram-power`, `worst-paths` | Power tables of a sign-off run or of the clock tree stage, SRAM supply power, worst paths |
 | `LEVEL=frame_builder_bw10` | Selects the derivative for the targets above (build folder `build/bw10`) |
 
@@ -111,13 +112,15 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
   `axi_aclk` cycles before BUSY falls can leave the commit's own outcome in place of lost; the
   interface specification states both. At two points the nine-cycle watch has no cycle to spare
   when a synchronizer stage resolves late or early (design review).
-- Mutants 5, 7, 14 and 23 survive the default draw (release 1.4's three faults, and a refused
-  result written for an accepted candidate that the page overwrites), and the seed-3 draw leaves
-  21 and 101. The handshake check catches 23, 21 and 101 on its unit bench, but sign-off's draws
-  run the locked bench and keep them as survivors. On release 1.6's RTL the seed-310 draw left
-  1, 27, 91 and 97 and the seed-683 draw 24, 30, 96 and 104; neither was run on release 1.7's.
-  Each is listed with its reason in the verification plan. The register mutant of STALL judged
-  most likely to survive (seed 610) was not run.
+- Sign-off's draws run the locked bench and keep their survivors: 5, 7, 14 and 23 (default),
+  21 and 101 (seed 3), 1, 27 and 91 (seed 310), 24, 96 and 104 (seed 683), and 21, 22, 97,
+  103, 105 and 107 (seed 610). Our own checks catch 15 of them or prove that they reach no port
+  (verification plan, Survivors of the mutant draws). Still open are 5 and 14 (a clock inverted
+  at a gate or SRAM pin, which zero-delay simulation cannot show) and seed 610's 97 (a refused
+  candidate's commit taking some 23 cycles longer), neither caught nor proved.
+- The locked bench's random runs misjudge a commit's page deadline on frames of several
+  thousand cells and do not check the page stream's timing; the wide case set keeps its
+  random frames short for that reason.
 - The release comparison's stated differences take any change in STATUS bits 3 to 0 after an
   AXI reset, and RESULT accepted or refused against lost after any core reset, so a fault that
   shows only there in those three runs is not caught; each rule refuses its broken copy
