@@ -719,7 +719,7 @@ as the source allows.
      - Not caught in zero-delay simulation, for the reasons in Coverage and mutants
    * - 97 (seed 610)
      - Sub-slice division loaded for a non-empty type-2 PLP when ``NUM_SUBSLICES`` is 0
-     - Not caught and not proved, a listed miss
+     - Proved to change only the time of a refusal for DIVIDE (``make survivor-equiv``)
 
 The locked cases never give a sub-slice index above 3, and they never check a frame with more
 than one P2 symbol for streaming its page before the cut-off. ``python3
@@ -759,12 +759,21 @@ the layout table, the L1 builder and the mapper never read an entry from ``SEQ_C
 without reset (7) are proved at the cell stream. That rests on the rule that a frame only
 starts on an accepted layout, whose ``L1_CELLS`` is at least 8, so its first cells are L1
 cells. Covers reach each mutant's own difference inside its miter, and ``make
-survivor-equiv-fails`` sees every miter fail at an output on a copy that changes it (8 of 8).
+survivor-equiv-fails`` sees every miter fail at an output on a copy that changes it (11 of 11,
+with the three below).
 
-Reading the RTL, seed 610's survivor 97 takes the refused candidate through the sub-slice
-division (about 23 more ``clk`` cycles) and refuses it for DIVIDE as the RTL does, so BUSY
-falls later. The specification gives no bound for that time that the bench checks, and neither
-a test nor a proof covers it.
+Seed 610's survivor 97 takes the sub-slice division for a non-empty type-2 PLP when
+``NUM_SUBSLICES`` is 0, and refuses the candidate for DIVIDE as the RTL does, but later, so
+BUSY falls later. Its miter holds the RTL's clock through the copy's extra cycles. The start
+comes only while both units are idle, and the candidate holds until both are done, as
+``fb_config`` guarantees. Under those assumptions every output of the two units is equal in
+every cycle, a calculation with a hold is refused for DIVIDE, and the copy finishes exactly 23
+cycles later for each type-2 PLP with cells, at most 184. The copy then takes the states that the
+RTL takes with ``NUM_SUBSLICES`` not 0, so its longest calculation stays at the 531 cycles of
+the design specification (reasoned from the RTL, not simulated). The proof rests on a lemma of
+the RTL alone: such a PLP's quotient is never a multiple of 2^15, so the copy's division by 0
+always leaves a remainder. The miter fails on the division loaded for an empty type-2 PLP and
+on a division by 0 one cycle longer, and the lemma fails on 16,384 cells per 64K QPSK block.
 
 The 10 MHz derivative
 ---------------------

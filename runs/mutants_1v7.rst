@@ -37,7 +37,8 @@ Seed 610::
     survivor 105 (control): rtl/fb_config.sv:119: the case match for 'COMMIT_IDLE: begin' inverted, in the logic of u_config.confirm_count
     survivor 107 (control): rtl/fb_mapper.sv:470: u_mapper.frame_i is never reset
 
-The project's own checks then take each survivor (commits cc23d0d, 888f37c and 3fb405f):
+The project's own checks then take each survivor (commits cc23d0d, 888f37c, 3fb405f and the
+proof of seed 610's 97 that follows them):
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +52,9 @@ The project's own checks then take each survivor (commits cc23d0d, 888f37c and 3
      - 21 caught with 4 misses, 22 with 999; 105 gives 0 misses and is proved equal at
        ``fb_config``'s outputs (abc pdr, 26 s)
    * - ``make survivor-equiv``
-     - 8 of 8 proofs pass (1, 24, 27, 97 of seed 310, 96, 107, 7), 7 of 7 covers reached,
-       3 min 28 s
+     - 10 of 10 proofs pass (1, 24, 27, 97 of seed 310, 96, 107, 7, and 97 of seed 610 with
+       its lemma), 8 of 8 covers reached, 3 min 56 s
    * - ``make survivor-equiv-fails``
-     - 8 of 8 broken copies fail at an output, 1 min 58 s
+     - 11 of 11 broken copies fail at an output, 3 min 43 s
 
-Seed 610's 97 is neither caught nor proved. Survivors 5 and 14 of the default draw stay as
-the verification plan gives them.
+Survivors 5 and 14 of the default draw stay as the verification plan gives them.

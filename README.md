@@ -114,10 +114,9 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
   when a synchronizer stage resolves late or early (design review).
 - Sign-off's draws run the locked bench and keep their survivors: 5, 7, 14 and 23 (default),
   21 and 101 (seed 3), 1, 27 and 91 (seed 310), 24, 96 and 104 (seed 683), and 21, 22, 97,
-  103, 105 and 107 (seed 610). Our own checks catch 15 of them or prove that they reach no port
-  (verification plan, Survivors of the mutant draws). Still open are 5 and 14 (a clock inverted
-  at a gate or SRAM pin, which zero-delay simulation cannot show) and seed 610's 97 (a refused
-  candidate's commit taking some 23 cycles longer), neither caught nor proved.
+  103, 105 and 107 (seed 610). Our own checks catch 16 of them or prove that they reach no port
+  but for a refusal's time (verification plan, Survivors of the mutant draws). Still open are 5
+  and 14, a clock inverted at a gate or SRAM pin, which zero-delay simulation cannot show.
 - The locked bench's random runs misjudge a commit's page deadline on frames of several
   thousand cells and do not check the page stream's timing; the wide case set keeps its
   random frames short for that reason.
