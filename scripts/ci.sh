@@ -95,22 +95,22 @@ job_wide() {
 
 # Survivors that change no port, proved.
 job_survivors() {
-    make --no-print-directory survivor-equiv survivor-equiv-fails
+    make --no-print-directory -j 2 survivor-equiv survivor-equiv-fails
 }
 
+# The port comparison needs both synthesized netlists, so it starts once the flow and sky130 jobs end.
 job_ports() {
+    while [ ! -f build/ci/flow.status ] || [ ! -f build/ci/sky130.status ]; do
+        sleep 10
+    done
     make --no-print-directory check-ports memory-table
 }
 
-JOBS="model function seed stall_clear stall_flag flow sky130 checks bw10_bench bw10_flow bw10_checks levels release registers wide survivors"
+JOBS="model function seed stall_clear stall_flag flow sky130 checks bw10_bench bw10_flow bw10_checks levels release registers wide survivors ports"
 for job in $JOBS; do
     run_job "$job" "job_$job" &
 done
 wait
-
-# The port comparison needs both synthesized netlists.
-JOBS="$JOBS ports"
-run_job ports job_ports
 
 passed=0
 failed=0

@@ -11,7 +11,10 @@ SURVIVOR_COPIES = seq_gate seq_lane_reset slice_write divide_load frame_reset au
 
 .PHONY: survivor-sources survivor-equiv survivor-equiv-fails
 
-survivor-sources:
+# The copies are made once for both targets, so that they can run side by side.
+survivor-sources: $(SURVIVOR_SOURCES)/copies.done
+
+$(SURVIVOR_SOURCES)/copies.done: $(wildcard rtl/*.sv rtl/ihp/*.sv) scripts/survivors.mk
 	rm -rf $(SURVIVOR_SOURCES)
 	for copy in $(SURVIVOR_COPIES) slice_latency_long plain; do mkdir -p $(SURVIVOR_SOURCES)/$$copy; done
 	sed 's/^module fb_frame_calc$$/module fb_frame_calc_mutant/' rtl/fb_frame_calc.sv > $(SURVIVOR_SOURCES)/plain/fb_frame_calc_mutant.sv
@@ -56,6 +59,7 @@ survivor-sources:
 	    changed=$$(diff $(SURVIVOR_SOURCES)/plain/$$(ls $(SURVIVOR_SOURCES)/$$copy) $(SURVIVOR_SOURCES)/$$copy/*.sv | grep -c '^<'); \
 	    test "$$changed" -eq 1 || { echo "$$copy: the change did not apply ($$changed lines)"; exit 1; }; \
 	done
+	touch $@
 
 # Expected results
 # Every proof passes and every cover is reached. The frame arithmetic proofs hold at the unit's
@@ -78,7 +82,7 @@ SURVIVOR_LIVE = slice_write_live
 SURVIVOR_LIVE_ASSERT = fb_frame_calc_commit_survivor_miter.every_start_equal
 SURVIVOR_JOBS = 4
 
-survivor-equiv: survivor-sources
+survivor-equiv: $(SURVIVOR_SOURCES)/copies.done
 	@echo $(SURVIVOR_LIVE) $(SURVIVOR_COVERS) $(SURVIVOR_PROOFS) | tr ' ' '\n' | xargs -P $(SURVIVOR_JOBS) -I TASK sh -c '\
 	    start=$$(date +%s); \
 	    cd formal && sby -f survivors.sby -d ../$(SURVIVOR_DIR)/TASK TASK > ../$(SURVIVOR_DIR)/TASK.log 2>&1; \
@@ -117,7 +121,7 @@ SURVIVOR_BROKEN = slice_latency_long slice_latency_broken seq_gate_broken seq_la
     slice_latency_lemma_broken
 SURVIVOR_BROKEN_JOBS = 4
 
-survivor-equiv-fails: survivor-sources
+survivor-equiv-fails: $(SURVIVOR_SOURCES)/copies.done
 	@echo $(SURVIVOR_BROKEN) | tr ' ' '\n' | xargs -P $(SURVIVOR_BROKEN_JOBS) -I TASK sh -c '\
 	    start=$$(date +%s); \
 	    cd formal && sby -f survivors.sby -d ../$(SURVIVOR_DIR)/TASK TASK > ../$(SURVIVOR_DIR)/TASK.log 2>&1; \
