@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 SKY130_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sky130/config.mk \
     WORK_HOME=$(CURDIR)/build/sky130 NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci own-checks $(ROUTED_CHECKS) model bench function synth floorplan place cts route final eco early check-floorplan \
+.PHONY: all ci own-checks $(ROUTED_CHECKS) check-macro-drc check-macro-drc-fails model bench function synth floorplan place cts route final eco early check-floorplan \
     check-floorplan-fails check-views check-views-fails sky130 sky130-check sky130-early signoff signoff-frame_builder \
     signoff-frame_builder_bw10 release release-frame_builder release-frame_builder_bw10 views function-seed power-breakdown power-cts sram-power proof proof-fails clean
 
@@ -120,7 +120,7 @@ endif
 MAPPING_CHECKS = memory-table memory-table-fails
 
 ifeq ($(LEVEL),frame_builder)
-$(ROUTED_CHECKS): eco
+$(ROUTED_CHECKS) check-macro-drc check-macro-drc-fails: eco
 	$(FLOW) $@
 endif
 
@@ -128,10 +128,18 @@ endif
 check-views check-views-fails: views
 	$(FLOW) $@
 
+# The kit's DRC decks on the macros' area take longest, so they run beside the other checks, and their log
+# follows theirs.
+MACRO_CHECKS = check-macro-drc check-macro-drc-fails
+MACRO_CHECKS_LOG = build/macro_checks_$(LEVEL).log
+
 own-checks: $(OWN_CHECKS_NEED)
 	rc=0; \
+	$(MAKE) -k --no-print-directory $(MACRO_CHECKS) > $(MACRO_CHECKS_LOG) 2>&1 & macro=$$!; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CHECK_IHP_NETLIST=$(IHP_ECO_RESULTS)/6_final.v || rc=1; \
 	$(MAKE) -k --no-print-directory $(MAPPING_CHECKS) CHECK_IHP_NETLIST=$(IHP_RESULTS)/1_2_yosys.v || rc=1; \
+	wait $$macro || rc=1; \
+	cat $(MACRO_CHECKS_LOG); \
 	exit $$rc
 
 # The sky130 reference is a netlist without a layout. It is judged by every check that reads the RTL, the
@@ -148,7 +156,7 @@ SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,rtl,structure,cr
 # build/bw10_own_checks.log.
 LEVEL_CORES ?= 8
 BW10_CORES ?= 12
-OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SPARE CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table|handshake check
+OWN_RESULTS = CLOCK TREE CHECK|TOPMETAL2 CHECK|SPARE CHECK|MACRO DRC CHECK|SCAN SHIFT|FLOORPLAN CHECK|VIEWS CHECK|reset check|latency check|L1 deadline check|port comparison|memory table|handshake check
 
 signoff:
 	rc=0; \

@@ -424,8 +424,12 @@ and south edges. Each pair of rows faces a shared horizontal channel where the l
 logic, input registers and read capture registers are placed along the pin edges.
 Their pins are on the bottom edge, so the rows are, from the top: lanes 5 and 7 (R0),
 channel 2, lanes 4 and 6 (MX), lanes 1 and 3 (R0), channel 1, lanes 0 and 2 (MX).
-The two middle rows stand back to back. Four rows take 4 x 385.37 = 1,541.5 um of
-height, and the two channels share the rest.
+The two middle rows stand back to back, 2 um apart: the macros' n-wells reach their edges
+and their Metal2 comes within 0.03 um of their top edges, so abutted they break the kit's
+NW.b and M2.b, and the kit's NW.b1 wants 1.8 um of p-well between the n-wells of two macros,
+which only the supply grid joins. The columns stand ten sites apart for the same rule and the
+kit's NBL.c and NBL.d. Four rows take 4 x 385.37 = 1,541.5 um of height and the seam 2 um,
+and the two channels share the rest, 161.92 um each.
 
 ::
 
@@ -1705,7 +1709,7 @@ The sixteen banks stand in two columns flush with the core's west edge, ten site
 apart, in eight rows. From the south: row 0 (MX), channel 0, row 1 (R0), row 2 (MX),
 channel 1, row 3 (R0), row 4 (MX), channel 2, row 5 (R0), row 6 (MX), channel 3,
 row 7 (R0). Every pin edge faces a channel, rows 0 and 7 are flush with the core's
-edges and the other rows stand back to back in pairs. Channel ``k`` serves lanes ``2k``
+edges and the other rows stand back to back in pairs, 2 um apart as in ``frame_builder``. Channel ``k`` serves lanes ``2k``
 (west column) and ``2k+1`` (east column), with bank 0 of each below it and bank 1 above
 it, so a lane's two banks face each other across 1,371 um of channel and its capture
 multiplexer sits between their pins.
@@ -1729,16 +1733,16 @@ multiplexer sits between their pins.
     west: lanes 2k and 2k+1 at channel k
              south: clocks, resets, scan near the trunk, s_axi_* below the AXI slave
 
-The eight rows take 8 x 219.77 = 1,758.16 um, so the four channels share 218.78 um,
-54.70 um each. Between the 10 um halos that leaves eight rows (30.24 um), 41,617 um2 of
-rows in a channel. A lane's logic (input register, pointers, fill count, two bank
+The eight rows take 8 x 219.77 = 1,758.16 um and the three seams 6 um, so the four
+channels share 212.78 um, 53.195 um each. Between the 10 um halos that leaves eight rows
+(30.24 um), 41,617 um2 of rows in a channel. A lane's logic (input register, pointers, fill count, two bank
 registers, read multiplexer, capture register and the tie cells of its banks' unused
 inputs) is about 103 registers and 10,100 um2 in the trial placement, so a channel's two
 lanes fill about half of it. The placer puts the odd lanes' capture registers, pointers
 and fill counts just east of the lane columns, up to 700 um from their bank pins, which
 the two-cycle read path allows. Each channel carries 68 lane inputs from the west and 70
-signals of its lanes towards the east region, on Metal3 and Metal5 (about 130 tracks each
-across 54.7 um) and on Metal5 over the banks. Global routing of the trial placement had
+signals of its lanes towards the east region, on Metal3 and Metal5 (about 126 tracks each
+across 53.2 um) and on Metal5 over the banks. Global routing of the trial placement had
 no overflow (Metal2 16.8%, Metal3 17.8%). The pins of
 lanes ``2k`` and ``2k+1`` lie on the west edge around channel ``k``, and the other edges
 are placed as in ``frame_builder``: ``cell_*`` east between channels 1 and 2, ``l1_*``

@@ -30,7 +30,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts route final eco views report-place report-cts check-floorplan check-floorplan-fails image \
     image-route check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails check-topmetal2 \
-    check-topmetal2-fails check-spares check-spares-fails check-views check-views-fails FORCE
+    check-topmetal2-fails check-spares check-spares-fails check-macro-drc check-macro-drc-fails check-views \
+    check-views-fails FORCE
 
 # STAGE INPUTS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
@@ -188,8 +189,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # The same check on a copy of the placed database with lane 4 turned from MX to R0 must miss, and so must
-# one on a copy with scan chain 14 cut at its first flop, one with a die setting a site wider, and one
-# with cell_first listed at another place.
+# one on a copy with scan chain 14 cut at its first flop, one with a die setting a site wider, one with
+# cell_first listed at another place, and one with lanes 4 and 6 moved down onto lanes 1 and 3.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	ROTATE_DB_IN=$(RESULTS)/3_place.odb ROTATE_DB_OUT=$(RESULTS)/3_place_lane4_r0.odb \
 	    $(OPENROAD) $(FLOW_DIR)/rotate_lane_sram.tcl
@@ -210,6 +211,12 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	    CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	    > $(RESULTS)/check_floorplan_pin.log
 	grep "^MISS .*pin locations" $(RESULTS)/check_floorplan_pin.log
+	SEAM_DB_IN=$(RESULTS)/3_place.odb SEAM_DB_OUT=$(RESULTS)/3_place_seam_closed.odb \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/close_seams.tcl
+	! CHECK_DB=$(RESULTS)/3_place_seam_closed.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan_seam.log
+	grep "^MISS .*lanes 1 and 4 a seam apart" $(RESULTS)/check_floorplan_seam.log
+	grep "^MISS .*lanes 3 and 6 a seam apart" $(RESULTS)/check_floorplan_seam.log
 
 # PICTURE
 image: $(WORK_HOME)/$(DESIGN_NAME)_$(FLOW_VARIANT)_place.png
@@ -265,6 +272,21 @@ check-topmetal2-fails:
 	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/topmetal2_check.py $(WORK_HOME)/topmetal2/topmetal2_bad.gds \
 	    > $(WORK_HOME)/topmetal2/topmetal2_bad.log
 	grep "^MISS   TM2.bR" $(WORK_HOME)/topmetal2/topmetal2_bad.log
+
+# MACRO AREA DRC
+# The kit's main and extra DRC rules on the nine SRAM macros and what is drawn within 5 um of them, each
+# master also alone, so that the kit's own markers are told apart (scripts/macro_drc.sh).
+check-macro-drc: $(ECO_RESULTS)/6_final.gds
+	MACRO_DRC_PARTS=$(NUM_CORES) bash $(PROJECT_ROOT)/scripts/macro_drc.sh $< $(DESIGN_NAME) 9 \
+	    $(WORK_HOME)/macro_drc
+
+# The same on a copy with lanes 4 and 6 moved down onto lanes 1 and 3 must miss NW.b and M2.b, which are
+# main rules; the extra rules are left out of this run for its time.
+check-macro-drc-fails: $(ECO_RESULTS)/6_final.gds
+	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash $(PROJECT_ROOT)/scripts/macro_drc.sh $< $(DESIGN_NAME) 9 \
+	    $(WORK_HOME)/macro_drc_closed --close-seams > $(WORK_HOME)/macro_drc_closed.log 2>&1
+	grep "^MISS   rule NW.b:" $(WORK_HOME)/macro_drc_closed.log
+	grep "^MISS   rule M2.b:" $(WORK_HOME)/macro_drc_closed.log
 
 # SPARE CELLS
 # Coverage, contents, ties and placement of the spare sets, with the flow's SPARE_* settings.

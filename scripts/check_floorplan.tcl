@@ -32,6 +32,7 @@ set target_aspect 1.4         ;# die width over height
 set aspect_tolerance 0.005    ;# relative
 set target_margin 20.0        ;# um, rounded to the site grid across and the row grid up and down
 set target_halo 10.0          ;# um of keep-out around every macro
+set target_seam 2.0           ;# um between two rows of lane SRAMs that stand back to back (kit's NW.b1)
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
@@ -257,8 +258,9 @@ if {$level eq "frame_builder"} {
             "y [um [box [lane $index] yMax]], core [um [$core yMax]]"
     }
     foreach {lower upper} {1 4 3 6} {
-        check "lanes $lower and $upper back to back" [expr {[box [lane $lower] yMax] == [box [lane $upper] yMin]}] \
-            "[um [box [lane $lower] yMax]] and [um [box [lane $upper] yMin]] um"
+        set seam [expr {[box [lane $upper] yMin] - [box [lane $lower] yMax]}]
+        check "lanes $lower and $upper a seam apart" [expr {$seam == round($target_seam * $dbu)}] \
+            "[um [box [lane $lower] yMax]] and [um [box [lane $upper] yMin]] um, seam [um $seam] um"
     }
     foreach {below above} {0 1 2 3 4 5 6 7} {
         check "lanes $below and $above in line" [expr {[box [lane $below] xMin] == [box [lane $above] xMin]}] \
@@ -326,8 +328,10 @@ if {$level eq "frame_builder"} {
     foreach index {0 1 2 3 4 5} {
         set lower [bank $index 1]
         set upper [bank [expr {$index + 2}] 0]
-        check "lane $index bank 1 and lane [expr {$index + 2}] bank 0 back to back" \
-            [expr {[box $lower yMax] == [box $upper yMin]}] "[um [box $lower yMax]] and [um [box $upper yMin]] um"
+        set seam [expr {[box $upper yMin] - [box $lower yMax]}]
+        check "lane $index bank 1 and lane [expr {$index + 2}] bank 0 a seam apart" \
+            [expr {$seam == round($target_seam * $dbu)}] \
+            "[um [box $lower yMax]] and [um [box $upper yMin]] um, seam [um $seam] um"
     }
     set channels [lmap index {0 2 4 6} {expr {[box [bank $index 1] yMin] - [box [bank $index 0] yMax]}}]
     check "channels of equal height" [expr {[tcl::mathfunc::min {*}$channels] > 0 \

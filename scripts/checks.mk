@@ -121,7 +121,8 @@ memory-table-fails:
 # its own checks, with the flow's settings, and the broken copies are written under CHECKS_DIR. A broken
 # run prints its MISS lines and verdict, marked.
 .PHONY: check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails scan-shift \
-    scan-shift-fails check-topmetal2 check-topmetal2-fails check-spares check-spares-fails image-route
+    scan-shift-fails check-topmetal2 check-topmetal2-fails check-spares check-spares-fails check-macro-drc \
+    check-macro-drc-fails image-route
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 IN_FLOW = $(MAKE) --no-print-directory -s -f scripts/flow_env.mk LEVEL=$(LEVEL) flow-env RUN=
@@ -132,8 +133,9 @@ check-floorplan:
 	$(IN_FLOW)"CHECK_DB=$(IHP_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(IHP_RESULTS)/1_synth.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl"
 
-# Copies with bank 1 of lane 5 turned to MX, the die a site wider, lane_valid[3] beside channel 0 and
-# scan chain 14 cut at its first flop must each miss.
+# Copies with bank 1 of lane 5 turned to MX, the die a site wider, lane_valid[3] beside channel 0, scan
+# chain 14 cut at its first flop and bank 0 of lanes 2 to 7 moved down onto the banks below their seams
+# must each miss.
 FLOORPLAN_BAD = $(CHECKS_DIR)/floorplan_bad
 check-floorplan-fails:
 	rm -rf $(FLOORPLAN_BAD)
@@ -142,7 +144,9 @@ check-floorplan-fails:
 	    > $(FLOORPLAN_BAD)/break.log 2>&1
 	CUT_DB_IN=$(IHP_RESULTS)/3_place.odb CUT_DB_OUT=$(FLOORPLAN_BAD)/chain14_cut.odb \
 	    $(OPENROAD) flow/cut_scan_chain.tcl > $(FLOORPLAN_BAD)/cut.log 2>&1
-	for copy in bank1_mx die_wide pin_channel chain14_cut; do \
+	SEAM_DB_IN=$(IHP_RESULTS)/3_place.odb SEAM_DB_OUT=$(FLOORPLAN_BAD)/seam_closed.odb \
+	    $(OPENROAD) scripts/close_seams.tcl > $(FLOORPLAN_BAD)/seam.log 2>&1
+	for copy in bank1_mx die_wide pin_channel chain14_cut seam_closed; do \
 	    ! $(IN_FLOW)"CHECK_DB=$(FLOORPLAN_BAD)/$$copy.odb CHECK_SYNTH_DB=$(IHP_RESULTS)/1_synth.odb \
 	        $(OPENROAD) scripts/check_floorplan.tcl" > $(FLOORPLAN_BAD)/$$copy.log 2>&1 || exit 1; \
 	    $(SHOW_MISSES) $(FLOORPLAN_BAD)/$$copy.log | $(SHOW_CAUGHT); \
@@ -151,6 +155,10 @@ check-floorplan-fails:
 	grep -q "^MISS   die " $(FLOORPLAN_BAD)/die_wide.log
 	grep -q "^MISS   pin sides by interface .*lane_valid\[3\] on the west edge" $(FLOORPLAN_BAD)/pin_channel.log
 	grep -q "^MISS   scan chain 14 " $(FLOORPLAN_BAD)/chain14_cut.log
+	for index in 0 1 2 3 4 5; do \
+	    grep -q "^MISS   lane $$index bank 1 and lane $$((index + 2)) bank 0 a seam apart" \
+	        $(FLOORPLAN_BAD)/seam_closed.log || exit 1; \
+	done
 
 # CLOCK TREE
 check-clock-tree:
@@ -204,6 +212,23 @@ check-spares-fails:
 	    > $(CHECKS_DIR)/spares/set_removed.log 2>&1
 	$(SHOW_MISSES) $(CHECKS_DIR)/spares/set_removed.log | $(SHOW_CAUGHT)
 	grep -q "^MISS   register coverage" $(CHECKS_DIR)/spares/set_removed.log
+
+# MACRO AREA DRC
+# The kit's main and extra DRC rules on the 17 SRAM macros and what is drawn within 5 um of them, each
+# master also alone, so that the kit's own markers are told apart (scripts/macro_drc.sh).
+check-macro-drc:
+	MACRO_DRC_PARTS=$(NUM_CORES) bash scripts/macro_drc.sh $(IHP_ECO_RESULTS)/6_final.gds frame_builder 17 \
+	    $(CHECKS_DIR)/macro_drc
+
+# A copy with bank 0 of lanes 2 to 7 moved down onto bank 1 of lanes 0 to 5 must miss NW.b and M2.b,
+# which are main rules; the extra rules are left out of this run for its time.
+check-macro-drc-fails:
+	mkdir -p $(CHECKS_DIR)
+	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash scripts/macro_drc.sh $(IHP_ECO_RESULTS)/6_final.gds frame_builder 17 \
+	    $(CHECKS_DIR)/macro_drc_closed --close-seams > $(CHECKS_DIR)/macro_drc_closed.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/macro_drc_closed.log | $(SHOW_CAUGHT)
+	grep -q "^MISS   rule NW.b:" $(CHECKS_DIR)/macro_drc_closed.log
+	grep -q "^MISS   rule M2.b:" $(CHECKS_DIR)/macro_drc_closed.log
 
 # ROUTED PICTURE
 # The derivative's routed layout with its spare sets marked, as flow/Makefile draws frame_builder's.

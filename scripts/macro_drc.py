@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""The macros' area of a layout, for the kit's DRC decks.
+
+    macro_drc.py cut GDS OUT.gds --top TOP --macros N [--margin UM] [--close-seams]
+    macro_drc.py lone AREA.gds OUT_DIR
+    macro_drc.py count RUN_DIR --log LOG [--alone RUN_DIR ...]
+
+cut writes a layout whose top cell MACRO_AREA holds every SRAM macro of the kit (cells named
+RM_IHPSG13_*) placed in TOP, whole, with every other instance and shape of TOP that touches a macro's
+outline grown by the margin, also whole: wires, vias, supply straps and any cell. Nothing is clipped,
+so the cut adds no edge of its own. --close-seams moves each macro whose south edge stands less than
+3 um above another macro's north edge down onto it, as in a floorplan without seams (a broken input).
+
+lone writes, for each macro master in the cut, OUT_DIR/MASTER.gds with that master alone (top cell
+LONE), from the cut's own copy of it: one instance in each orientation that the cut uses, 50 um apart.
+In deep mode the kit's extra rules give markers inside RM_IHPSG13_2P_512x32_c2_bm_bist where it stands
+both as R0 and as MX, and none where it stands in either alone, so a master is run in the same mix.
+
+count reads the markers that the kit's run_drc.py merged into RUN_DIR/*_full.lyrdb, and from its log
+the tables that ended and the extra rules' count. A
+marker that the same rule also gives, in the same cell and at the same place there, in a run on the
+macro masters alone (--alone) comes from the kit's macro and deck without the layout, and is listed as
+such; every other marker is a miss. It exits 1 on a miss and on a run that did not end: no merged report, no end of the nwell or
+metaln table, or no count of the extra rules (unless --no-extra says they were left out). A run on
+a master alone has its log at RUN_DIR.log.
+"""
+import argparse
+import collections
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+MACRO_PREFIX = "RM_IHPSG13_"
+SEAM_CLOSE_UM = 3.0
+LONE_SPACE_UM = 50.0
+
+
+def cut(arguments):
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        print(f"MISS   cannot read {arguments.gds}: {error}")
+        return 1
+    top = layout.cell(arguments.top)
+    if top is None:
+        print(f"MISS   {arguments.gds} has no cell {arguments.top}")
+        return 1
+    dbu = layout.dbu
+    margin = int(round(arguments.margin / dbu))
+
+    macros = [inst for inst in top.each_inst() if inst.cell.name.startswith(MACRO_PREFIX)]
+    if len(macros) != arguments.macros:
+        print(f"MISS   {len(macros)} SRAM macros in {arguments.top}, {arguments.macros} expected")
+        return 1
+
+    # Where a macro is moved, its window moves with it.
+    moves = {}
+    if arguments.close_seams:
+        close = int(round(SEAM_CLOSE_UM / dbu))
+        for upper in macros:
+            ub = upper.bbox()
+            for lower in macros:
+                lb = lower.bbox()
+                if lower is upper or lb.right <= ub.left or ub.right <= lb.left:
+                    continue
+                seam = ub.bottom - lb.top
+                if 0 < seam < close:
+                    moves[upper.cell_inst.to_s()] = seam
+        if not moves:
+            print("MISS   --close-seams found no seam to close")
+            return 1
+
+    windows = [inst.bbox().enlarged(margin, margin) for inst in macros]
+
+    # The cut is a new top cell in the same layout, written alone with the cells below it.
+    area = layout.create_cell("MACRO_AREA")
+    instances = 0
+    moved = 0
+    for inst in top.each_inst():
+        box = inst.bbox()
+        if not any(box.touches(window) for window in windows):
+            continue
+        array = inst.cell_inst.dup()
+        key = array.to_s()
+        if key in moves:
+            array.trans = db.Trans(0, 0, -moves[key]) * array.trans
+            moved += 1
+        area.insert(array)
+        instances += 1
+
+    shapes = 0
+    for index in layout.layer_indexes():
+        target = area.shapes(index)
+        for shape in top.shapes(index).each():
+            box = shape.bbox()
+            if any(box.touches(window) for window in windows):
+                target.insert(shape)
+                shapes += 1
+
+    options = db.SaveLayoutOptions()
+    options.clear_cells()
+    options.add_cell(area.cell_index())
+    layout.write(arguments.out, options)
+    seams = f", {moved} moved down to close a seam" if arguments.close_seams else ""
+    print(f"cut    {len(macros)} macros{seams}, {instances} instances and {shapes} shapes within "
+          f"{arguments.margin:g} um of a macro, into {arguments.out}")
+    return 0
+
+
+def lone(arguments):
+    layout = db.Layout()
+    layout.read(arguments.area)
+    orients = collections.defaultdict(set)
+    for inst in layout.top_cell().each_inst():
+        if inst.cell.name.startswith(MACRO_PREFIX):
+            orients[inst.cell.name].add(inst.trans.rot)
+    if not orients:
+        print(f"MISS   no SRAM macro in {arguments.area}")
+        return 1
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    space = int(round(LONE_SPACE_UM / layout.dbu))
+    for master, codes in sorted(orients.items()):
+        cell = layout.cell(master)
+        alone = layout.create_cell("LONE")
+        step = cell.bbox().width() + space
+        for number, code in enumerate(sorted(codes)):
+            alone.insert(db.CellInstArray(cell.cell_index(), db.Trans(code % 4, code >= 4, number * step, 0)))
+        options = db.SaveLayoutOptions()
+        options.clear_cells()
+        options.add_cell(alone.cell_index())
+        layout.write(os.path.join(arguments.out_dir, master + ".gds"), options)
+        alone.delete()
+        names = ", ".join(db.Trans(code % 4, code >= 4, 0, 0).to_s().split()[0] for code in sorted(codes))
+        print(f"lone   {master} in {names}, {LONE_SPACE_UM:g} um apart")
+    return 0
+
+
+def top_trans(database, item):
+    """The transformation from an item's cell into the top cell, where the report gives one."""
+    cell = database.cell_by_id(item.cell_id())
+    if cell is None:
+        return db.DCplxTrans()
+    for reference in cell.each_reference():
+        return reference.trans
+    return db.DCplxTrans()
+
+
+def read_markers(run_dir, log_path):
+    """Markers of a run as (rule, cell, values) -> [place], and the tables that ended, or None with a
+    MISS line printed."""
+    try:
+        with open(log_path, errors="replace") as log:
+            text = log.read()
+    except OSError as error:
+        print(f"MISS   cannot read {log_path}: {error}")
+        return None, 0
+    tables = set(re.findall(r"KLayout DRC run for tables '(\w+)' completed", text))
+    for table in ("nwell", "metaln"):
+        if table not in tables:
+            print(f"MISS   the {table} table did not end in {log_path}")
+            return None, 0
+    files = sorted(glob.glob(os.path.join(run_dir, "*_full.lyrdb")))
+    if len(files) != 1:
+        print(f"MISS   {len(files)} merged reports (*_full.lyrdb) in {run_dir}, one expected")
+        return None, 0
+    markers = collections.defaultdict(list)
+    for path in files:
+        database = rdb.ReportDatabase("")
+        try:
+            database.load(path)
+        except RuntimeError as error:
+            print(f"MISS   cannot read {path}: {error}")
+            return None, 0
+        for item in database.each_item():
+            rule = database.category_by_id(item.category_id()).name()
+            cell = database.cell_by_id(item.cell_id())
+            values = tuple(value.to_s() for value in item.each_value())
+            place = "no place given"
+            for value in item.each_value():
+                box = None
+                if value.is_box():
+                    box = value.box()
+                elif value.is_polygon():
+                    box = value.polygon().bbox()
+                elif value.is_edge_pair():
+                    box = value.edge_pair().bbox()
+                elif value.is_edge():
+                    box = value.edge().bbox()
+                if box is not None:
+                    centre = top_trans(database, item) * box.center()
+                    place = f"({centre.x:.3f}, {centre.y:.3f})"
+                    break
+            markers[(rule, cell.name if cell else "", values)].append(place)
+    return markers, len(tables)
+
+
+def extra_count(log_path):
+    found = None
+    try:
+        with open(log_path, errors="replace") as log:
+            for line in log:
+                match = re.match(r"Number of DRC errors for maximum rule set: (\d+)", line)
+                if match:
+                    found = int(match.group(1))
+    except OSError as error:
+        print(f"MISS   cannot read {log_path}: {error}")
+        return None
+    if found is None:
+        print(f"MISS   no count of the extra rules in {log_path}: the extra deck did not end")
+    return found
+
+
+def count(arguments):
+    markers, tables = read_markers(arguments.run_dir, arguments.log)
+    if markers is None:
+        return 1
+    extra = "not run" if arguments.no_extra else extra_count(arguments.log)
+    if extra is None:
+        return 1
+    own = set()
+    for run_dir in arguments.alone or []:
+        # A run on a master alone, RUN_DIR, has its log beside it as RUN_DIR.log.
+        alone, _ = read_markers(run_dir, run_dir.rstrip("/") + ".log")
+        if alone is None or not arguments.no_extra and extra_count(run_dir.rstrip("/") + ".log") is None:
+            return 1
+        own.update(alone)
+    design = collections.defaultdict(list)
+    kit = collections.defaultdict(list)
+    for (rule, cell, values), places in markers.items():
+        (kit if (rule, cell, values) in own else design)[rule].extend(places)
+    for rule, places in sorted(kit.items()):
+        print(f"KIT    rule {rule}: {len(places)} markers, each also on the macro master alone in the same "
+              f"orientations, one at {places[0]} um")
+    for rule, places in sorted(design.items()):
+        print(f"MISS   rule {rule}: {len(places)} markers, one at {places[0]} um")
+    if not design:
+        rules = "" if arguments.no_extra else " and the extra rules"
+        print(f"ok     no marker beyond those on the kit's macros alone, in {tables} tables{rules}")
+    print(f"MACRO DRC CHECK: {tables} tables, extra rules {extra}, "
+          f"{sum(len(p) for p in design.values())} markers of the layout, "
+          f"{sum(len(p) for p in kit.values())} also on the kit's macros alone, {len(design)} missed")
+    return 1 if design else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    verbs = parser.add_subparsers(dest="verb", required=True)
+    c = verbs.add_parser("cut")
+    c.add_argument("gds")
+    c.add_argument("out")
+    c.add_argument("--top", required=True)
+    c.add_argument("--macros", type=int, required=True, help="number of SRAM macros expected")
+    c.add_argument("--margin", type=float, default=5.0, help="um around each macro, 5 by default")
+    c.add_argument("--close-seams", action="store_true")
+    lone_parser = verbs.add_parser("lone")
+    lone_parser.add_argument("area")
+    lone_parser.add_argument("out_dir")
+    n = verbs.add_parser("count")
+    n.add_argument("run_dir")
+    n.add_argument("--log", required=True, help="run_drc.py's log, with the extra rules' count")
+    n.add_argument("--alone", action="append", help="a run on a macro master alone, its log at RUN_DIR.log")
+    n.add_argument("--no-extra", action="store_true", help="the runs left the extra rules out")
+    arguments = parser.parse_args()
+    return {"cut": cut, "lone": lone, "count": count}[arguments.verb](arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
