@@ -6,9 +6,10 @@
     macro_drc.py count RUN_DIR --log LOG [--alone RUN_DIR ...]
 
 cut writes a layout whose top cell MACRO_AREA holds every SRAM macro of the kit (cells named
-RM_IHPSG13_*) placed in TOP, whole, with every other instance and shape of TOP that touches a macro's
-outline grown by the margin, also whole: wires, vias, supply straps and any cell. Nothing is clipped,
-so the cut adds no edge of its own. --close-seams moves each macro whose south edge stands less than
+RM_IHPSG13_*) placed in TOP, whole, with what of TOP touches a macro's outline grown by the margin,
+also whole: any cell but a via as an instance, and the wiring (TOP's own shapes and its via cells,
+VIA_*) merged on each drawn layer, each merged polygon that touches a window kept entire. Nothing is
+clipped, so the cut adds no edge of its own. --close-seams moves each macro whose south edge stands less than
 3 um above another macro's north edge down onto it, as in a floorplan without seams (a broken input).
 
 lone writes, for each macro master in the cut, OUT_DIR/MASTER.gds with that master alone (top cell
@@ -35,6 +36,7 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 MACRO_PREFIX = "RM_IHPSG13_"
+VIA_PREFIX = "VIA_"
 SEAM_CLOSE_UM = 3.0
 LONE_SPACE_UM = 50.0
 
@@ -76,12 +78,18 @@ def cut(arguments):
             return 1
 
     windows = [inst.bbox().enlarged(margin, margin) for inst in macros]
+    window_region = db.Region()
+    for window in windows:
+        window_region.insert(window)
 
-    # The cut is a new top cell in the same layout, written alone with the cells below it.
+    # The cut is a new top cell in the same layout, written alone with the cells below it. Macros and
+    # any cell but a via touching a window are kept as instances, whole.
     area = layout.create_cell("MACRO_AREA")
     instances = 0
     moved = 0
     for inst in top.each_inst():
+        if inst.cell.name.startswith(VIA_PREFIX):
+            continue
         box = inst.bbox()
         if not any(box.touches(window) for window in windows):
             continue
@@ -93,14 +101,27 @@ def cut(arguments):
         area.insert(array)
         instances += 1
 
+    # The wiring, the top cell's own shapes with its vias, is merged on each drawn layer, and every
+    # merged polygon that touches a window is kept whole: a wire then keeps the metal of its vias and
+    # of its segments outside the window, and no stub is cut short. Pins and labels (datatypes other
+    # than 0) are kept where their shape touches a window.
     shapes = 0
     for index in layout.layer_indexes():
+        info = layout.get_info(index)
         target = area.shapes(index)
-        for shape in top.shapes(index).each():
-            box = shape.bbox()
-            if any(box.touches(window) for window in windows):
-                target.insert(shape)
-                shapes += 1
+        if info.datatype == 0:
+            wiring = top.begin_shapes_rec(index)
+            wiring.unselect_cells([cell.cell_index() for cell in layout.each_cell()
+                                   if cell is not top and not cell.name.startswith(VIA_PREFIX)])
+            kept = db.Region(wiring).merged().interacting(window_region)
+            target.insert(kept)
+            shapes += kept.count()
+        else:
+            for shape in top.shapes(index).each():
+                box = shape.bbox()
+                if any(box.touches(window) for window in windows):
+                    target.insert(shape)
+                    shapes += 1
 
     options = db.SaveLayoutOptions()
     options.clear_cells()

@@ -40,8 +40,8 @@ mkdir -p "$out/alone"
     || fail "the cut of $gds did not end"
 "$PYTHON_EXE" "$here/macro_drc.py" lone "$out/macro_area.gds" "$out/alone" || fail "no macro master alone"
 
-# run_drc.py exits 1 where it finds markers, so its exit status is not read; count reads its report and
-# log and fails a run that did not end.
+# run_drc.py's exit status is printed but not judged, since it does not tell markers from a failed run;
+# count reads the report and the log, and fails a run that did not end.
 run() {
     "$PYTHON_EXE" "$deck" --path="$1" --topcell="$2" --run_dir="$3" --mp="$parts" --no_density \
         "${extra[@]}" > "$3.log" 2>&1
