@@ -90,6 +90,7 @@ inputs changes.
 | `make views`, `check-views` | Hand-off views (GDS, LEF, Liberty, netlist, SPEFs, SDCs, spare list) and their check |
 | `make sky130`, `sky130-check` | The sky130 reference netlist and its sign-off at its scope |
 | `make checks`, `check-handshake`, `compare-levels`, `compare-release` | RTL checks and the port comparison; the commit handshake under every reset start; the two levels compared; the RTL against release 1.5's in lockstep |
+| `make check-macro-drc`, `check-macro-drc-fails` | The kit's main and extra DRC rules on the SRAM macros' area of the final GDS (own check of both levels, in `make release`) |
 | `make check-registers`, `check-wide`, `survivor-equiv` | The register map and ERRORS flags on a unit bench; the locked bench on the wide case set; proofs that mutant survivors reach no port (each with a `-fails` target) |
 | `make power-breakdown`, `power-cts`, `sram-power`, `worst-paths` | Power tables of a sign-off run or of the clock tree stage, SRAM supply power, worst paths |
 | `LEVEL=frame_builder_bw10` | Selects the derivative for the targets above (build folder `build/bw10`) |
@@ -133,6 +134,15 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
   those views were not rebuilt on this machine; the pin comparison stands in for it.
 - The layer comparison of the GDS against release 1.6 (`scripts/mask_xor.py`) was not run;
   every mask changes, since every cell was placed anew.
+- Sign-off's `drc` gave no marker on the abutted SRAM rows of releases 1.0 to 1.7, where the
+  kit's deck, run by itself on the macros' area, finds NW.b and M2.b along every seam. The
+  project's `make check-macro-drc` stands in for sign-off there: every kit SRAM of the final GDS
+  whole, with the wiring merged on each layer and kept where it touches a macro's outline
+  grown by 5 um, through the kit's main and extra rules. It does not cover the rest of the die,
+  which is sign-off's. Its broken copy (seams closed) runs the main rules only.
+- The kit's extra rules, in deep mode, gave four M2.c1 markers inside two 512x32 SRAMs stacked
+  R0 under MX, and none on either alone, on both side by side, or in flat mode; the macro
+  check lists a marker that the masters alone also give as theirs and fails on any other.
 - No metal fill, and the kit's density rules were not run.
 - Sign-off's power counts an SRAM port's accesses as the square of its enable duty.
 - The typical corner's insertion delay and skew are not measured by the own clock tree check.
