@@ -21,8 +21,10 @@ count reads the markers that the kit's run_drc.py merged into RUN_DIR/*_full.lyr
 the tables that ended and the extra rules' count. A
 marker that the same rule also gives, in the same cell and at the same place there, in a run on the
 macro masters alone (--alone) comes from the kit's macro and deck without the layout, and is listed as
-such; every other marker is a miss. It exits 1 on a miss and on a run that did not end: no merged report, no end of the nwell or
-metaln table, or no count of the extra rules (unless --no-extra says they were left out). A run on
+such; every other marker is a miss. It exits 1 on a miss and on a run that did not end: an exception in the log (run_drc.py
+reports a pass even where a table's KLayout was killed), no end of the run or of any of the 37
+main tables, no merged report, or no count of the extra rules (unless --no-extra says they were
+left out). A run on
 a master alone has its log at RUN_DIR.log.
 """
 import argparse
@@ -39,6 +41,11 @@ MACRO_PREFIX = "RM_IHPSG13_"
 VIA_PREFIX = "VIA_"
 SEAM_CLOSE_UM = 3.0
 LONE_SPACE_UM = 50.0
+# The main rules' tables that the kit's run_drc.py runs with --no_density; each must end.
+MAIN_TABLES = set("""activ activfiller angle cont contbar copperpillar forbidden gatpoly gatpolyfiller latchup lbe
+    metal1 metaln metalnfiller metalslits mim nbulay npnsubstratetie nwell offgrid pad passiv pin psd pwellblock
+    schottkydiode sealring solderbump thickgateox topmetal1 topmetal1filler topmetal2 topmetal2filler topvia1
+    topvia2 via1 vian""".split())
 
 
 def cut(arguments):
@@ -180,11 +187,18 @@ def read_markers(run_dir, log_path):
     except OSError as error:
         print(f"MISS   cannot read {log_path}: {error}")
         return None, 0
-    tables = set(re.findall(r"KLayout DRC run for tables '(\w+)' completed", text))
-    for table in ("nwell", "metaln"):
-        if table not in tables:
-            print(f"MISS   the {table} table did not end in {log_path}")
+    for failure in ("generated an exception", "Traceback", "non-zero exit status"):
+        if failure in text:
+            print(f"MISS   the kit's deck failed in {log_path}: '{failure}'")
             return None, 0
+    if "Total DRC Run time" not in text:
+        print(f"MISS   the kit's deck did not end in {log_path}")
+        return None, 0
+    tables = set(re.findall(r"KLayout DRC run for tables '(\w+)' completed", text))
+    missing = sorted(MAIN_TABLES - tables)
+    if missing:
+        print(f"MISS   {len(missing)} tables of the main rules did not end in {log_path}: {', '.join(missing)}")
+        return None, 0
     files = sorted(glob.glob(os.path.join(run_dir, "*_full.lyrdb")))
     if len(files) != 1:
         print(f"MISS   {len(files)} merged reports (*_full.lyrdb) in {run_dir}, one expected")

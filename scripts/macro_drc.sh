@@ -5,7 +5,9 @@
 # alone, in the orientations that the layout uses, so that a marker that the kit's macro and deck give
 # without the layout is told from one that the layout adds; only the second fails the check. Density is
 # left out (no fill is drawn).
-# MACRO_DRC_PARTS (default 3) is run_drc.py's --mp for each run; the three runs go side by side.
+# MACRO_DRC_PARTS (default 3) is run_drc.py's --mp for each run; the three runs go side by side. Each
+# KLayout runs MACRO_DRC_THREADS threads (default 2; the kit's default, one per core, took 12.6 GB in
+# one tiled table and was killed when memory ran out).
 # MACRO_DRC_EXTRA=0 leaves the extra rules out, and the result line says so.
 # --close-seams closes the seams between back-to-back macro rows first (a broken input).
 set -u
@@ -18,6 +20,7 @@ shift 4
 : "${PDK_ROOT:?PDK_ROOT is not set}" "${PYTHON_EXE:?PYTHON_EXE is not set}"
 deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 parts=${MACRO_DRC_PARTS:-3}
+threads=${MACRO_DRC_THREADS:-2}
 extra=()
 count_extra=()
 if [ "${MACRO_DRC_EXTRA:-1}" = 0 ]; then
@@ -44,6 +47,7 @@ mkdir -p "$out/alone"
 # count reads the report and the log, and fails a run that did not end.
 run() {
     "$PYTHON_EXE" "$deck" --path="$1" --topcell="$2" --run_dir="$3" --mp="$parts" --no_density \
+        --density_thr="$threads" \
         "${extra[@]}" > "$3.log" 2>&1
     echo "deck   $(basename "$1"): exit $?, $(grep -c 'completed in' "$3.log") tables and decks ended"
 }
