@@ -5,6 +5,53 @@ Integration notes
 lists what the chip must provide around it. The ports and registers are specified
 in the interface specification.
 
+Changes at release 1.8
+----------------------
+
+Release 1.8 (run make_release_1v8) is a full mask set of both IHP levels with release 1.7's
+function, ports, pins, outline, registers and ID version 3. It mends the layout where two rows
+of lane SRAMs stood back to back: the macros touched, and the kit's DRC deck finds NW.b and M2.b
+all along each such seam (section Design rules at the SRAMs). The GDS of releases 1.0 to 1.7
+has these faults and must not be taped out. For the chip:
+
+* Every mask changes, so the GDS, netlist, SPEFs, Liberty models, SDCs and the spare list must
+  all be replaced together, and the chip's scan patterns must be generated from the new
+  netlist (16 chains of 256 to 341 flops in ``frame_builder``, 256 to 349 in the derivative).
+  The LEF's size and every signal pin's shape are release 1.7's.
+* Workload power (func, typical) is 5.820 mW in ``frame_builder`` (5.919 mW at release 1.7) and
+  7.634 mW in the derivative (7.656 mW).
+* The mean clock arrivals at the registers move, and the chip's trees must be balanced to
+  them:
+
+  .. list-table:: Mean clock arrival at the registers (ns), run make_release_1v8
+     :header-rows: 1
+
+     * - Clock, corner
+       - ``frame_builder`` (release 1.7)
+       - Derivative (release 1.7)
+     * - ``clk``, slow
+       - 1.931 (1.979)
+       - 2.121 (2.159)
+     * - ``clk``, typical
+       - 1.209 (1.237)
+       - 1.333 (1.352)
+     * - ``clk``, fast
+       - 0.802 (0.820)
+       - 0.889 (0.897)
+     * - ``axi_aclk``, slow
+       - 2.010 (2.088)
+       - 2.140 (2.165)
+     * - ``axi_aclk``, typical
+       - 1.254 (1.303)
+       - 1.336 (1.350)
+     * - ``axi_aclk``, fast
+       - 0.831 (0.864)
+       - 0.887 (0.896)
+
+* The spare list has 54 sets in ``frame_builder`` and 59 in the derivative (57 and 60
+  at release 1.7), every register within 200 um of a whole set.
+* Software sees no change.
+
 Changes at release 1.7
 ----------------------
 
@@ -431,6 +478,21 @@ possible the chip must:
   as they are;
 * keep ``frame_builder_spares.txt`` with the views of the base, since the spares' places and
   names, and from release 1.5 their marks, are what the change is made from.
+
+Design rules at the SRAMs
+-------------------------
+
+The kit's SRAMs carry their n-well up to their edges and their Metal2 to within 0.03 um of
+their top edges. From release 1.8 the lane SRAM columns stand ten sites (5.23 um) apart and
+rows that stand back to back 2 um apart, so that the kit's NW.b, NW.b1, M2.b, NBL.c and NBL.d
+hold between any two macros; the floorplan check holds both gaps. Sign-off's DRC gave no
+marker on the abutted rows of releases 1.0 to 1.7. The project's own check, ``make
+check-macro-drc``, runs the kit's main and extra rules on every SRAM of the final GDS, whole,
+with the block's wiring that comes within 5 um of one, and each SRAM master alone for
+comparison. On release 1.8 it finds no marker on either level (run make_release_1v8). On
+release 1.7's layouts, rebuilt before their ECO stage, it finds 8 NW.b and 2,068 M2.b markers
+in ``frame_builder`` and 24 NW.b and 6,204 M2.b in the derivative, all on the seams. The
+chip's own DRC should run the kit's decks with the SRAMs' layout in place, as this check does.
 
 Metal fill
 ----------

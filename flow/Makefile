@@ -280,13 +280,16 @@ check-macro-drc: $(ECO_RESULTS)/6_final.gds
 	MACRO_DRC_PARTS=$(NUM_CORES) bash $(PROJECT_ROOT)/scripts/macro_drc.sh $< $(DESIGN_NAME) 9 \
 	    $(WORK_HOME)/macro_drc
 
-# The same on a copy with lanes 4 and 6 moved down onto lanes 1 and 3 must miss NW.b and M2.b, which are
-# main rules; the extra rules are left out of this run for its time.
-check-macro-drc-fails: $(ECO_RESULTS)/6_final.gds
-	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash $(PROJECT_ROOT)/scripts/macro_drc.sh $< $(DESIGN_NAME) 9 \
-	    $(WORK_HOME)/macro_drc_closed --close-seams > $(WORK_HOME)/macro_drc_closed.log 2>&1
-	grep "^MISS   rule NW.b:" $(WORK_HOME)/macro_drc_closed.log
-	grep "^MISS   rule M2.b:" $(WORK_HOME)/macro_drc_closed.log
+# The same on two lane SRAMs back to back without a seam (scripts/macro_drc.py pair) must miss NW.b and
+# M2.b, which are main rules; the extra rules are left out of this run for its time.
+check-macro-drc-fails:
+	mkdir -p $(WORK_HOME)/macro_drc_pair
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/macro_drc.py pair RM_IHPSG13_2P_1024x32_c2_bm_bist \
+	    $(WORK_HOME)/macro_drc_pair/pair.gds
+	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash $(PROJECT_ROOT)/scripts/macro_drc.sh \
+	    $(WORK_HOME)/macro_drc_pair/pair.gds PAIR 2 $(WORK_HOME)/macro_drc_pair/check > $(WORK_HOME)/macro_drc_pair.log 2>&1
+	grep "^MISS   rule NW.b:" $(WORK_HOME)/macro_drc_pair.log
+	grep "^MISS   rule M2.b:" $(WORK_HOME)/macro_drc_pair.log
 
 # SPARE CELLS
 # Coverage, contents, ties and placement of the spare sets, with the flow's SPARE_* settings.

@@ -387,3 +387,27 @@ reached.
      - 0 (router), 0 (KLayout, main rules)
      - 26,473 / 29,536
      - 551,570 / 586,380
+   * - `dev18 <make_release_1v8.rst>`_
+     - fcc6453
+     - ``make release`` on a clean clone with a 2 um seam between the lane SRAM rows that stand
+       back to back: SIGNOFF PASS on both levels (record renewed in the clone); the first macro
+       area check failed on its own cut's stubs, and was stopped in ``frame_builder``'s own checks
+     - +1.041 / +0.087 (frame_builder / bw10, func slow)
+     - 0 / 0
+     - +0.096 / +0.099 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules); macros' area 0 with main and extra rules
+     - 26,430 / 29,476
+     - 551,276 / 585,478
+   * - `make_release_1v8 <make_release_1v8.rst>`_
+     - 1c68719
+     - Release 1.8 from a clean checkout: SIGNOFF PASS under --release on both IHP levels,
+       every own check and the views check passing but the macro check's broken copy (its
+       moved SRAMs lost their wiring); databases equal to run dev18's
+     - +1.041 / +0.087 (func slow)
+     - 0 / 0
+     - +0.096 / +0.099 (fast)
+     - 0
+     - 0 (router), 0 (KLayout, main rules); macros' area 0 with main and extra rules
+     - 26,430 / 29,476
+     - 551,276 / 585,478

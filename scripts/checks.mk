@@ -220,15 +220,16 @@ check-macro-drc:
 	MACRO_DRC_PARTS=$(NUM_CORES) bash scripts/macro_drc.sh $(IHP_ECO_RESULTS)/6_final.gds frame_builder 17 \
 	    $(CHECKS_DIR)/macro_drc
 
-# A copy with bank 0 of lanes 2 to 7 moved down onto bank 1 of lanes 0 to 5 must miss NW.b and M2.b,
-# which are main rules; the extra rules are left out of this run for its time.
+# Two lane banks back to back without a seam (scripts/macro_drc.py pair) must miss NW.b and M2.b, which
+# are main rules; the extra rules are left out of this run for its time.
 check-macro-drc-fails:
-	mkdir -p $(CHECKS_DIR)
-	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash scripts/macro_drc.sh $(IHP_ECO_RESULTS)/6_final.gds frame_builder 17 \
-	    $(CHECKS_DIR)/macro_drc_closed --close-seams > $(CHECKS_DIR)/macro_drc_closed.log 2>&1
-	$(SHOW_MISSES) $(CHECKS_DIR)/macro_drc_closed.log | $(SHOW_CAUGHT)
-	grep -q "^MISS   rule NW.b:" $(CHECKS_DIR)/macro_drc_closed.log
-	grep -q "^MISS   rule M2.b:" $(CHECKS_DIR)/macro_drc_closed.log
+	mkdir -p $(CHECKS_DIR)/macro_drc_pair
+	$(PYTHON_EXE) scripts/macro_drc.py pair RM_IHPSG13_2P_512x32_c2_bm_bist $(CHECKS_DIR)/macro_drc_pair/pair.gds
+	! MACRO_DRC_PARTS=$(NUM_CORES) MACRO_DRC_EXTRA=0 bash scripts/macro_drc.sh $(CHECKS_DIR)/macro_drc_pair/pair.gds \
+	    PAIR 2 $(CHECKS_DIR)/macro_drc_pair/check > $(CHECKS_DIR)/macro_drc_pair.log 2>&1
+	$(SHOW_MISSES) $(CHECKS_DIR)/macro_drc_pair.log | $(SHOW_CAUGHT)
+	grep -q "^MISS   rule NW.b:" $(CHECKS_DIR)/macro_drc_pair.log
+	grep -q "^MISS   rule M2.b:" $(CHECKS_DIR)/macro_drc_pair.log
 
 # ROUTED PICTURE
 # The derivative's routed layout with its spare sets marked, as flow/Makefile draws frame_builder's.

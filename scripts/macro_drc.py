@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The macros' area of a layout, for the kit's DRC decks.
 
-    macro_drc.py cut GDS OUT.gds --top TOP --macros N [--margin UM] [--close-seams]
+    macro_drc.py cut GDS OUT.gds --top TOP --macros N [--margin UM]
+    macro_drc.py pair MASTER OUT.gds
     macro_drc.py lone AREA.gds OUT_DIR
     macro_drc.py count RUN_DIR --log LOG [--alone RUN_DIR ...]
 
@@ -9,13 +10,17 @@ cut writes a layout whose top cell MACRO_AREA holds every SRAM macro of the kit 
 RM_IHPSG13_*) placed in TOP, whole, with what of TOP touches a macro's outline grown by the margin,
 also whole: any cell but a via as an instance, and the wiring (TOP's own shapes and its via cells,
 VIA_*) merged on each drawn layer, each merged polygon that touches a window kept entire. Nothing is
-clipped, so the cut adds no edge of its own. --close-seams moves each macro whose south edge stands less than
-3 um above another macro's north edge down onto it, as in a floorplan without seams (a broken input).
+clipped, so the cut adds no edge of its own.
+
+pair writes a broken input: two of the kit's MASTER (from $PDK_ROOT) back to back with no seam, R0
+below and MX above, top cell PAIR, as the lane SRAM rows stood before the seams.
 
 lone writes, for each macro master in the cut, OUT_DIR/MASTER.gds with that master alone (top cell
-LONE), from the cut's own copy of it: one instance in each orientation that the cut uses, 50 um apart.
-In deep mode the kit's extra rules give markers inside RM_IHPSG13_2P_512x32_c2_bm_bist where it stands
-both as R0 and as MX, and none where it stands in either alone, so a master is run in the same mix.
+LONE), from the cut's own copy of it: one instance in each orientation that the cut uses, 50 um apart,
+so that a marker of a macro's own layout in any orientation used is told apart. (In deep mode the
+kit's extra rules gave four M2.c1 markers inside two RM_IHPSG13_2P_512x32_c2_bm_bist stacked R0 under
+MX, 160 um from where they meet, and none on either alone, on both side by side or in flat mode; no
+macro area of a layout has given them.)
 
 count reads the markers that the kit's run_drc.py merged into RUN_DIR/*_full.lyrdb, and from its log
 the tables that ended and the extra rules' count. A
@@ -39,7 +44,6 @@ import klayout.rdb as rdb
 
 MACRO_PREFIX = "RM_IHPSG13_"
 VIA_PREFIX = "VIA_"
-SEAM_CLOSE_UM = 3.0
 LONE_SPACE_UM = 50.0
 # The main rules' tables that the kit's run_drc.py runs with --no_density; each must end.
 MAIN_TABLES = set("""activ activfiller angle cont contbar copperpillar forbidden gatpoly gatpolyfiller latchup lbe
@@ -67,23 +71,6 @@ def cut(arguments):
         print(f"MISS   {len(macros)} SRAM macros in {arguments.top}, {arguments.macros} expected")
         return 1
 
-    # Where a macro is moved, its window moves with it.
-    moves = {}
-    if arguments.close_seams:
-        close = int(round(SEAM_CLOSE_UM / dbu))
-        for upper in macros:
-            ub = upper.bbox()
-            for lower in macros:
-                lb = lower.bbox()
-                if lower is upper or lb.right <= ub.left or ub.right <= lb.left:
-                    continue
-                seam = ub.bottom - lb.top
-                if 0 < seam < close:
-                    moves[upper.cell_inst.to_s()] = seam
-        if not moves:
-            print("MISS   --close-seams found no seam to close")
-            return 1
-
     windows = [inst.bbox().enlarged(margin, margin) for inst in macros]
     window_region = db.Region()
     for window in windows:
@@ -93,19 +80,13 @@ def cut(arguments):
     # any cell but a via touching a window are kept as instances, whole.
     area = layout.create_cell("MACRO_AREA")
     instances = 0
-    moved = 0
     for inst in top.each_inst():
         if inst.cell.name.startswith(VIA_PREFIX):
             continue
         box = inst.bbox()
         if not any(box.touches(window) for window in windows):
             continue
-        array = inst.cell_inst.dup()
-        key = array.to_s()
-        if key in moves:
-            array.trans = db.Trans(0, 0, -moves[key]) * array.trans
-            moved += 1
-        area.insert(array)
+        area.insert(inst.cell_inst.dup())
         instances += 1
 
     # The wiring, the top cell's own shapes with its vias, is merged on each drawn layer, and every
@@ -134,9 +115,30 @@ def cut(arguments):
     options.clear_cells()
     options.add_cell(area.cell_index())
     layout.write(arguments.out, options)
-    seams = f", {moved} moved down to close a seam" if arguments.close_seams else ""
-    print(f"cut    {len(macros)} macros{seams}, {instances} instances and {shapes} shapes within "
+    print(f"cut    {len(macros)} macros, {instances} instances and {shapes} shapes within "
           f"{arguments.margin:g} um of a macro, into {arguments.out}")
+    return 0
+
+
+def pair(arguments):
+    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "gds",
+                        arguments.master + ".gds")
+    layout = db.Layout()
+    layout.read(path)
+    cell = layout.cell(arguments.master)
+    if cell is None:
+        print(f"MISS   no cell {arguments.master} in {path}")
+        return 1
+    # The GDS reaches 0.225 um below the LEF outline's south edge; its north edge is the outline's.
+    height = cell.bbox().top
+    both = layout.create_cell("PAIR")
+    both.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Trans.R0, 0, 0)))
+    both.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Trans.M0, 0, 2 * height)))
+    options = db.SaveLayoutOptions()
+    options.clear_cells()
+    options.add_cell(both.cell_index())
+    layout.write(arguments.out, options)
+    print(f"pair   two {arguments.master} back to back at {height * layout.dbu:.3f} um, into {arguments.out}")
     return 0
 
 
@@ -291,7 +293,9 @@ def main():
     c.add_argument("--top", required=True)
     c.add_argument("--macros", type=int, required=True, help="number of SRAM macros expected")
     c.add_argument("--margin", type=float, default=5.0, help="um around each macro, 5 by default")
-    c.add_argument("--close-seams", action="store_true")
+    pair_parser = verbs.add_parser("pair")
+    pair_parser.add_argument("master")
+    pair_parser.add_argument("out")
     lone_parser = verbs.add_parser("lone")
     lone_parser.add_argument("area")
     lone_parser.add_argument("out_dir")
@@ -301,7 +305,7 @@ def main():
     n.add_argument("--alone", action="append", help="a run on a macro master alone, its log at RUN_DIR.log")
     n.add_argument("--no-extra", action="store_true", help="the runs left the extra rules out")
     arguments = parser.parse_args()
-    return {"cut": cut, "lone": lone, "count": count}[arguments.verb](arguments)
+    return {"cut": cut, "pair": pair, "lone": lone, "count": count}[arguments.verb](arguments)
 
 
 if __name__ == "__main__":

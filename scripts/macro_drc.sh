@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: macro_drc.sh GDS TOP MACROS OUT_DIR [--close-seams]
+# Usage: macro_drc.sh GDS TOP MACROS OUT_DIR
 # The kit's DRC decks, main and extra rules, on the macros' area of a layout: every SRAM macro of the kit
 # whole, with what is drawn within 5 um of one (scripts/macro_drc.py cut). Each macro master is also run
 # alone, in the orientations that the layout uses, so that a marker that the kit's macro and deck give
@@ -9,10 +9,9 @@
 # KLayout runs MACRO_DRC_THREADS threads (default 2; the kit's default, one per core, took 12.6 GB in
 # one tiled table and was killed when memory ran out).
 # MACRO_DRC_EXTRA=0 leaves the extra rules out, and the result line says so.
-# --close-seams closes the seams between back-to-back macro rows first (a broken input).
 set -u
 if [ $# -lt 4 ]; then
-    echo "usage: $0 GDS TOP MACROS OUT_DIR [--close-seams]" >&2
+    echo "usage: $0 GDS TOP MACROS OUT_DIR" >&2
     exit 2
 fi
 gds=$1 top=$2 macros=$3 out=$4
@@ -39,7 +38,7 @@ fail() {
 command -v klayout > /dev/null || fail "no klayout on PATH"
 rm -rf "$out"
 mkdir -p "$out/alone"
-"$PYTHON_EXE" "$here/macro_drc.py" cut "$gds" "$out/macro_area.gds" --top "$top" --macros "$macros" "$@" \
+"$PYTHON_EXE" "$here/macro_drc.py" cut "$gds" "$out/macro_area.gds" --top "$top" --macros "$macros" \
     || fail "the cut of $gds did not end"
 "$PYTHON_EXE" "$here/macro_drc.py" lone "$out/macro_area.gds" "$out/alone" || fail "no macro master alone"
 

@@ -11,42 +11,45 @@ SRAMs. The same RTL is synthesized onto sky130hd as the reference netlist
 `frame_builder_sky130`, and built as a second IHP level, `frame_builder_bw10`, for the 10 MHz
 channel at 125.714 MHz, whose lanes each hold two 512x32 banks read over two cycles.
 
-<img src="runs/route_release_1v7.png" width="300" alt="Routed layout of frame_builder in run make_release_1v7, spare sets in yellow"> <img src="runs/route_bw10_1v7.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v7, spare sets in yellow">
+<img src="runs/route_release_1v8.png" width="300" alt="Routed layout of frame_builder in run make_release_1v8, spare sets in yellow"> <img src="runs/route_bw10_1v8.png" width="320" alt="Routed layout of frame_builder_bw10 in run make_release_1v8, spare sets in yellow">
 
-**Release 1.7 (commit 44317ff) is the current release.** It is a full mask set of both IHP
-levels with release 1.6's function and two mends of the commit handshake. A COMMIT taken on the
-first `axi_aclk` edge after BUSY falls now gets the stated outcome under an AXI reset, and
-STATUS holds one whole outcome when a core reset meets BUSY's fall, since the core's result and
-cause no longer reset and enter the AXI side only as timed paths. Each level is a drop-in for
-its release 1.6: outline and every signal pin's shape are equal. In run make_release_1v7,
-`make release` from a clean checkout of 44317ff, both IHP levels gave SIGNOFF PASS under
-`--release`, with every own check and the views check (`runs/make_release_1v7.rst`).
-`signoff/pending` is empty. Later commits change only tests and documents.
+**Release 1.8 (commit 1c68719) is the current release.** It is a full mask set of both IHP
+levels with release 1.7's function. The lane SRAM rows that stand back to back now have a
+seam of 2 um between them. Abutted, as in releases 1.0 to 1.7, the macros break the kit's
+NW.b and M2.b all along each seam, which sign-off's `drc` did not report; the GDS of those
+releases must not be taped out. Each level is a drop-in for its release 1.7: outline and
+every signal pin's shape are equal. In run make_release_1v8, `make release` from a clean
+checkout of 1c68719, both IHP levels gave SIGNOFF PASS under `--release`, and every own check
+and the views check passed, the new macro check among them with no marker, but for that
+check's broken copy, which then moved the lane SRAMs off their wiring and missed other rules
+than the ones it looks for. Its broken input is now two SRAMs back to back, on which it misses
+NW.b and M2.b (`runs/make_release_1v8.rst`). `signoff/pending` is empty. Later commits change
+only tests and documents.
 
 ## Targets and results
 
 | Target | Specification | `frame_builder` | `frame_builder_bw10` |
 | --- | --- | --- | --- |
-| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +0.999 ns, +4.801 ns | +0.101 ns, +3.331 ns |
-| Setup at fast (func, shift) | no negative slack | +3.315 ns, +7.927 ns | +2.418 ns, +6.148 ns |
-| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.096 ns (fast), +0.247 ns (slow), +0.157 ns (typ) | +0.098 ns (fast), +0.261 ns (slow), +0.162 ns (typ) |
+| Core clock, setup at slow (func, shift) | 9.943 ns / 7.954 ns, no negative slack | +1.041 ns, +4.303 ns | +0.087 ns, +2.789 ns |
+| Setup at fast (func, shift) | no negative slack | +3.355 ns, +7.773 ns | +2.478 ns, +5.978 ns |
+| Hold, every mode and corner | at least 0.05 ns (locked goal) | +0.096 ns (fast), +0.239 ns (slow), +0.165 ns (typ) | +0.099 ns (fast), +0.296 ns (slow), +0.178 ns (typ) |
 | `clk` to `axi_aclk` offset at the pins | within the skew limit (integration notes) | 600 ps either way timed in both modes | same |
-| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.919 mW, clock 2.811 mW | 7.656 mW, clock 4.621 mW |
-| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.269 ns | 2.468 ns |
-| Skew at slow, fast (own check) | at most 0.6 ns | 0.437 ns, 0.167 ns | 0.455 ns, 0.213 ns |
-| Static IR drop | within 2% per rail | 0.091% | 0.173% |
-| DRC, LVS | clean, no waiver | 0, clean | 0, clean |
+| Workload power, func at typical | at most 7.6 mW / 9.4 mW (locked goals) | 5.820 mW, clock 2.715 mW | 7.634 mW, clock 4.590 mW |
+| Insertion delay at slow (own check) | at most 2.7 ns; 2.5 ns for the derivative (plan) | 2.198 ns | 2.429 ns |
+| Skew at slow, fast (own check) | at most 0.6 ns | 0.395 ns, 0.143 ns | 0.495 ns, 0.194 ns |
+| Static IR drop | within 2% per rail | 0.095% | 0.121% |
+| DRC, LVS | clean, no waiver | 0, clean; macros' area 0 (own check) | 0, clean; macros' area 0 (own check) |
 | Scan | 16 chains through every flop | 16 chains of 256 to 341 flops | 16 chains of 256 to 349 flops |
-| Spare cells | a whole set within 200 um of every register | 57 sets, worst register 177.3 um | 60 sets, worst register 180.3 um |
-| Outline, pins | drop-in for release 1.6 | 2,669.28 x 1,905.12 um; every signal pin's shape equal | 2,822.88 x 2,014.74 um; every signal pin's shape equal |
+| Spare cells | a whole set within 200 um of every register | 54 sets, worst register 176.3 um | 59 sets, worst register 179.2 um |
+| Outline, pins | drop-in for release 1.7 | 2,669.28 x 1,905.12 um; every signal pin's shape equal | 2,822.88 x 2,014.74 um; every signal pin's shape equal |
 | 32K data symbol | under 28,000 cycles | 27,404 cycles | 27,404 cycles |
 | L1-dynamic fields | within 2,000 cycles of commit | 984 cycles at the ports, 1,052 at worst | same |
 | Decision to port | at most 5 cycles | 4 cycles | 5 cycles |
 | sky130 and IHP streams | cycle for cycle | equal at every port but `scan_out`, 1,330,888 cycles over 12 runs | no sky130 level |
-| Size | the freeze netlist's count | 16,160 cells at synthesis, 26,473 placed | 16,639 cells at synthesis, 29,536 placed |
+| Size | the freeze netlist's count | 16,160 cells at synthesis, 26,430 placed | 16,639 cells at synthesis, 29,476 placed |
 
-The figures are from run make_release_1v7 at commit 44317ff, whose databases equal those of
-run dev17b (`runs/make_release_1v7.rst`). The block has fewer cells than the statement of
+The figures are from run make_release_1v8 at commit 1c68719, whose databases equal those of
+run dev18 (`runs/make_release_1v8.rst`). The block has fewer cells than the statement of
 work's estimate of about 31,000 placed cells; `NUM_LANES` is 8, the largest accepted, and no
 logic is added to reach a size. Sign-off's power counts an SRAM port enabled in a share p of the
 cycles as p squared accesses; `make sram-power` gives the supply power at one access per
@@ -64,6 +67,7 @@ enabled cycle beside it.
 | 1.5 | 611f2c4 | ERRORS.STALL and ID version 3 on both IHP levels as a metal-only ECO from release 1.4's spare cells | `runs/make_release_1v5.rst` |
 | 1.6 | 03a189b | Full mask set of both IHP levels: release 1.5's function in the sources, 35 more clock gates, the clock tree rebuilt, STATUS.RESULT kept across an AXI reset, the pin offset between the clocks timed | `runs/make_release_1v6.rst` |
 | 1.7 | 44317ff | Full mask set of both IHP levels: the commit watch of nine cycles for a COMMIT taken right after BUSY falls, the core's result and cause taken as one whole outcome under a core reset | `runs/make_release_1v7.rst` |
+| 1.8 | 1c68719 | Full mask set of both IHP levels: a 2 um seam between the lane SRAM rows that stand back to back, where the abutted macros broke the kit's NW.b and M2.b | `runs/make_release_1v8.rst` |
 
 Each release rebuilds from its commit with `make release` in a clean checkout, and was
 signed off under the locked limits and testbench of its time, so `signoff run` on an earlier
@@ -128,18 +132,20 @@ nor can `equiv`, `frozen`, `rebuilt`, `levels`, `goals` and `faults`.
 - Sign-off takes at most twelve bench runs, so random seeds 2 and 3 run only in the port and
   level comparisons; they catch none of the survivors above.
 - The level comparison covers the random runs only up to the bench's first differing request.
-- The derivative's setup margin at slow is thin, +0.101 ns at the divider's remainder
-  (`runs/worst_paths_bw10_1v7.rst`).
-- The LEF comparison against release 1.6's views (`scripts/lef_compare.py`) was not run, since
+- The derivative's setup margin at slow is thin, +0.087 ns at the divider's remainder (run
+  make_release_1v8).
+- The LEF comparison against release 1.7's views (`scripts/lef_compare.py`) was not run, since
   those views were not rebuilt on this machine; the pin comparison stands in for it.
-- The layer comparison of the GDS against release 1.6 (`scripts/mask_xor.py`) was not run;
+- The layer comparison of the GDS against release 1.7 (`scripts/mask_xor.py`) was not run;
   every mask changes, since every cell was placed anew.
 - Sign-off's `drc` gave no marker on the abutted SRAM rows of releases 1.0 to 1.7, where the
   kit's deck, run by itself on the macros' area, finds NW.b and M2.b along every seam. The
   project's `make check-macro-drc` stands in for sign-off there: every kit SRAM of the final GDS
   whole, with the wiring merged on each layer and kept where it touches a macro's outline
   grown by 5 um, through the kit's main and extra rules. It does not cover the rest of the die,
-  which is sign-off's. Its broken copy (seams closed) runs the main rules only.
+  which is sign-off's, and runs in `make release` and `make signoff`, not in CI (about 30 min
+  a level with two threads per KLayout). Its broken input, two lane SRAMs back to back with
+  no wiring, runs the main rules only.
 - The kit's extra rules, in deep mode, gave four M2.c1 markers inside two 512x32 SRAMs stacked
   R0 under MX, and none on either alone, on both side by side, or in flat mode; the macro
   check lists a marker that the masters alone also give as theirs and fails on any other.
